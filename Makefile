@@ -94,13 +94,18 @@ early: $(BUILD)/dplace/spb.odb
 FLOOR_CHECK = python3 flow/check_floorplan.py --floorplan $(BUILD)/floorplan/spb.def \
               --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --placed
 
-# The check must also fail on a copy of the placed DEF with one channel buffer turned over.
+# The check must also fail on a copy of the placed DEF with one channel buffer turned over, and on
+# a floorplan without its top ten rows.
 floorcheck: $(BUILD)/dplace/spb.odb
 	$(FLOOR_CHECK) $(BUILD)/dplace/spb.def
 	sed -E '0,/(sky130_sram_2kbyte_1rw1r_32x512_8 \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/s//\1 FS ;/' \
 	    $(BUILD)/dplace/spb.def > $(BUILD)/reports/flipped_macro.def
 	! $(FLOOR_CHECK) $(BUILD)/reports/flipped_macro.def > $(BUILD)/reports/flipped_macro.log
 	grep "^FAIL  orientation" $(BUILD)/reports/flipped_macro.log
+	awk '$$1 == "ROW" && $$5 + 0 >= 1912160 { next } { print }' $(BUILD)/floorplan/spb.def > $(BUILD)/reports/low_core.def
+	! python3 flow/check_floorplan.py --floorplan $(BUILD)/reports/low_core.def \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --placed $(BUILD)/dplace/spb.def > $(BUILD)/reports/low_core.log
+	grep "^FAIL  frozen core" $(BUILD)/reports/low_core.log
 
 # The sign-off feed points follow the met5 straps; floorcheck fails until they are renewed here.
 power-sources: $(BUILD)/dplace/spb.odb

@@ -1192,6 +1192,11 @@ over the core area, as the project's floorplan script measures it. Taps, scan fl
 trees and repair come later and raise it, and the sign-off figure, which also counts taps, reads
 higher. The derivation of the outline is in section 10.
 
+The outline was derived once, from the netlist at RTL freeze, and is fixed from then on: a core of
+2,898.0 x 1,931.2 um inside a ring of 10.12 um (east and west) and 10.88 um (north and south), a
+die of 2,918.24 x 1,952.96 um. A later netlist therefore keeps the straps and the sign-off feed
+points, and its starting utilization is reported against the same core.
+
 9.2 Macro placement
 -------------------
 
@@ -1244,12 +1249,16 @@ The main sizes follow from the requirements and the macro sizes as the table sho
 +--------------------------+--------------------------------------------+--------------------------+
 | macro area               | sum of the two rows above                  | 2.398 mm2                |
 +--------------------------+--------------------------------------------+--------------------------+
-| cell area                | synthesized netlist at ``NUM_VC`` = 6      | 0.283 mm2                |
+| cell area                | synthesized netlist at RTL freeze,         | 0.286 mm2                |
+|                          | ``NUM_VC`` = 6                             |                          |
 +--------------------------+--------------------------------------------+--------------------------+
-| core area                | (2.398 + 0.283) mm2 / 0.48                 | 5.59 mm2                 |
+| core area                | (2.398 + 0.286) mm2 / 0.48                 | 5.59 mm2                 |
 +--------------------------+--------------------------------------------+--------------------------+
 | core outline             | height (5.59 mm2 / 1.5) ^ 0.5, width 1.5   | 2,898.0 um x 1,931.2 um  |
-|                          | times the height, on the placement grid    |                          |
+|                          | times the height, on 100 sites and 10 rows |                          |
++--------------------------+--------------------------------------------+--------------------------+
+| die                      | core and a ring of at least 10 um, in      | 2,918.24 um x 1,952.96   |
+|                          | whole sites and rows                       | um, 5.70 mm2             |
 +--------------------------+--------------------------------------------+--------------------------+
 | macro row width          | 455.3 + 3 x 683.1 + 5 x 60 um              | 2,804.6 um, 93 um spare  |
 +--------------------------+--------------------------------------------+--------------------------+
@@ -1303,10 +1312,13 @@ The main sizes follow from the requirements and the macro sizes as the table sho
 | static IR budget         | 3% of 1.8 V per rail                       | 54 mV                    |
 +--------------------------+--------------------------------------------+--------------------------+
 
-The plan had estimated 0.45 mm2 of cells and a core of 5.93 mm2 (about 2,980 um x 1,990 um). The
-outline is taken from the synthesized netlist instead, as the definition of starting utilization
-requires. A tenth macro for ``NUM_VC`` = 7 would need a row of about 3,550 um against the 2,898 um
-core, so ``NUM_VC`` is 6.
+The plan had estimated 0.45 mm2 of cells, about 36,000 placed cells and a core of 5.93 mm2 (about
+2,980 um x 1,990 um). The outline is taken from the synthesized netlist instead, as the definition
+of starting utilization requires. The block is built at ``NUM_VC`` = 6 with nine macros, because a
+tenth macro for ``NUM_VC`` = 7 would need a row of about 3,550 um against the 2,898 um core, and the
+requirements hold the block to nine. At that size the placed design has about 33,000 standard cells
+rather than 36,000, the figure of section 11 being the measured one. The design is neither padded
+nor cut to reach the estimate.
 
 The shortest packet that the lane carries at the full input rate of all four ports follows from the
 worst case of one frame per packet with an ACK and an FCT beside it. A packet of ``n`` bytes takes

@@ -208,6 +208,15 @@ def check_outline(report, floorplan, masters, settings, core):
     report.check("utilization", abs(utilization - settings["CORE_UTILIZATION"]) <= 1.0,
                  f"{utilization:.2f}% of a {core_width:.1f} x {core_height:.1f} um core "
                  f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), target {settings['CORE_UTILIZATION']:.0f}%")
+    report.check("frozen core", abs(core_width - settings["CORE_WIDTH"]) < 0.005
+                 and abs(core_height - settings["CORE_HEIGHT"]) < 0.005,
+                 f"{core_width:.2f} x {core_height:.2f} um, fixed at {settings['CORE_WIDTH']:.2f} x "
+                 f"{settings['CORE_HEIGHT']:.2f} um")
+    die_left, die_bottom, die_right, die_top = floorplan["die"]
+    ring = (left - die_left, bottom - die_bottom, die_right - right, die_top - top)
+    report.check("ring", min(ring) >= settings["CORE_MARGIN"] - 0.005 and max(ring) < settings["CORE_MARGIN"] + 2.72,
+                 f"core to die {ring[0]:.2f}, {ring[1]:.2f}, {ring[2]:.2f} and {ring[3]:.2f} um "
+                 f"(west, south, east, north), die {die_right - die_left:.2f} x {die_top - die_bottom:.2f} um")
     aspect = core_width / core_height
     report.check("outline", abs(aspect - settings["CORE_ASPECT_RATIO"]) <= 0.03,
                  f"width over height {aspect:.3f}, target {settings['CORE_ASPECT_RATIO']}, long sides north and south")

@@ -37,11 +37,12 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# Starting utilization counts the synthesized cells and the macros, and no taps.
-set core_area   [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set core_height [expr {sqrt($core_area / $CORE_ASPECT_RATIO)}]
-set row_count   [expr {int(round($core_height / $row_height / $CORE_STEP_ROWS)) * $CORE_STEP_ROWS}]
-set site_count  [expr {int(round($core_height * $CORE_ASPECT_RATIO / $site_width / $CORE_STEP_SITES)) * $CORE_STEP_SITES}]
+# The outline is fixed; the starting utilization is only reported.
+set site_count  [expr {int(round($CORE_WIDTH / $site_width))}]
+set row_count   [expr {int(round($CORE_HEIGHT / $row_height))}]
+if {abs($site_count * $site_width - $CORE_WIDTH) > 0.001 || abs($row_count * $row_height - $CORE_HEIGHT) > 0.001} {
+    error "floorplan: core $CORE_WIDTH x $CORE_HEIGHT um is off the site and row grid"
+}
 
 # Core corners on the site and row grid, die from the origin
 set margin_x [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]

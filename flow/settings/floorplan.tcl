@@ -6,15 +6,14 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# Synthesized cell area plus macro area over the core
+# Frozen at RTL freeze from 48 % starting utilization of that netlist, 3:2, long sides north
+# and south. Later netlists keep this outline, so the straps and the sign-off feed points stay.
+set CORE_WIDTH           2898.0
+set CORE_HEIGHT          1931.2
 set CORE_UTILIZATION     48
-# Width over height, long sides north and south
 set CORE_ASPECT_RATIO    1.5
+# Ring between core and die, rounded up to whole sites and rows
 set CORE_MARGIN          10.0
-# The core snaps to 100 sites across and 10 rows up, so that small changes of the netlist keep
-# the outline, its straps and the sign-off feed points.
-set CORE_STEP_SITES      100
-set CORE_STEP_ROWS       10
 
 # ----------------------------------------------------------------------------
 # Macro rows

@@ -41,7 +41,7 @@ all: dplace
 # Run-time views
 # ----------------------------------------------------------------------------
 
-$(BUILD)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/sram_views.py
+$(BUILD)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/sram_views.py constraints/common/macros.sdc
 	@mkdir -p $(@D)
 	python3 flow/sram_views.py $< $@
 
@@ -147,7 +147,7 @@ rtl-files:
 	    sys.exit(0 if listed == found else f"design.json: unlisted {sorted(found - listed)}, missing {sorted(listed - found)}")'
 
 # Every step runs, whatever failed before it, and the last line counts them.
-CI_STEPS := rtl-files cases signoff-design dplace equivalence early floorcheck finish clock-check scan-check reset-check
+CI_STEPS := rtl-files cases signoff-design dplace equivalence early floorcheck finish clock-check sram-slew scan-check reset-check
 
 ci:
 	@passed=0; failed=0; \

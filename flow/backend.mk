@@ -11,7 +11,7 @@ CHECKS          := $(BUILD)/checks
 export FAST_LIB TYPICAL_LIB PDK_ROOT
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: cts grt route eco finish gds views backend-checks clock-check scan-check reset-check
+.PHONY: cts grt route eco finish gds views backend-checks clock-check sram-slew scan-check reset-check
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -71,6 +71,21 @@ clock-check: $(CLOCK_CHECK_DB)
 	done; test -z "$$failed"
 
 # ----------------------------------------------------------------------------
+# Input slew at the SRAM macros, slow and fast corners
+# ----------------------------------------------------------------------------
+
+SRAM_SLEW_DB    ?= $(BUILD)/finish/spb.odb
+
+sram-slew: $(SRAM_SLEW_DB)
+	@mkdir -p $(CHECKS) $(BUILD)/logs
+	@failed=""; for corner in ss ff; do \
+	    SRAM_SLEW_CORNER=$$corner SRAM_SLEW_DB=$(SRAM_SLEW_DB) \
+	    SRAM_SLEW_REPORT=$(CHECKS)/sram_slew_$$corner.rpt \
+	        $(call CHECK_SESSION,$(BUILD)/logs/sram_slew_$$corner.log,checks/sram_slew.tcl) || failed="$$failed $$corner"; \
+	    cat $(CHECKS)/sram_slew_$$corner.rpt 2>/dev/null || echo "SRAM SLEW FAIL $$corner: no report, see $(BUILD)/logs/sram_slew_$$corner.log"; \
+	done; test -z "$$failed"
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 
@@ -111,7 +126,7 @@ reset-check: $(RESET_NETLIST)
 # Every check runs, whatever failed before it, and the last line counts them.
 backend-checks:
 	@passed=0; failed=0; \
-	for check in clock-check scan-check reset-check; do \
+	for check in clock-check sram-slew scan-check reset-check; do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else echo "CHECK FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; \

@@ -44,15 +44,25 @@ $(BUILD)/finish/spb.gds: $(BUILD)/finish/spb.odb flow/gds.py
 VIEW_DIR        := $(BUILD)/views_out
 export VIEW_DIR
 
-views: $(VIEW_DIR)/spb.lef
+views: $(VIEW_DIR)/README
 
 $(VIEW_DIR)/spb.lef: $(BUILD)/finish/spb.odb $(BUILD)/finish/spb.gds flow/views.tcl $(SDC_FILES)
-	@mkdir -p $(VIEW_DIR)/constraints $(BUILD)/logs
+	@rm -rf $(VIEW_DIR)/constraints
+	@mkdir -p $(VIEW_DIR) $(BUILD)/logs
 	@for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner $(call LAYOUT_RUN,$(BUILD)/logs/views_$$corner.log,flow/views.tcl) || exit 1; \
 	done
-	cp -r constraints/common constraints/func constraints/shift $(VIEW_DIR)/constraints/
 	cp $(BUILD)/finish/spb.gds $(VIEW_DIR)/spb.gds
+
+# Plain SDC of each mode, with the names that the constraints compute resolved on the routed design
+$(VIEW_DIR)/spb_func.sdc: $(VIEW_DIR)/spb.lef flow/views_sdc.tcl $(SDC_FILES)
+	@for mode in func shift; do \
+	    VIEW_MODE=$$mode $(call LAYOUT_RUN,$(BUILD)/logs/views_sdc_$$mode.log,flow/views_sdc.tcl) || exit 1; \
+	    grep "^views_sdc:" $(BUILD)/logs/views_sdc_$$mode.log; \
+	done
+
+$(VIEW_DIR)/README: $(VIEW_DIR)/spb_func.sdc flow/views_readme.py
+	python3 flow/views_readme.py $(VIEW_DIR)
 
 # ----------------------------------------------------------------------------
 # Clock trees at every corner

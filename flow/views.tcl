@@ -42,6 +42,46 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
+# Port arcs that rest on the SRAM view
+# ----------------------------------------------------------------------------
+
+set macros {}
+foreach port [all_inputs -no_clocks] {
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+        if {[string match sky130_sram_* [get_property $cell ref_name]]} {
+            lappend macros [get_full_name $port]
+        }
+    }
+}
+foreach port [all_outputs] {
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+        if {[string match sky130_sram_* [get_property $cell ref_name]]} {
+            lappend macros [get_full_name $port]
+        }
+    }
+}
+set macros [lsort -unique -dictionary $macros]
+puts "views: [llength $macros] ports with arcs through an SRAM: $macros"
+
+# The SRAMs have a typical view only, so arcs through them are estimates at ss and ff; a
+# comment ahead of the library group says so.
+set handle [open $folder/spb_$name.lib]
+set model [read $handle]
+close $handle
+set handle [open $folder/spb_$name.lib w]
+puts $handle "/* spb_$name.lib: timing model of spb at $name, from the routed design and its"
+puts $handle " * extracted parasitics. The SRAM macros have a typical view only, read at every corner"
+puts $handle " * with a derate of 0.90 early and 1.10 late."
+if {[llength $macros]} {
+    puts $handle " * Arcs of these ports pass an SRAM and are estimates at ss and ff: [join $macros {, }]."
+} else {
+    puts $handle " * No port arc passes an SRAM."
+}
+puts $handle " */"
+puts -nonewline $handle $model
+close $handle
+
+# ----------------------------------------------------------------------------
 # Abstract and netlist
 # ----------------------------------------------------------------------------
 

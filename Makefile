@@ -167,13 +167,15 @@ clean:
 FORCE:
 
 # ----------------------------------------------------------------------------
-# Whole sign-off: the level rebuilt to GDS and views, the own checks, then the command
+# Whole sign-off: the level rebuilt to GDS and views, the views read back, the own checks, then
+# the command
 # ----------------------------------------------------------------------------
 
 SIGNOFF_ARGS ?=
 
 signoff: gds views
 	@status=0; \
+	$(MAKE) --no-print-directory views-readback || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
 	signoff run signoff/spb.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -11,7 +11,7 @@ CHECKS          := $(BUILD)/checks
 export FAST_LIB TYPICAL_LIB PDK_ROOT
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: cts grt route eco finish gds views backend-checks clock-check scan-check reset-check
+.PHONY: cts grt route eco finish gds views views-readback backend-checks clock-check scan-check reset-check
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -63,6 +63,32 @@ $(VIEW_DIR)/spb_func.sdc: $(VIEW_DIR)/spb.lef flow/views_sdc.tcl $(SDC_FILES)
 
 $(VIEW_DIR)/README: $(VIEW_DIR)/spb_func.sdc flow/views_readme.py
 	python3 flow/views_readme.py $(VIEW_DIR)
+
+# ----------------------------------------------------------------------------
+# Hand-off views read back as the chip will read them
+# ----------------------------------------------------------------------------
+
+# The kit's own SRAM views, not the flow's copies
+READBACK_DIR    ?= $(VIEW_DIR)
+READBACK_LIBS   := $(SRAM_LIBS_KIT)
+READBACK_LEFS   := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+export READBACK_DIR READBACK_LIBS READBACK_LEFS
+
+# Every corner runs. A session fails on a script error, a missing object, an unannotated
+# driver, a check_setup warning, or any warning or error line in its log.
+views-readback: $(VIEW_DIR)/README
+	@mkdir -p $(BUILD)/logs
+	@failed=""; for corner in slow typical fast; do \
+	    log=$(BUILD)/logs/views_readback_$$corner.log; bad=0; \
+	    VIEW_CORNER=$$corner READBACK_LOG=$$log $(call CHECK_SESSION,$$log,flow/views_readback.tcl) || bad=1; \
+	    grep -E "^(readback|READBACK) " $$log || { echo "READBACK FAIL $$corner: no summary in $$log"; bad=1; }; \
+	    warnings=$$(grep -c -i -E "^\[?(warning|error)" $$log); \
+	    grep -i -E "^\[?(warning|error)" $$log | head -10; \
+	    echo "readback $$corner: $$warnings warning and error lines in $$log"; \
+	    test "$$warnings" = 0 || bad=1; \
+	    test $$bad = 0 || failed="$$failed $$corner"; \
+	done; \
+	test -z "$$failed" || { echo "views-readback failed at:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Clock trees at every corner

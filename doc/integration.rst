@@ -84,8 +84,11 @@ one 20 MHz test clock drives all five clock pins, and the reset pins have no eff
 2 Hand-off views
 ================
 
-The views are built from the routed design by ``make views``, which also runs ``make gds``. The
-table lists them.
+2.1 Files
+---------
+
+The views are written from the routed design by ``make views``, which also runs ``make gds``, into
+``build/spb/views_out/``. The table lists them.
 
 +---------+----------------------------------------+-----------------------------------------------+
 | View    | File                                   | Content                                       |
@@ -96,8 +99,8 @@ table lists them.
 | LEF     | ``spb.lef``                            | abstract with pins, obstructions and the met5 |
 |         |                                        | supply pins                                   |
 +---------+----------------------------------------+-----------------------------------------------+
-| Liberty | ``spb_ss_100C_1v60.lib``,              | timing views at the slow, typical and fast    |
-|         | ``spb_tt_025C_1v80.lib``,              | corners                                       |
+| Liberty | ``spb_ss_100C_1v60.lib``,              | timing models at the slow, typical and fast   |
+|         | ``spb_tt_025C_1v80.lib``,              | corners, each written in a session of its own |
 |         | ``spb_ff_n40C_1v95.lib``               |                                               |
 +---------+----------------------------------------+-----------------------------------------------+
 | SPEF    | ``spb_ss_100C_1v60.spef``,             | extracted parasitics at each corner           |
@@ -106,24 +109,98 @@ table lists them.
 +---------+----------------------------------------+-----------------------------------------------+
 | netlist | ``spb.v``                              | Verilog netlist of the routed block           |
 +---------+----------------------------------------+-----------------------------------------------+
-| SDC     | ``constraints/``                       | constraints of the functional and shift modes |
+| SDC     | ``spb_func.sdc``, ``spb_shift.sdc``    | constraints of the functional and shift modes |
++---------+----------------------------------------+-----------------------------------------------+
+| notes   | ``README``                             | the list of views and the figures that are    |
+|         |                                        | estimates                                     |
 +---------+----------------------------------------+-----------------------------------------------+
 
-The SRAM macros have a typical view only, so the slow and fast Liberty views rest on their typical
-timing.
+The SDC files are written from the project's constraints, which remain their source, with every
+port, pin, cell and clock named in full. They need no procedure or file outside the views. Their
+port delays name a register clock pin (``-reference_pin``), the one nearest the mean clock arrival
+at the ss, tt and ff corners. The header of each file gives what ``check_setup`` reports on it: in
+functional mode, the stop acknowledges and scan outputs have a delay bound instead of an output
+delay, and the unread AHB inputs end at no register.
+
+The Liberty models leave out exceptions given with ``-to``. The stop acknowledges and scan outputs
+therefore appear there as clock-to-output arcs, and the chip must apply the 12.8 ns bound of
+section 3.1 to them itself.
+
+2.2 Estimates
+-------------
+
+The SRAM macros have a typical view only, which every corner reads with a derate of 0.90 early and
+1.10 late. Every path that starts or ends at an SRAM is therefore an estimate at ss and ff, and so
+is the power of the block with its IR drop (section 4.2). No port arc of the Liberty models passes
+an SRAM, so the port timing of the models is not affected. The SDC and Liberty headers and the
+``README`` of the views say the same.
+
+2.3 Read-back check
+-------------------
+
+``make views-readback``, which ``make signoff`` runs after the views, reads the views at each
+corner in a fresh session, with only the kit's cell and SRAM views beside them. It fails on an
+instance without a timing view, a loaded net without parasitics, LEF or Liberty pins that differ
+from the netlist's ports, a ``check_setup`` report unlike the one in the SDC header, and any
+warning or error in its log. Its first run is given in the run record "Views read back at every
+corner".
+
 
 3 Timing at the ports
 =====================
 
+3.1 Budgets, drivers and loads
+------------------------------
+
 The input and output delays of the SPB Interface, section 1, are the budgets of the block's
 neighbours. They count from the mean arrival of the clock at the block's registers, and the minimum
-delays are 0 ns, so data that changes at the clock edge is safe for hold. The chip must balance its
-clock to each domain against the block's insertion delay, which is at most 3.5 ns, or 3.0 ns for
-clk_sftx and clk_sfrx as the PHY budget assumes. The asynchronous pins (resets and stop handshake)
-need no phase relation to any clock, and each reaches its first flip-flop within 12.8 ns.
+delays are 0 ns, so data that changes at the clock edge is safe for hold. The asynchronous pins
+(resets and stop handshake) need no phase relation to any clock, and each reaches its first
+flip-flop, or leaves its last one, within 12.8 ns.
 
-Each port is timed with a ``sky130_fd_sc_hd__buf_4`` driver and a 10 fF load. The chip must not
-drive an input more weakly or load an output more heavily.
+The block was timed in both modes with the driver and load of the table, which the sign-off
+configuration also names for every port. The chip must not drive an input more weakly or load an
+output more heavily.
+
+==========================  ===================================  ================
+Ports                       Driving cell                         Load
+==========================  ===================================  ================
+every input, clocks too     ``sky130_fd_sc_hd__buf_4``, pin X,   none
+                            input transition 0
+every output                none                                 10 fF
+==========================  ===================================  ================
+
+The Liberty models were written without the driving cell, so that the chip's own driver is counted
+once. Their arcs are tables of the input transition and the output load.
+
+3.2 Models against budgets
+--------------------------
+
+The arcs of a Liberty model count from the block's clock pin and contain the domain's insertion
+delay, whereas the budgets count from the mean arrival at the registers. A model's input setup is
+therefore shorter, and its clock-to-output longer, than the budget suggests, by about the insertion
+delay of section 3.3. A chip that balances its clock to the block's registers meets the budgets
+with the margins that the block's own slack gives.
+
+3.3 Clock insertion delay
+-------------------------
+
+The chip must balance its clock to each domain against the block's insertion delay, which is at
+most 3.5 ns at ss, or 3.0 ns for clk_sftx and clk_sfrx as the PHY budget assumes.
+
+**Provisional figures.** The table gives the measured insertion delay from the clock pin to the
+earliest and latest register of each domain, root gate included, from ``make clock-check`` on the
+build of commit 3c35b47. These figures will be replaced by those of a later sign-off run.
+
+==========  ====================  ====================  ====================
+Domain      ss_100C_1v60 (ns)     tt_025C_1v80 (ns)     ff_n40C_1v95 (ns)
+==========  ====================  ====================  ====================
+clk_core    2.761 to 3.141        1.542 to 1.738        1.032 to 1.179
+clk_sftx    2.312 to 2.419        1.272 to 1.341        0.853 to 0.907
+clk_sfrx    2.262 to 2.321        1.236 to 1.267        0.817 to 0.842
+clk_spw     2.491 to 2.540        1.363 to 1.408        0.905 to 0.953
+hclk        1.279 to 1.330        0.681 to 0.713        0.446 to 0.471
+==========  ====================  ====================  ====================
 
 
 4 Placement and supplies
@@ -135,15 +212,25 @@ drive an input more weakly or load an output more heavily.
 The block is a 3:2 rectangle with its long sides north and south. The SpaceWire ports and
 ``clk_spw`` are on the west edge. The SerDes symbols, the return frames, ``clk_sftx`` and
 ``clk_sfrx`` are on the east edge. The AHB-Lite slave, ``clk_core``, ``hclk``, the stop handshake
-and the test pins are on the south edge. The north edge has no pins.
+and the test pins are on the south edge. The north edge has no pins. ``make pin-table`` renews
+the table of this section from the routed DEF.
+
+.. include:: integration_pins.rst
 
 4.2 Supplies
 ------------
 
-Signals use met1 to met4, and met5 is left to the chip's grid. The block's supply pins are VPWR and
-VGND straps on met5, 3.2 um wide, that run from east to west across the whole block. A strap of each
-rail lies every 60 um, and VGND and VPWR alternate 30 um apart. The chip's core ring must meet every
-strap at both the west and the east edge of the block, which are the points where the block's static
-IR drop is measured. The block keeps its drop within 3% of the supply on each rail from these
-points, with 5 mW for each SRAM. The drop of the chip's grid up to these points adds to it, so the
-chip's own budget must leave room for the block's 3%.
+Signals use met1 to met4, and met5 is left to the chip's grid. The block's supply pins are the VPWR
+and VGND straps on met5 of section 4.1, 3.2 um wide, that run from west to east across the whole
+block. Each rail has a strap every 60 um, and VGND and VPWR alternate 30 um apart.
+
+The chip's core ring must meet every strap at both the west and the east edge of the block. These
+128 points, 1 um inside the ends of the 64 straps, are the feed points from which the block's
+static IR drop is measured.
+
+The static IR drop budget is 3 % of the supply on each rail, from the chip's supply to the cells.
+In the run record "Sign-off 2" the block used 0.40 % (7.3 mV) of it on the worst rail, with the
+workload power of 118.0 mW and 5 mW for each SRAM, so 2.60 % is left to the chip's grid and ring
+up to the feed points. The block's figure rests on the SRAM's typical view (section 2.2), and the
+block is signed off only against 3 % of its own, so the chip should keep its share below 2.60 %
+with a margin.

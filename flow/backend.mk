@@ -11,7 +11,7 @@ CHECKS          := $(BUILD)/checks
 export FAST_LIB TYPICAL_LIB PDK_ROOT
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: cts grt route eco finish gds views views-readback backend-checks clock-check scan-check reset-check
+.PHONY: cts grt route eco finish gds views views-readback pin-table backend-checks clock-check scan-check reset-check
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -64,6 +64,10 @@ $(VIEW_DIR)/spb_func.sdc: $(VIEW_DIR)/spb.lef flow/views_sdc.tcl $(SDC_FILES)
 $(VIEW_DIR)/README: $(VIEW_DIR)/spb_func.sdc flow/views_readme.py
 	python3 flow/views_readme.py $(VIEW_DIR)
 
+# Pin table of the integration notes, renewed from the routed DEF
+pin-table: $(BUILD)/finish/spb.odb flow/pin_table.py
+	python3 flow/pin_table.py $(BUILD)/finish/spb.def doc/integration_pins.rst
+
 # ----------------------------------------------------------------------------
 # Hand-off views read back as the chip will read them
 # ----------------------------------------------------------------------------
@@ -75,7 +79,8 @@ READBACK_LEFS   := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).le
 export READBACK_DIR READBACK_LIBS READBACK_LEFS
 
 # Every corner runs. A session fails on a script error, a missing object, an unannotated
-# driver, a check_setup warning, or any warning or error line in its log.
+# driver, a check_setup report unlike the one on the source constraints, or any warning or
+# error line in its log.
 views-readback: $(VIEW_DIR)/README
 	@mkdir -p $(BUILD)/logs
 	@failed=""; for corner in slow typical fast; do \

@@ -11,7 +11,7 @@ CHECKS          := $(BUILD)/checks
 export FAST_LIB TYPICAL_LIB PDK_ROOT
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: cts grt route eco finish gds views backend-checks clock-check sram-slew scan-check reset-check
+.PHONY: cts grt route eco finish gds views views-readback pin-table backend-checks clock-check sram-slew scan-check reset-check
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -44,15 +44,56 @@ $(BUILD)/finish/spb.gds: $(BUILD)/finish/spb.odb flow/gds.py
 VIEW_DIR        := $(BUILD)/views_out
 export VIEW_DIR
 
-views: $(VIEW_DIR)/spb.lef
+views: $(VIEW_DIR)/README
 
 $(VIEW_DIR)/spb.lef: $(BUILD)/finish/spb.odb $(BUILD)/finish/spb.gds flow/views.tcl $(SDC_FILES)
-	@mkdir -p $(VIEW_DIR)/constraints $(BUILD)/logs
+	@rm -rf $(VIEW_DIR)/constraints
+	@mkdir -p $(VIEW_DIR) $(BUILD)/logs
 	@for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner $(call LAYOUT_RUN,$(BUILD)/logs/views_$$corner.log,flow/views.tcl) || exit 1; \
 	done
-	cp -r constraints/common constraints/func constraints/shift $(VIEW_DIR)/constraints/
 	cp $(BUILD)/finish/spb.gds $(VIEW_DIR)/spb.gds
+
+# Plain SDC of each mode, with the names that the constraints compute resolved on the routed design
+$(VIEW_DIR)/spb_func.sdc: $(VIEW_DIR)/spb.lef flow/views_sdc.tcl $(SDC_FILES)
+	@for mode in func shift; do \
+	    VIEW_MODE=$$mode $(call LAYOUT_RUN,$(BUILD)/logs/views_sdc_$$mode.log,flow/views_sdc.tcl) || exit 1; \
+	    grep "^views_sdc:" $(BUILD)/logs/views_sdc_$$mode.log; \
+	done
+
+$(VIEW_DIR)/README: $(VIEW_DIR)/spb_func.sdc flow/views_readme.py
+	python3 flow/views_readme.py $(VIEW_DIR)
+
+# Pin table of the integration notes, renewed from the routed DEF
+pin-table: $(BUILD)/finish/spb.odb flow/pin_table.py
+	python3 flow/pin_table.py $(BUILD)/finish/spb.def doc/integration_pins.rst
+
+# ----------------------------------------------------------------------------
+# Hand-off views read back as the chip will read them
+# ----------------------------------------------------------------------------
+
+# The kit's own SRAM views, not the flow's copies
+READBACK_DIR    ?= $(VIEW_DIR)
+READBACK_LIBS   := $(SRAM_LIBS_KIT)
+READBACK_LEFS   := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+export READBACK_DIR READBACK_LIBS READBACK_LEFS
+
+# Every corner runs. A session fails on a script error, a missing object, an unannotated
+# driver, a check_setup report unlike the one on the source constraints, or any warning or
+# error line in its log.
+views-readback: $(VIEW_DIR)/README
+	@mkdir -p $(BUILD)/logs
+	@failed=""; for corner in slow typical fast; do \
+	    log=$(BUILD)/logs/views_readback_$$corner.log; bad=0; \
+	    VIEW_CORNER=$$corner READBACK_LOG=$$log $(call CHECK_SESSION,$$log,flow/views_readback.tcl) || bad=1; \
+	    grep -E "^(readback|READBACK) " $$log || { echo "READBACK FAIL $$corner: no summary in $$log"; bad=1; }; \
+	    warnings=$$(grep -c -i -E "^\[?(warning|error)" $$log); \
+	    grep -i -E "^\[?(warning|error)" $$log | head -10; \
+	    echo "readback $$corner: $$warnings warning and error lines in $$log"; \
+	    test "$$warnings" = 0 || bad=1; \
+	    test $$bad = 0 || failed="$$failed $$corner"; \
+	done; \
+	test -z "$$failed" || { echo "views-readback failed at:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Clock trees at every corner

@@ -22,6 +22,7 @@ Run  Record                   Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 11   ``signoff_first.rst``    signoff  +1.88     0.00      +0.10      0               0        400,250
 12   ``signoff_second.rst``   signoff  +3.54     0.00      +0.08      0               0        409,846
 13   ``views_readback.rst``   views    +3.44     -         +0.12      -               -        -
+14   ``sram_slew.rst``        finish   +2.68     0.00      +0.11      0               0        413,280
 ===  =======================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -30,7 +31,7 @@ the standard-cell area without taps and macros.
 
 From run 2 on, clocks are propagated, hold is the worst over the slow and fast corners in both
 modes, overflow is the global router's final overflow in tracks, and DRC counts the router's
-markers on the routed design. Runs 4, 5, 7, 8, 9 and 10 are read on extracted wires. Runs 11 and 12
+markers on the routed design. Runs 4, 5, 7, 8, 9, 10 and 14 are read on extracted wires. Runs 11 and 12
 are whole sign-off runs: their slack is sign-off's at ss (hold at ff) and their DRC count is the
 kit's deck on the GDS. Run 6 ends at
 detailed placement and is read like run 1.

@@ -22,7 +22,7 @@ Run  Record                   Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 11   ``signoff_first.rst``    signoff  +1.88     0.00      +0.10      0               0        400,250
 12   ``signoff_second.rst``   signoff  +3.54     0.00      +0.08      0               0        409,846
 13   ``views_readback.rst``   views    +3.44     -         +0.12      -               -        -
-14   ``sram_slew.rst``        finish   +2.68     0.00      +0.11      0               0        413,280
+14   ``sram_slew.rst``        finish   +2.60     0.00      +0.11      0               0        413,280
 ===  =======================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.

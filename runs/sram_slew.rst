@@ -49,9 +49,10 @@ retry buffer                      0.440           0.114           0.198         
 ================================  ==============  ==============  ==============  ==============
 
 The fix added 1,181 cells and 3,434 um2 of standard-cell area (32,700 to 33,881 cells without
-taps and fill). The flow's own timing of the finished layout read setup +2.68 ns at ss in the
-functional mode, where it read +3.44 ns before. The worst path is now ``rp_data[18]``, an output
-whose hold buffers take 2.2 ns, and no path into a macro is among the worst. Hold stayed at
+taps and fill). The flow's own timing of the finished layout read a worst setup slack of +2.60 ns,
+where it read +3.44 ns before. The worst output is now ``rp_data[18]`` at +2.68 ns in the
+functional mode at ss, whose hold buffers take 2.2 ns, and no path into a macro is among the
+worst. Hold stayed at
 +0.11 ns. The slews at ss remain about three times the views' last table point, so setup, hold
 and clock-to-output through the macros remain estimates, as the SRAM views are typical only.
 

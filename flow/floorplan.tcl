@@ -254,9 +254,42 @@ set channel_span [format "%.2f-%.2f" $lower_macro_top $upper_macro_bottom]
 set south_span [format "%.2f-%.2f" [expr {$core_left + 0.25 * ($core_right - $core_left)}] \
     [expr {$core_left + 0.75 * ($core_right - $core_left)}]]
 
+# Channel mouth of the lower row nearest the middle of the macro array, on a met2 track
+set array_left  [expr {$core_right}]
+set array_right [expr {$core_left}]
+foreach name [concat $lower_row $upper_row] {
+    set box [[$block findInst $name] getBBox]
+    set array_left  [expr {min($array_left, [microns [$box xMin]])}]
+    set array_right [expr {max($array_right, [microns [$box xMax]])}]
+}
+set array_middle [expr {($array_left + $array_right) / 2.0}]
+set mouth_x ""
+foreach channel [row_channels $lower_row] {
+    set x [expr {([microns [lindex $channel 0]] + [microns [lindex $channel 2]]) / 2.0}]
+    if {$mouth_x eq "" || abs($x - $array_middle) < abs($mouth_x - $array_middle)} {
+        set mouth_x $x
+    }
+}
+set track [[$block findTrackGrid [[ord::get_db_tech] findLayer $PIN_VER_LAYER]] getGridX]
+set pitch [microns [expr {[lindex $track 1] - [lindex $track 0]}]]
+set first [microns [lindex $track 0]]
+set mouth_x [expr {$first + round(($mouth_x - $first) / $pitch) * $pitch}]
+set pin_width [microns [[[ord::get_db_tech] findLayer $PIN_VER_LAYER] getWidth]]
+foreach name [ports_of $CHANNEL_MOUTH_PINS] {
+    place_pin -pin_name $name -layer $PIN_VER_LAYER -location [list $mouth_x 0] \
+        -pin_size [list $pin_width [expr {2 * $pin_width + 0.2}]] -force_to_die_boundary
+    puts [format "pin: %s at the channel mouth, x %.2f um, array middle %.2f um" $name $mouth_x $array_middle]
+}
+set south_pins {}
+foreach name [ports_of $PINS_SOUTH] {
+    if {$name ni [ports_of $CHANNEL_MOUTH_PINS]} {
+        lappend south_pins $name
+    }
+}
+
 set_io_pin_constraint -pin_names [ports_of $PINS_WEST] -region left:$channel_span
 set_io_pin_constraint -pin_names [ports_of $PINS_EAST] -region right:$channel_span
-set_io_pin_constraint -pin_names [ports_of $PINS_SOUTH] -region bottom:$south_span
+set_io_pin_constraint -pin_names $south_pins -region bottom:$south_span
 if {[llength $PINS_NORTH]} {
     set_io_pin_constraint -pin_names [ports_of $PINS_NORTH] -region top:*
 }

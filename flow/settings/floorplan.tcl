@@ -44,6 +44,9 @@ set PINS_WEST            {spw*_data* spw*_valid spw*_ready clk_spw rst_spw_n}
 set PINS_EAST            {sf_tx_symbol* sf_rx_symbol* rp_* clk_sftx clk_sfrx rst_sftx_n rst_sfrx_n}
 set PINS_SOUTH           {ahb_* hclk hresetn clk_core rst_core_n pm_stop_req* pm_stop_ack* test_mode scan_en scan_in* scan_out*}
 set PINS_NORTH           {}
+# The clk_core pin stands at the mouth of the lower row's channel nearest the middle of the
+# macro array, where its trunk enters the array.
+set CHANNEL_MOUTH_PINS   {clk_core}
 
 # ----------------------------------------------------------------------------
 # Routing layers

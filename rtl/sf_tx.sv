@@ -751,8 +751,14 @@ module sf_tx #(
   assign quiet = drained_q || drain_quiet;
 
   // The limit of one ACK or NACK and one FCT between frames applies while a
-  // frame waits. It is judged on the previous cycle's frame_ready, which
-  // keeps that decision off the control-word registers.
+  // frame waits. It is judged on the previous cycle, which keeps that
+  // decision off the control-word registers. A frame counts as waiting also
+  // in the cycle after an EDF, when frame_ready drops for the send position
+  // alone.
+  logic frame_waiting;
+
+  assign frame_waiting = link_up && (retransmit_ready || new_frame_ready) && !drained_q && !drain_quiet;
+
   assign control_nack = nack_pending && !(frame_waiting_q && gap_ack_sent);
   assign control_ack  = ack_pending && !(frame_waiting_q && gap_ack_sent);
   assign control_fct  = fct_any && !(frame_waiting_q && gap_fct_sent);
@@ -761,7 +767,7 @@ module sf_tx #(
     if (!rst_n) begin
       frame_waiting_q <= 1'b0;
     end else begin
-      frame_waiting_q <= frame_ready;
+      frame_waiting_q <= frame_waiting;
     end
   end
 

@@ -386,7 +386,7 @@ module sf_tx #(
     end
 
     // K flags are kept only for the last word of a frame
-    if (load) begin
+    if (load && rst_n) begin
       assert (txf_data[39] || txf_data[35:32] == 4'd0);
     end
   end
@@ -440,9 +440,12 @@ module sf_tx #(
   // next sequence number is prepared in a register beforehand.
   logic [7:0] fill_seq_following;
 
+  // The checks in blocks without a reset are qualified by it. A simulation
+  // that starts with the reset already low sees no edge of it, so the flops
+  // behind it hold their start values until the first clock edge.
   always_ff @(posedge clk) begin
     fill_seq_following <= fill_seq + 8'd1;
-    if (fill_last) begin
+    if (fill_last && rst_n) begin
       assert (!fill_closed_q);
     end
   end

@@ -5,7 +5,9 @@
 """Run every run of the testbench that design.json lists, on the RTL, in poppy.
 
 Each run is compiled and simulated by one poppy sim call with the SRAM models of the bench,
-and passes when poppy exits 0 and the last line it prints is BENCH PASS.
+and passes when poppy exits 0 and the last line it prints is BENCH PASS. A run whose plusargs ask
+Verilator for a random start (+verilator+rand+reset+2, seed from +verilator+seed+N) starts the
+design from drawn two-state values of seed N here too.
 """
 
 import argparse
@@ -17,6 +19,14 @@ import sys
 
 # Kit cells that the RTL instantiates (the clock gates) come from the kit's functional models.
 CELL_MODELS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
+
+
+def start_options(run, top):
+    words = run.split()
+    if "+verilator+rand+reset+2" not in words:
+        return []
+    seeds = [word.rsplit("+", 1)[1] for word in words if word.startswith("+verilator+seed+")]
+    return [f"--two-state=random:{seeds[-1] if seeds else 1}", "--two-state-module", top]
 
 
 def main():
@@ -40,6 +50,7 @@ def main():
                    "--timescale", bench.get("timescale", "1ns/1ps")]
         command += ["-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-v", f"{CELL_MODELS}/primitives.v",
                     "-v", f"{CELL_MODELS}/sky130_fd_sc_hd.v"]
+        command += start_options(run, design["top"])
         command += sources + run.split() + [f"+period_ns={period}"]
         result = subprocess.run(command, capture_output=True, text=True)
         lines = [line for line in result.stdout.splitlines() if line.strip()]

@@ -55,7 +55,7 @@
       "+test=fct",
       "+test=stress",
       "+test=reset_core",
-      "+test=reset_sftx",
+      "+test=reset_sftx +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_sfrx",
       "+test=reset_spw",
       "+test=reset_hclk",

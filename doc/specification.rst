@@ -174,6 +174,10 @@ in which the crossings are cut by clock groups and the reset, stop and test inpu
 their clocks. With the maximum-delay bounds of section 2.4 it would take the asynchronous clears as
 untimed and infer no gate. Layout and sign-off use the functional constraints.
 
+Synthesis infers no gate behind the clk_sftx root gate, so the transmitter's register groups are
+gated by ``clock_gate`` cells in the RTL. Each enable is computed from clk_sftx flip-flops, the
+transmit FIFO's registered valid among them, and each test enable is ``scan_en``.
+
 2.3 Clock trees
 ---------------
 

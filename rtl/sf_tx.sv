@@ -7,6 +7,7 @@ module sf_tx #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Transmit FIFO, read side
   input  logic                    txf_valid,
@@ -182,26 +183,17 @@ module sf_tx #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_mode       <= LINK_QUIET;
-      quiet_count     <= 9'd0;
       period          <= 1'b0;
       period_known    <= 1'b0;
       echo_sent       <= 1'b0;
-      far_period_up   <= 1'b0;
       far_period_seen <= 1'b0;
-      fence_up        <= 4'd0;
-      link_count      <= 4'd0;
     end else begin
       if (rx_valid) begin
         far_period_seen <= far_period;
       end
 
-      if (link_mode == LINK_QUIET && !drained_q) begin
-        quiet_count <= quiet_count + 9'd1;
-      end
-
       if (link_clear) begin
         link_mode  <= LINK_RESET;
-        link_count <= link_count + 4'd1;
         echo_sent  <= 1'b0;
         if (link_up) begin
           period       <= !period;
@@ -227,11 +219,49 @@ module sf_tx #(
             period <= !period;
           end
         end else if (go_up) begin
-          link_mode     <= LINK_UP;
-          far_period_up <= far_period;
-          fence_up      <= fence_count;
+          link_mode <= LINK_UP;
         end
       end
+    end
+  end
+
+  // Gated link counters and the state recorded at UP
+  logic quiet_load;
+  logic up_load;
+  logic clk_quiet;
+  logic clk_up;
+  logic clk_link_count;
+
+  assign quiet_load = (link_mode == LINK_QUIET) && !drained_q;
+  assign up_load    = go_up && !link_clear;
+
+  clock_gate u_gate_quiet      (.clk(clk), .enable(quiet_load), .scan_en(scan_en), .gclk(clk_quiet));
+  clock_gate u_gate_up         (.clk(clk), .enable(up_load),    .scan_en(scan_en), .gclk(clk_up));
+  clock_gate u_gate_link_count (.clk(clk), .enable(link_clear), .scan_en(scan_en), .gclk(clk_link_count));
+
+  always_ff @(posedge clk_quiet or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_count <= 9'd0;
+    end else begin
+      quiet_count <= quiet_count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk_up or negedge rst_n) begin
+    if (!rst_n) begin
+      far_period_up <= 1'b0;
+      fence_up      <= 4'd0;
+    end else begin
+      far_period_up <= far_period;
+      fence_up      <= fence_count;
+    end
+  end
+
+  always_ff @(posedge clk_link_count or negedge rst_n) begin
+    if (!rst_n) begin
+      link_count <= 4'd0;
+    end else begin
+      link_count <= link_count + 4'd1;
     end
   end
 
@@ -365,27 +395,40 @@ module sf_tx #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Head and spare words, gated by their loads. Both loads come from
+  // transmit-clock flops, the FIFO's registered valid included.
+  logic head_load;
+  logic clk_head;
+  logic clk_spare;
+
+  assign head_load = head_from_spare || head_from_fifo;
+
+  clock_gate u_gate_head  (.clk(clk), .enable(head_load),       .scan_en(scan_en), .gclk(clk_head));
+  clock_gate u_gate_spare (.clk(clk), .enable(spare_from_fifo), .scan_en(scan_en), .gclk(clk_spare));
+
+  always_ff @(posedge clk_head) begin
     if (head_from_spare) begin
       head_word    <= spare_word;
       head_marker  <= spare_marker;
       head_has_end <= spare_has_end;
       head_has_eep <= spare_has_eep;
-    end else if (head_from_fifo) begin
+    end else begin
       head_word    <= txf_data;
       head_marker  <= incoming_marker;
       head_has_end <= incoming_has_end;
       head_has_eep <= incoming_has_eep;
     end
+  end
 
-    if (spare_from_fifo) begin
-      spare_word    <= txf_data;
-      spare_marker  <= incoming_marker;
-      spare_has_end <= incoming_has_end;
-      spare_has_eep <= incoming_has_eep;
-    end
+  always_ff @(posedge clk_spare) begin
+    spare_word    <= txf_data;
+    spare_marker  <= incoming_marker;
+    spare_has_end <= incoming_has_end;
+    spare_has_eep <= incoming_has_eep;
+  end
 
-    // K flags are kept only for the last word of a frame
+  // K flags are kept only for the last word of a frame
+  always_ff @(posedge clk) begin
     if (load && rst_n) begin
       assert (txf_data[39] || txf_data[35:32] == 4'd0);
     end
@@ -417,22 +460,39 @@ module sf_tx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_write || flush_write) begin
-      write_address <= {fill_slot, fill_count[5:0]};
-      write_data    <= flush_write ? {8'h00, CODE_EEP, CODE_FILL, CODE_FILL} : head_data;
-    end
+  logic write_load;
+  logic clk_write;
+
+  assign write_load = pop_write || flush_write;
+
+  clock_gate u_gate_write (.clk(clk), .enable(write_load), .scan_en(scan_en), .gclk(clk_write));
+
+  always_ff @(posedge clk_write) begin
+    write_address <= {fill_slot, fill_count[5:0]};
+    write_data    <= flush_write ? {8'h00, CODE_EEP, CODE_FILL, CODE_FILL} : head_data;
   end
 
-  // Slot records
-  always_ff @(posedge clk) begin
-    if (pop_write && !fill_active) begin
-      slot_vc[fill_slot] <= head_vc;
-    end
-    if (fill_last) begin
-      slot_last[fill_slot] <= fill_count[5:0];
-      slot_k[fill_slot]    <= flush_write ? 4'b1110 : head_k;
-      slot_eep[fill_slot]  <= flush_write || head_has_eep;
+  // Slot records, one gate per slot
+  logic slot_start;
+  logic [7:0] slot_load;
+  logic [7:0] clk_slot;
+
+  assign slot_start = pop_write && !fill_active;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    assign slot_load[slot] = (slot_start || fill_last) && (fill_slot == 3'(slot));
+
+    clock_gate u_gate (.clk(clk), .enable(slot_load[slot]), .scan_en(scan_en), .gclk(clk_slot[slot]));
+
+    always_ff @(posedge clk_slot[slot]) begin
+      if (slot_start) begin
+        slot_vc[slot] <= head_vc;
+      end
+      if (fill_last) begin
+        slot_last[slot] <= fill_count[5:0];
+        slot_k[slot]    <= flush_write ? 4'b1110 : head_k;
+        slot_eep[slot]  <= flush_write || head_has_eep;
+      end
     end
   end
 
@@ -450,26 +510,49 @@ module sf_tx #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fill_seq_load;
+  logic fill_count_load;
+  logic fill_vc_load;
+  logic clk_fill_seq;
+  logic clk_fill_count;
+  logic clk_fill_vc;
+
+  assign fill_seq_load   = link_clear || fill_last;
+  assign fill_count_load = link_clear || fill_last || pop_write;
+  assign fill_vc_load    = !link_clear && !fill_last && slot_start;
+
+  clock_gate u_gate_fill_seq   (.clk(clk), .enable(fill_seq_load),   .scan_en(scan_en), .gclk(clk_fill_seq));
+  clock_gate u_gate_fill_count (.clk(clk), .enable(fill_count_load), .scan_en(scan_en), .gclk(clk_fill_count));
+  clock_gate u_gate_fill_vc    (.clk(clk), .enable(fill_vc_load),    .scan_en(scan_en), .gclk(clk_fill_vc));
+
+  always_ff @(posedge clk_fill_seq or negedge rst_n) begin
     if (!rst_n) begin
-      fill_seq    <= 8'd0;
-      fill_active <= 1'b0;
-      fill_count  <= 7'd0;
-      fill_vc     <= 3'd0;
+      fill_seq <= 8'd0;
     end else if (link_clear) begin
-      fill_seq    <= 8'd0;
+      fill_seq <= 8'd0;
+    end else begin
+      fill_seq <= fill_seq_following;
+    end
+  end
+
+  always_ff @(posedge clk_fill_count or negedge rst_n) begin
+    if (!rst_n) begin
       fill_active <= 1'b0;
       fill_count  <= 7'd0;
-    end else if (fill_last) begin
-      fill_seq    <= fill_seq_following;
+    end else if (link_clear || fill_last) begin
       fill_active <= 1'b0;
       fill_count  <= 7'd0;
-    end else if (pop_write) begin
+    end else begin
       fill_active <= 1'b1;
       fill_count  <= fill_count + 7'd1;
-      if (!fill_active) begin
-        fill_vc <= head_vc;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_fill_vc or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_vc <= 3'd0;
+    end else begin
+      fill_vc <= head_vc;
     end
   end
 
@@ -496,25 +579,42 @@ module sf_tx #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic open_load;
+  logic clk_open;
+
+  assign open_load = link_clear || close_event;
+
+  clock_gate u_gate_open (.clk(clk), .enable(open_load), .scan_en(scan_en), .gclk(clk_open));
+
+  always_ff @(posedge clk_open or negedge rst_n) begin
     if (!rst_n) begin
       open_flags <= '0;
-      for (int vc = 0; vc < NUM_VC; vc++) begin
-        started[vc] <= 8'd0;
-      end
     end else if (link_clear) begin
       open_flags <= '0;
-      for (int vc = 0; vc < NUM_VC; vc++) begin
-        started[vc] <= 8'd0;
-      end
     end else begin
       for (int vc = 0; vc < NUM_VC; vc++) begin
-        if (start_event && start_vc == 3'(vc)) begin
-          started[vc] <= started[vc] + 8'd1;
-        end
-        if (close_event && close_vc == 3'(vc)) begin
+        if (close_vc == 3'(vc)) begin
           open_flags[vc] <= close_open;
         end
+      end
+    end
+  end
+
+  for (genvar vc = 0; vc < NUM_VC; vc++) begin : g_started
+    logic started_load;
+    logic clk_started;
+
+    assign started_load = link_clear || (start_event && start_vc == 3'(vc));
+
+    clock_gate u_gate (.clk(clk), .enable(started_load), .scan_en(scan_en), .gclk(clk_started));
+
+    always_ff @(posedge clk_started or negedge rst_n) begin
+      if (!rst_n) begin
+        started[vc] <= 8'd0;
+      end else if (link_clear) begin
+        started[vc] <= 8'd0;
+      end else begin
+        started[vc] <= started[vc] + 8'd1;
       end
     end
   end
@@ -592,20 +692,31 @@ module sf_tx #(
     end
   end
 
+  logic base_load;
+  logic clk_base;
+
+  assign base_load = link_clear || ack_move_q;
+
+  clock_gate u_gate_base (.clk(clk), .enable(base_load), .scan_en(scan_en), .gclk(clk_base));
+
+  always_ff @(posedge clk_base or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_base <= 8'd0;
+    end else if (link_clear) begin
+      ack_base <= 8'd0;
+    end else begin
+      ack_base <= ack_target_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack_base       <= 8'd0;
       goback_pending <= 1'b0;
       timeout_count  <= 9'd0;
     end else if (link_clear) begin
-      ack_base       <= 8'd0;
       goback_pending <= 1'b0;
       timeout_count  <= 9'd0;
     end else begin
-      if (ack_move_q) begin
-        ack_base <= ack_target_q;
-      end
-
       if (base_moved_q || ack_base == new_seq || goback_apply || !link_up) begin
         timeout_count <= 9'd0;
       end else if (!drained_q) begin
@@ -787,12 +898,19 @@ module sf_tx #(
   assign lrst_up_due     = control_live && far_lrst && (lrst_up_hold == 6'd0);
   assign control_lrst_up = lrst_up_due && !(frame_waiting_q && gap_ack_sent);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic lrst_up_load;
+  logic clk_lrst_up;
+
+  assign lrst_up_load = take_lrst_up || (lrst_up_hold != 6'd0);
+
+  clock_gate u_gate_lrst_up (.clk(clk), .enable(lrst_up_load), .scan_en(scan_en), .gclk(clk_lrst_up));
+
+  always_ff @(posedge clk_lrst_up or negedge rst_n) begin
     if (!rst_n) begin
       lrst_up_hold <= 6'd0;
     end else if (take_lrst_up) begin
       lrst_up_hold <= 6'(LRST_UP_CYCLES - 1);
-    end else if (lrst_up_hold != 6'd0) begin
+    end else begin
       lrst_up_hold <= lrst_up_hold - 6'd1;
     end
   end
@@ -877,52 +995,78 @@ module sf_tx #(
   end
 
   // Send position
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic send_seq_load;
+  logic new_seq_load;
+  logic send_index_load;
+  logic clk_send_seq;
+  logic clk_new_seq;
+  logic clk_send_index;
+
+  assign send_seq_load   = link_clear || goback_apply || take_edf;
+  assign new_seq_load    = link_clear || send_first_q;
+  assign send_index_load = link_clear || take_sdf || take_data;
+
+  clock_gate u_gate_send_seq   (.clk(clk), .enable(send_seq_load),   .scan_en(scan_en), .gclk(clk_send_seq));
+  clock_gate u_gate_new_seq    (.clk(clk), .enable(new_seq_load),    .scan_en(scan_en), .gclk(clk_new_seq));
+  clock_gate u_gate_send_index (.clk(clk), .enable(send_index_load), .scan_en(scan_en), .gclk(clk_send_index));
+
+  always_ff @(posedge clk_send_seq or negedge rst_n) begin
     if (!rst_n) begin
-      send_seq        <= 8'd0;
-      new_seq         <= 8'd0;
-      send_in_frame   <= 1'b0;
+      send_seq <= 8'd0;
+    end else if (link_clear) begin
+      send_seq <= 8'd0;
+    end else if (take_edf) begin
+      send_seq <= send_seq + 8'd1;
+    end else begin
+      send_seq <= ack_base_next;
+    end
+  end
+
+  // A frame sent for the first time counts one cycle after its SDF. No
+  // decision in that cycle uses new_seq, because the frame holds the lane.
+  always_ff @(posedge clk_new_seq or negedge rst_n) begin
+    if (!rst_n) begin
+      new_seq <= 8'd0;
+    end else if (link_clear) begin
+      new_seq <= 8'd0;
+    end else begin
+      new_seq <= new_seq + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk_send_index or negedge rst_n) begin
+    if (!rst_n) begin
       send_index      <= 7'd0;
       send_words_done <= 1'b0;
+    end else if (link_clear || take_sdf) begin
+      send_index      <= 7'd0;
+      send_words_done <= 1'b0;
+    end else begin
+      send_index      <= send_index + 7'd1;
+      if (send_last_word) begin
+        send_words_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_in_frame   <= 1'b0;
       send_retransmit <= 1'b0;
       gap_ack_sent    <= 1'b0;
       gap_fct_sent    <= 1'b0;
     end else if (link_clear) begin
-      send_seq        <= 8'd0;
-      new_seq         <= 8'd0;
       send_in_frame   <= 1'b0;
-      send_index      <= 7'd0;
-      send_words_done <= 1'b0;
       gap_ack_sent    <= 1'b0;
       gap_fct_sent    <= 1'b0;
     end else begin
-      if (goback_apply) begin
-        send_seq <= ack_base_next;
-      end
-
       if (take_sdf) begin
         send_in_frame   <= 1'b1;
-        send_index      <= 7'd0;
-        send_words_done <= 1'b0;
         send_retransmit <= retransmit_ready;
-      end
-
-      // A frame sent for the first time counts one cycle after its SDF. No
-      // decision in that cycle uses new_seq, because the frame holds the lane.
-      if (send_first_q) begin
-        new_seq <= new_seq + 8'd1;
-      end
-
-      if (take_data) begin
-        send_index <= send_index + 7'd1;
-        if (send_last_word) begin
-          send_words_done <= 1'b1;
-        end
       end
 
       if (take_edf) begin
         send_in_frame <= 1'b0;
-        send_seq      <= send_seq + 8'd1;
         gap_ack_sent  <= 1'b0;
         gap_fct_sent  <= 1'b0;
       end
@@ -938,21 +1082,35 @@ module sf_tx #(
   end
 
   // Counters, cleared by the sftx reset only
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_frames;
+  logic clk_eeps;
+  logic clk_retransmits;
+
+  clock_gate u_gate_frames      (.clk(clk), .enable(edf_first_q), .scan_en(scan_en), .gclk(clk_frames));
+  clock_gate u_gate_eeps        (.clk(clk), .enable(edf_eep_q),   .scan_en(scan_en), .gclk(clk_eeps));
+  clock_gate u_gate_retransmits (.clk(clk), .enable(edf_again_q), .scan_en(scan_en), .gclk(clk_retransmits));
+
+  always_ff @(posedge clk_frames or negedge rst_n) begin
     if (!rst_n) begin
       frames_sent <= 16'd0;
-      eep_sent    <= 16'd0;
+    end else begin
+      frames_sent <= frames_sent + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_eeps or negedge rst_n) begin
+    if (!rst_n) begin
+      eep_sent <= 16'd0;
+    end else begin
+      eep_sent <= eep_sent + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_retransmits or negedge rst_n) begin
+    if (!rst_n) begin
       retransmits <= 16'd0;
     end else begin
-      if (edf_first_q) begin
-        frames_sent <= frames_sent + 16'd1;
-      end
-      if (edf_eep_q) begin
-        eep_sent <= eep_sent + 16'd1;
-      end
-      if (edf_again_q) begin
-        retransmits <= retransmits + 16'd1;
-      end
+      retransmits <= retransmits + 16'd1;
     end
   end
 
@@ -961,23 +1119,14 @@ module sf_tx #(
     if (!rst_n) begin
       ret_nack_seen_q   <= 1'b0;
       ret_resend_seen_q <= 1'b0;
-      ack_sent          <= 8'hFF;
       ack_force         <= 1'b0;
       fct_force         <= '0;
       fct_pointer       <= 3'd0;
-      refresh_count     <= 10'd0;
-      for (int vc = 0; vc < NUM_VC; vc++) begin
-        limit_sent[vc] <= 8'd0;
-      end
     end else begin
       ret_resend_seen_q <= ret_resend_toggle;
 
       if (!control_live || take_nack) begin
         ret_nack_seen_q <= ret_nack_toggle;
-      end
-
-      if (link_up && !drained_q) begin
-        refresh_count <= refresh_count + 10'd1;
       end
 
       // Entering UP makes the ACK and every FCT due
@@ -991,21 +1140,59 @@ module sf_tx #(
         ack_force <= 1'b0;
       end
 
-      if (take_ack || take_nack) begin
-        ack_sent <= ret_ack_seq;
-      end
-
       for (int vc = 0; vc < NUM_VC; vc++) begin
-        if (take_fct && fct_vc == 3'(vc)) begin
-          limit_sent[vc] <= fct_limit;
-          if (!(resend_event || refresh)) begin
-            fct_force[vc] <= 1'b0;
-          end
+        if (take_fct && fct_vc == 3'(vc) && !(resend_event || refresh)) begin
+          fct_force[vc] <= 1'b0;
         end
       end
 
       if (take_fct) begin
         fct_pointer <= (fct_vc == 3'(NUM_VC - 1)) ? 3'd0 : fct_vc + 3'd1;
+      end
+    end
+  end
+
+  // Values sent and the refresh count, gated by their loads
+  logic ack_sent_load;
+  logic refresh_load;
+  logic clk_ack_sent;
+  logic clk_refresh;
+
+  assign ack_sent_load = take_ack || take_nack;
+  assign refresh_load  = link_up && !drained_q;
+
+  clock_gate u_gate_ack_sent (.clk(clk), .enable(ack_sent_load), .scan_en(scan_en), .gclk(clk_ack_sent));
+  clock_gate u_gate_refresh  (.clk(clk), .enable(refresh_load),  .scan_en(scan_en), .gclk(clk_refresh));
+
+  always_ff @(posedge clk_ack_sent or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_sent <= 8'hFF;
+    end else begin
+      ack_sent <= ret_ack_seq;
+    end
+  end
+
+  always_ff @(posedge clk_refresh or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_count <= 10'd0;
+    end else begin
+      refresh_count <= refresh_count + 10'd1;
+    end
+  end
+
+  for (genvar vc = 0; vc < NUM_VC; vc++) begin : g_limit_sent
+    logic limit_load;
+    logic clk_limit;
+
+    assign limit_load = take_fct && (fct_vc == 3'(vc));
+
+    clock_gate u_gate (.clk(clk), .enable(limit_load), .scan_en(scan_en), .gclk(clk_limit));
+
+    always_ff @(posedge clk_limit or negedge rst_n) begin
+      if (!rst_n) begin
+        limit_sent[vc] <= 8'd0;
+      end else begin
+        limit_sent[vc] <= fct_limit;
       end
     end
   end
@@ -1170,17 +1357,28 @@ module sf_tx #(
       word_data   <= {CODE_IDLE, IDLE_BYTE, IDLE_BYTE, IDLE_BYTE};
       word_flip   <= 4'b0001;
       word_busy_q <= 1'b0;
-      crc         <= 16'hFFFF;
     end else begin
       word_k      <= word_k_next;
       word_data   <= word_data_next;
       word_flip   <= word_flip_next;
       word_busy_q <= (data_kind_q != OP_IDLE);
-      if (data_kind_q == OP_SDF) begin
-        crc <= 16'hFFFF;
-      end else if (data_kind_q == OP_DATA) begin
-        crc <= crc_next;
-      end
+    end
+  end
+
+  logic crc_load;
+  logic clk_crc;
+
+  assign crc_load = (data_kind_q == OP_SDF) || (data_kind_q == OP_DATA);
+
+  clock_gate u_gate_crc (.clk(clk), .enable(crc_load), .scan_en(scan_en), .gclk(clk_crc));
+
+  always_ff @(posedge clk_crc or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= 16'hFFFF;
+    end else if (data_kind_q == OP_SDF) begin
+      crc <= 16'hFFFF;
+    end else begin
+      crc <= crc_next;
     end
   end
 

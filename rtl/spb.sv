@@ -620,6 +620,7 @@ module spb #(
   sf_tx #(.NUM_VC(NUM_VC)) u_sf_tx (
     .clk          (clk_sftx_gated),
     .rst_n        (sftx_rst_n[0]),
+    .scan_en      (scan_en),
     .txf_valid    (txf_valid),
     .txf_data     (txf_data),
     .txf_ready    (txf_ready),

@@ -745,9 +745,9 @@ The models use smaller sizes than the design, which still let requests collide, 
 | channels                    | ``NUM_VC``          | 1 or 2        | not modelled        |
 +-----------------------------+---------------------+---------------+---------------------+
 
-Each counterexample that the words model found while the rules were written forced a rule. CE-1 to
-CE-6 are repeated as directed cases of the bench run ``protocol``, and CE-7 to CE-11 are not yet.
-The table lists them.
+Each counterexample that the words model found while the rules were written forced a rule. Every
+one of them, CE-1 to CE-11, is repeated as a directed case of the bench run ``protocol``, which
+drives the far end into the situation at the ports and checks the rule. The table lists them.
 
 +-------+-----------------------------------------------------+------------------------------------+
 | No.   | Case                                                | Rule                               |

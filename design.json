@@ -62,7 +62,8 @@
       "+test=packets",
       "+test=link_errors",
       "+test=clock_stops",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=reset_pulses"
     ]
   },
   "spec": "doc/specification.rst",

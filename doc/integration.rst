@@ -27,8 +27,12 @@ reset.
 1.2 Resets in operation
 -----------------------
 
-Any reset may be asserted at any time and for any length, in mid-traffic included, and the effect of
-each is given in the SPB Specification, section 3.3. A core reset does not cut the lane. A reset of
+Any reset may be asserted at any time, in mid-traffic included, and the effect of each is given in
+the SPB Specification, section 3.3. Each reset pin must stay low for at least one period of its own
+domain's clock, as the SPB Specification, section 3.1, derives: ``rst_core_n`` 12.8 ns (clk_core),
+``rst_sftx_n`` 12.8 ns (clk_sftx), ``rst_sfrx_n`` 12.8 ns (clk_sfrx), ``rst_spw_n`` 20 ns (clk_spw)
+and ``hresetn`` 25 ns (hclk). No clock edge needs to fall inside the pulse, and a longer pulse has
+no upper limit. A core reset does not cut the lane. A reset of
 either lane direction restarts the lane through the link-reset handshake. The chip must observe one
 rule. When ``rst_spw_n`` and ``rst_core_n`` are asserted together, the SpaceWire codecs must be
 reset with them or hold no packet open, because that combination clears the in-packet flags that

@@ -252,6 +252,42 @@ released on a clk_core edge, through a reset synchronizer that stretches a short
 synchronizer and a reset pipeline. It asserts after the second clk_core edge that sees either lane
 pin low, releases after the fifth edge that sees both high, and needs clk_core to run.
 
+Every reset pin reaches flip-flops only at their asynchronous clears, in the reset synchronizers of
+the table above and in the gray-count and pipeline synchronizers of the loss-of-signal monitor. A
+cleared synchronizer holds its reset until the third rising edge that sees the pin high, whatever
+the width of the pulse, so no clock edge needs to fall inside it. The bound comes from the clear
+input of these flip-flops, whose minimum low pulse in the kit's slow corner is 0.37 ns for a sharp
+edge and 4.2 ns for a 2.5 ns slew. Each pin is therefore specified with a minimum low time of one
+period of its own domain's clock, which covers that bound with margin for the narrowing of the pulse
+on its way to the flip-flops. The table gives the minimum of each pin.
+
++----------------+-----------+---------------+----------------------------------------------------+
+| Pin            | Clock     | Minimum low   | Synchronizers cleared, by clock                    |
+|                |           | time          |                                                    |
++================+===========+===============+====================================================+
+| ``rst_core_n`` | clk_core  | 1 cycle,      | core (clk_core), SpaceWire ready (clk_spw)         |
+|                |           | 12.8 ns       |                                                    |
++----------------+-----------+---------------+----------------------------------------------------+
+| ``rst_sftx_n`` | clk_sftx  | 1 cycle,      | sftx (clk_sftx), link (clk_core), loss-of-signal   |
+|                |           | 12.8 ns       | gray count (clk_sfrx)                              |
++----------------+-----------+---------------+----------------------------------------------------+
+| ``rst_sfrx_n`` | clk_sfrx  | 1 cycle,      | sfrx and loss-of-signal pipeline (clk_sfrx), link  |
+|                |           | 12.8 ns       | (clk_core), loss-of-signal gray count (clk_sfrx)   |
++----------------+-----------+---------------+----------------------------------------------------+
+| ``rst_spw_n``  | clk_spw   | 1 cycle,      | spw and SpaceWire ready (clk_spw)                  |
+|                |           | 20 ns         |                                                    |
++----------------+-----------+---------------+----------------------------------------------------+
+| ``hresetn``    | hclk      | 1 cycle,      | hclk (hclk)                                        |
+|                |           | 25 ns         |                                                    |
++----------------+-----------+---------------+----------------------------------------------------+
+
+The in-packet flags and the return-frame flag are cleared only while two pins are low together, and
+that overlap must last one period of the flag's clock (clk_spw and clk_sfrx). A pulse of the minimum
+width has the effects of section 3.3. The domain leaves reset on the third rising edge after the pin
+rises, and the link reset lasts from the second clk_core edge after the pin falls to the fifth after
+it rises. The bench run ``reset_pulses`` applies each pin for exactly one cycle, alone and in
+mid-traffic, with an access in the first cycle after the domain leaves reset.
+
 3.2 Resets at crossings
 -----------------------
 

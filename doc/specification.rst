@@ -484,6 +484,10 @@ no control word either, and changing ACK values cannot hold the drain off.
 An event that reaches a stopped domain from another domain waits on the other side until the gate
 opens. A core reset while clk_sftx is stopped flushes the core side of the transmit FIFO at once.
 The transmitter ends the cut frame, and the scheduler sends the closing frames, after the restart.
+A core reset while clk_spw is stopped reaches the ingress units through the flush of their FIFOs
+after the restart, even when clk_spw was also stopped at the pin. Each unit that was inside a packet
+then drops the remainder and counts it in CUT_PKT[p], and each packet that the reset cut on the lane
+is closed by a counted EEP, as section 3.4 gives.
 ACK values and return credit limits that change while clk_sftx is stopped are state, and the newest
 values are sent after the restart. While hclk is stopped the responder answers each AHB transfer
 with ERROR. While clk_spw is stopped ``spwN_ready`` stays 0.

@@ -256,6 +256,42 @@ released on a clk_core edge, through a reset synchronizer that stretches a short
 synchronizer and a reset pipeline. It asserts after the second clk_core edge that sees either lane
 pin low, releases after the fifth edge that sees both high, and needs clk_core to run.
 
+Every reset pin reaches flip-flops only at their asynchronous clears, in the reset synchronizers of
+the table above and in the gray-count and pipeline synchronizers of the loss-of-signal monitor. A
+cleared synchronizer holds its reset until the third rising edge that sees the pin high, whatever
+the width of the pulse, so no clock edge needs to fall inside it. The bound comes from the clear
+input of these flip-flops, whose minimum low pulse in the kit's slow corner is 0.37 ns for a sharp
+edge and 4.2 ns for a 2.5 ns slew. Each pin is therefore specified with a minimum low time of one
+period of its own domain's clock, which covers that bound with margin for the narrowing of the pulse
+on its way to the flip-flops. The table gives the minimum of each pin.
+
++----------------+-----------+---------------+----------------------------------------------------+
+| Pin            | Clock     | Minimum low   | Synchronizers cleared, by clock                    |
+|                |           | time          |                                                    |
++================+===========+===============+====================================================+
+| ``rst_core_n`` | clk_core  | 1 cycle,      | core (clk_core), SpaceWire ready (clk_spw)         |
+|                |           | 12.8 ns       |                                                    |
++----------------+-----------+---------------+----------------------------------------------------+
+| ``rst_sftx_n`` | clk_sftx  | 1 cycle,      | sftx (clk_sftx), link (clk_core), loss-of-signal   |
+|                |           | 12.8 ns       | gray count (clk_sfrx)                              |
++----------------+-----------+---------------+----------------------------------------------------+
+| ``rst_sfrx_n`` | clk_sfrx  | 1 cycle,      | sfrx and loss-of-signal pipeline (clk_sfrx), link  |
+|                |           | 12.8 ns       | (clk_core), loss-of-signal gray count (clk_sfrx)   |
++----------------+-----------+---------------+----------------------------------------------------+
+| ``rst_spw_n``  | clk_spw   | 1 cycle,      | spw and SpaceWire ready (clk_spw)                  |
+|                |           | 20 ns         |                                                    |
++----------------+-----------+---------------+----------------------------------------------------+
+| ``hresetn``    | hclk      | 1 cycle,      | hclk (hclk)                                        |
+|                |           | 25 ns         |                                                    |
++----------------+-----------+---------------+----------------------------------------------------+
+
+The in-packet flags and the return-frame flag are cleared only while two pins are low together, and
+that overlap must last one period of the flag's clock (clk_spw and clk_sfrx). A pulse of the minimum
+width has the effects of section 3.3. The domain leaves reset on the third rising edge after the pin
+rises, and the link reset lasts from the second clk_core edge after the pin falls to the fifth after
+it rises. The bench run ``reset_pulses`` applies each pin for exactly one cycle, alone and in
+mid-traffic, with an access in the first cycle after the domain leaves reset.
+
 3.2 Resets at crossings
 -----------------------
 
@@ -452,6 +488,10 @@ no control word either, and changing ACK values cannot hold the drain off.
 An event that reaches a stopped domain from another domain waits on the other side until the gate
 opens. A core reset while clk_sftx is stopped flushes the core side of the transmit FIFO at once.
 The transmitter ends the cut frame, and the scheduler sends the closing frames, after the restart.
+A core reset while clk_spw is stopped reaches the ingress units through the flush of their FIFOs
+after the restart, even when clk_spw was also stopped at the pin. Each unit that was inside a packet
+then drops the remainder and counts it in CUT_PKT[p], and each packet that the reset cut on the lane
+is closed by a counted EEP, as section 3.4 gives.
 ACK values and return credit limits that change while clk_sftx is stopped are state, and the newest
 values are sent after the restart. While hclk is stopped the responder answers each AHB transfer
 with ERROR. While clk_spw is stopped ``spwN_ready`` stays 0.
@@ -749,9 +789,9 @@ The models use smaller sizes than the design, which still let requests collide, 
 | channels                    | ``NUM_VC``          | 1 or 2        | not modelled        |
 +-----------------------------+---------------------+---------------+---------------------+
 
-Each counterexample that the words model found while the rules were written forced a rule. CE-1 to
-CE-6 are repeated as directed cases of the bench run ``protocol``, and CE-7 to CE-11 are not yet.
-The table lists them.
+Each counterexample that the words model found while the rules were written forced a rule. Every
+one of them, CE-1 to CE-11, is repeated as a directed case of the bench run ``protocol``, which
+drives the far end into the situation at the ports and checks the rule. The table lists them.
 
 +-------+-----------------------------------------------------+------------------------------------+
 | No.   | Case                                                | Rule                               |

@@ -24,6 +24,7 @@ Run  Record                   Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 13   ``views_readback.rst``   views    +3.44     -         +0.12      -               -        -
 14   ``sram_slew.rst``        finish   +2.60     0.00      +0.11      0               0        413,280
 15   ``one_fct_per_gap.rst``  dplace   +2.95     0.00      +0.17      0.099 (placer)  not run  378,825
+16   ``bench_cases.rst``      bench    -         -         -          -               -        -
 ===  =======================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -36,4 +37,4 @@ markers on the routed design. Runs 4, 5, 7, 8, 9, 10 and 14 are read on extracte
 are whole sign-off runs: their slack is sign-off's at ss (hold at ff) and their DRC count is the
 kit's deck on the GDS. Runs 6 and 15 end at detailed placement and are read like run 1.
 Run 13 reads the hand-off views back at every corner. Its slacks are those of the read-back
-sessions, and a dash marks a figure that was not read.
+sessions, and a dash marks a figure that was not read. Run 16 ran the testbench on the RTL only.

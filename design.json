@@ -62,8 +62,7 @@
       "+test=packets",
       "+test=link_errors",
       "+test=clock_stops",
-      "+test=protocol",
-      "+test=reset_pulses"
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

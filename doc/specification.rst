@@ -289,8 +289,8 @@ The in-packet flags and the return-frame flag are cleared only while two pins ar
 that overlap must last one period of the flag's clock (clk_spw and clk_sfrx). A pulse of the minimum
 width has the effects of section 3.3. The domain leaves reset on the third rising edge after the pin
 rises, and the link reset lasts from the second clk_core edge after the pin falls to the fifth after
-it rises. The bench run ``reset_pulses`` applies each pin for exactly one cycle, alone and in
-mid-traffic, with an access in the first cycle after the domain leaves reset.
+it rises. The second part of the bench run ``reset_sfrx`` applies each pin for exactly one cycle,
+alone and in mid-traffic, with an access in the first cycle after the domain leaves reset.
 
 3.2 Resets at crossings
 -----------------------

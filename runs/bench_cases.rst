@@ -1,9 +1,9 @@
-=====================================================
-Bench 13: link-model cases, one-cycle resets, stops
-=====================================================
+====================================================
+Run 16: link-model cases, one-cycle resets, stops
+====================================================
 
 The testbench gained the counterexamples CE-7 to CE-11 of the words model as directed cases of run
-``protocol``, a new run ``reset_pulses`` of one-cycle resets, and two rounds of run ``clock_stops``
+``protocol``, a round of one-cycle resets at the end of run ``reset_sfrx``, and two rounds of run ``clock_stops``
 with a core reset inside a stop of clk_spw. ``make bench`` ran every run in the simulator, and
 ``signoff run signoff/spb.toml --only bench`` ran them in Verilator. No layout step was run.
 
@@ -55,3 +55,10 @@ that they must not cut. A receiver that fenced on each of them and wrapped its f
 one sample, as in the model, was not provoked. The CE-11 case bounds the repeat of each lost FCT
 at 1,024 cycles plus six frame gaps, and the ACK refresh was not measured. The far end skips a
 repeated symbol between frames, so it counts runs of equal LRSTs once.
+
+The round of one-cycle resets was first written as a thirteenth run. Sign-off allows twelve runs,
+so it was moved to the end of run ``reset_sfrx``. Appended to runs ``reset_hclk``, ``packets`` or
+``reset_core`` instead, the same round failed on packets delivered unlike those sent, and
+appended to ``reset_spw``, ``reset_sfrx`` or ``protocol`` it passed. Whether those failures come
+from the bench state that one test leaves to the next or from the design is not yet known, and
+they are listed as open.

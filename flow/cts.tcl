@@ -23,7 +23,7 @@ set core  [$block getCoreArea]
 # free-running registers at the pin against the gated branch.
 set_cts_config -skip_nets $TRUNK_CLOCK
 clock_tree_synthesis -max_skew $CTS_MAX_SKEW -sink_clustering_size $CTS_CLUSTER_SIZE \
-    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER -apply_ndr none
+    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER -apply_ndr none -buf_list $CTS_BUFFERS
 
 # ----------------------------------------------------------------------------
 # clk_core trunk
@@ -113,7 +113,8 @@ foreach cell $trunk_cells {
 }
 
 clock_tree_synthesis -clk_nets [$trunk_net getName] -max_skew $CTS_MAX_SKEW \
-    -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER -apply_ndr none
+    -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER -apply_ndr none \
+    -buf_list $CTS_BUFFERS
 report_cts
 
 # ----------------------------------------------------------------------------

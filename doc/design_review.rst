@@ -241,10 +241,13 @@ fires at the first clk_sftx edge, on a state that its reset has not yet set.
 |                       | stopped inside a core reset                       |                      |
 +-----------------------+---------------------------------------------------+----------------------+
 | ``+test=reset_sftx``  | transmit lane reset alone in mid-frame, first     | passes               |
-|                       | access after it                                   |                      |
+|                       | access after it, from a random start state        |                      |
 +-----------------------+---------------------------------------------------+----------------------+
 | ``+test=reset_sfrx``  | receive lane reset alone during a return frame,   | passes               |
-|                       | losses of signal with FCTs and ACKs in flight     |                      |
+|                       | losses of signal with FCTs and ACKs in flight,    |                      |
+|                       | then every reset pin pulsed for its minimum width |                      |
+|                       | alone and in mid-traffic, with an access in the   |                      |
+|                       | first cycle after each                            |                      |
 +-----------------------+---------------------------------------------------+----------------------+
 | ``+test=reset_spw``   | SpaceWire reset alone in mid-packet with an inner | passes               |
 |                       | packet in the remainder                           |                      |
@@ -265,7 +268,7 @@ fires at the first clk_sftx edge, on a state that its reset has not yet set.
 | ``+test=protocol``    | the link-reset handshake against a far end that   | passes               |
 |                       | follows the same rules, lost ACKs, resets of both |                      |
 |                       | ends and of the far end alone, lost LRSTs,        |                      |
-|                       | counterexamples CE-1 to CE-6 of the link model    |                      |
+|                       | counterexamples CE-1 to CE-11 of the link model   |                      |
 +-----------------------+---------------------------------------------------+----------------------+
 
 3 Flow and sign-off checks

@@ -59,6 +59,11 @@ repeated symbol between frames, so it counts runs of equal LRSTs once.
 The round of one-cycle resets was first written as a thirteenth run. Sign-off allows twelve runs,
 so it was moved to the end of run ``reset_sfrx``. Appended to runs ``reset_hclk``, ``packets`` or
 ``reset_core`` instead, the same round failed on packets delivered unlike those sent, and
-appended to ``reset_spw``, ``reset_sfrx`` or ``protocol`` it passed. Whether those failures come
-from the bench state that one test leaves to the next or from the design is not yet known, and
-they are listed as open.
+appended to ``reset_spw``, ``reset_sfrx`` or ``protocol`` it passed. Traces of those runs showed
+that every failure came from the bench. Each test set the table's sequence counts back to their
+first values, so the second test sent APID and sequence pairs that a reset in the first test had
+left open, and the scoreboard compared the new packet with the lost one. The bytes that arrived
+matched the second test's packet exactly in every case. Two more failures came from the
+watchdog, which is an absolute time, and from ``test_reset_hclk`` expecting ``CUT_PKT`` at 0.
+The table set-up now carries the sequence counts on within a run. No packet was cut, altered or
+duplicated by the design in any of these runs.

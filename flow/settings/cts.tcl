@@ -30,10 +30,13 @@ set TRUNK_INSET          12.0
 # Tree builder
 # ----------------------------------------------------------------------------
 
-# Clock buffers only. Left to choose, the builder took plain buffers for clk_core once repair had
-# placed drivers at the SRAM pins, and its tree grew from 8 to 11 levels and from 446 to 751
-# buffers, 0.37 ns later at ss.
-set CTS_BUFFERS          {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The clock buffer and clock inverter families. Left to choose, the builder took plain buffers
+# for clk_core once repair had placed drivers at the SRAM pins (run 14), and its tree grew from 8
+# to 11 levels and from 446 to 751 cells, 0.37 ns later at ss.
+set CTS_BUFFERS          {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                          sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_1
+                          sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+                          sky130_fd_sc_hd__clkinv_16}
 # The tree's own skew, with a reserve for routing, against the 0.6 ns of each domain. At
 # 0.25 ns the builder added balancing levels that took clk_core 0.5 ns later at ss.
 set CTS_MAX_SKEW         0.4

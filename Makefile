@@ -33,7 +33,7 @@ export SYNTH_DIR       := $(BUILD)/synth
 export SYNTH_NETLIST   := $(BUILD)/synth/spb.v
 export DESIGN_HOME     := $(CURDIR)
 
-.PHONY: signoff all synth floorplan scan place stitch dplace early floorcheck equivalence model cases bench ci rtl-files power-sources \
+.PHONY: signoff all synth floorplan scan place stitch dplace early floorcheck equivalence model cases bench ci rtl-files power-sources gating-check \
         signoff-design picture versions clean FORCE
 all: dplace
 
@@ -62,6 +62,20 @@ $(STAMPS)/synth: $(SRAM_VIEWS) FORCE
 $(BUILD)/synth/spb.v: $(STAMPS)/synth
 	@mkdir -p $(BUILD)/synth $(BUILD)/logs
 	$(call SYNTH_RUN,$(BUILD)/logs/synth.log)
+
+# ----------------------------------------------------------------------------
+# Clock gates of the synthesized netlist
+# ----------------------------------------------------------------------------
+
+GATING_NETLIST    ?= $(BUILD)/synth/spb.v
+GATING_WAIVERS    := checks/clock_gating_exceptions.txt
+
+# Every enabled group of four bits or more must be gated or listed with its reason.
+gating-check: $(GATING_NETLIST)
+	@mkdir -p $(BUILD)/checks
+	@python3 checks/clock_gating.py --netlist $(GATING_NETLIST) --lib $(SLOW_LIB) $(SRAM_LIBS) \
+	    --exceptions $(GATING_WAIVERS) > $(BUILD)/checks/clock_gating.rpt; \
+	    status=$$?; cat $(BUILD)/checks/clock_gating.rpt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout stages, each from the checkpoint of the one before
@@ -142,7 +156,7 @@ rtl-files:
 	    sys.exit(0 if listed == found else f"design.json: unlisted {sorted(found - listed)}, missing {sorted(listed - found)}")'
 
 # Every step runs, whatever failed before it, and the last line counts them.
-CI_STEPS := rtl-files cases signoff-design dplace equivalence early floorcheck finish clock-check scan-check reset-check
+CI_STEPS := rtl-files cases signoff-design gating-check dplace equivalence early floorcheck finish clock-check scan-check reset-check
 
 ci:
 	@passed=0; failed=0; \

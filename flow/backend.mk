@@ -105,13 +105,13 @@ reset-check: $(RESET_NETLIST)
 	test -z "$$failed" || { echo "reset-check failed on:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# All three checks
+# All four checks
 # ----------------------------------------------------------------------------
 
 # Every check runs, whatever failed before it, and the last line counts them.
 backend-checks:
 	@passed=0; failed=0; \
-	for check in clock-check scan-check reset-check; do \
+	for check in gating-check clock-check scan-check reset-check; do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else echo "CHECK FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; \

@@ -36,7 +36,10 @@ module ahb_slave (
   output logic        req_toggle,
   output logic [22:0] req_hold,
   input  logic        ack_toggle,
-  input  logic [32:0] resp_hold
+  input  logic [32:0] resp_hold,
+
+  // test
+  input  logic        scan_en
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5350_4201;
@@ -71,6 +74,7 @@ module ahb_slave (
   logic [15:2] addr_q;
   logic [31:0] rdata_q;
   logic [31:0] rdata_next;
+  logic        rdata_load;
 
   logic [8:0]  status_seen;
   logic [31:0] status_word;
@@ -141,6 +145,7 @@ module ahb_slave (
   always_comb begin
     phase_next = phase;
     rdata_next = rdata_q;
+    rdata_load = 1'b0;
     case (phase)
       LAUNCH: begin
         if (core_run) begin
@@ -157,6 +162,7 @@ module ahb_slave (
         end else if (response_in) begin
           phase_next = IDLE;
           rdata_next = resp_hold[31:0];
+          rdata_load = 1'b1;
         end
       end
       ERROR_FIRST: begin
@@ -166,6 +172,7 @@ module ahb_slave (
         phase_next = IDLE;
         if (accept) begin
           rdata_next = '0;
+          rdata_load = 1'b1;
           if (!word_access) begin
             phase_next = ERROR_FIRST;
           end else if (core_space) begin
@@ -186,23 +193,21 @@ module ahb_slave (
     endcase
   end
 
+  logic clk_rdata;
+  logic clk_enable;
+  logic clk_request;
+
   always_ff @(posedge hclk_gated or negedge rst_n) begin
     if (!rst_n) begin
       phase       <= IDLE;
       write_q     <= 1'b0;
       addr_q      <= '0;
-      rdata_q     <= '0;
       ack_delayed <= 1'b0;
       req_toggle  <= 1'b0;
       ctrl_write  <= 1'b0;
-      port_enable <= 4'h0;
     end else begin
       phase       <= phase_next;
       ctrl_write  <= ctrl_write_next;
-      if (ctrl_write) begin
-        port_enable <= hwdata[3:0];
-      end
-      rdata_q     <= rdata_next;
       ack_delayed <= ack_seen;
       if (accept) begin
         write_q <= hwrite;
@@ -216,12 +221,49 @@ module ahb_slave (
     end
   end
 
+  // read data
+  clock_gate u_gate_rdata (
+    .clk     (hclk_gated),
+    .enable  (rdata_load),
+    .scan_en (scan_en),
+    .gclk    (clk_rdata)
+  );
+
+  always_ff @(posedge clk_rdata or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= '0;
+    end else begin
+      rdata_q <= rdata_next;
+    end
+  end
+
+  // port enables
+  clock_gate u_gate_enable (
+    .clk     (hclk_gated),
+    .enable  (ctrl_write),
+    .scan_en (scan_en),
+    .gclk    (clk_enable)
+  );
+
+  always_ff @(posedge clk_enable or negedge rst_n) begin
+    if (!rst_n) begin
+      port_enable <= 4'h0;
+    end else begin
+      port_enable <= hwdata[3:0];
+    end
+  end
+
   // Request hold has no reset, so an hclk reset never changes it under a
   // capture in clk_core.
-  always_ff @(posedge hclk_gated) begin
-    if (launch) begin
-      req_hold <= {write_q, addr_q, hwdata[7:0]};
-    end
+  clock_gate u_gate_request (
+    .clk     (hclk_gated),
+    .enable  (launch),
+    .scan_en (scan_en),
+    .gclk    (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
+    req_hold <= {write_q, addr_q, hwdata[7:0]};
   end
 
   assign drained = (phase == IDLE) | (phase == ERROR_SECOND);

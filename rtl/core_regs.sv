@@ -35,7 +35,10 @@ module core_regs #(
   output logic [10:0]         tbl_addr,
   output logic [7:0]          tbl_wdata,
   input  logic                tbl_ack,
-  input  logic [7:0]          tbl_rdata
+  input  logic [7:0]          tbl_rdata,
+
+  // test
+  input  logic                scan_en
 );
 
   typedef enum logic [1:0] {
@@ -205,29 +208,71 @@ module core_regs #(
   // Event counters
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
+  // Each counter has a gate of its own, opened by its event.
+  logic [3:0] clk_bad;
+  logic [3:0] clk_cut;
+  logic       clk_disabled;
+  logic       clk_gap;
+
+  for (genvar p = 0; p < 4; p++) begin : g_port_count
+    clock_gate u_gate_bad (
+      .clk     (clk),
+      .enable  (ev_bad[p]),
+      .scan_en (scan_en),
+      .gclk    (clk_bad[p])
+    );
+
+    clock_gate u_gate_cut (
+      .clk     (clk),
+      .enable  (ev_cut[p]),
+      .scan_en (scan_en),
+      .gclk    (clk_cut[p])
+    );
+
+    always_ff @(posedge clk_bad[p] or negedge rst_n) begin
+      if (!rst_n) begin
         bad_count[p] <= '0;
+      end else begin
+        bad_count[p] <= bad_count[p] + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk_cut[p] or negedge rst_n) begin
+      if (!rst_n) begin
         cut_count[p] <= '0;
+      end else begin
+        cut_count[p] <= cut_count[p] + 1'b1;
       end
+    end
+  end
+
+  clock_gate u_gate_disabled (
+    .clk     (clk),
+    .enable  (ev_disabled),
+    .scan_en (scan_en),
+    .gclk    (clk_disabled)
+  );
+
+  clock_gate u_gate_gap (
+    .clk     (clk),
+    .enable  (ev_seq_gap),
+    .scan_en (scan_en),
+    .gclk    (clk_gap)
+  );
+
+  always_ff @(posedge clk_disabled or negedge rst_n) begin
+    if (!rst_n) begin
       disabled_count <= '0;
-      gap_count      <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (ev_bad[p]) begin
-          bad_count[p] <= bad_count[p] + 1'b1;
-        end
-        if (ev_cut[p]) begin
-          cut_count[p] <= cut_count[p] + 1'b1;
-        end
-      end
-      if (ev_disabled) begin
-        disabled_count <= disabled_count + 1'b1;
-      end
-      if (ev_seq_gap) begin
-        gap_count <= gap_count + 1'b1;
-      end
+      disabled_count <= disabled_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_gap or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_count <= '0;
+    end else begin
+      gap_count <= gap_count + 1'b1;
     end
   end
 

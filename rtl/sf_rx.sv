@@ -9,6 +9,7 @@ module sf_rx #(
   input  logic                    rst_n,
   input  logic                    pipe_rst_n,
   input  logic                    open_rst_n,
+  input  logic                    scan_en,
 
   // Lane
   input  logic [39:0]             sf_rx_symbol,
@@ -207,7 +208,19 @@ module sf_rx #(
   assign normal_word    = is_sdf || is_edf || is_ack || is_nack || is_fct || is_data;
   assign rx_valid       = (rx_mode != RX_WAIT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic mode_load;
+  logic clk_mode;
+
+  assign mode_load = fence || (is_lrst && rx_valid) || (rx_mode == RX_FENCED && normal_word);
+
+  clock_gate u_gate_mode (
+    .clk     (clk),
+    .enable  (mode_load),
+    .scan_en (scan_en),
+    .gclk    (clk_mode)
+  );
+
+  always_ff @(posedge clk_mode or negedge rst_n) begin
     if (!rst_n) begin
       rx_mode     <= RX_WAIT;
       far_period  <= 1'b0;
@@ -268,21 +281,43 @@ module sf_rx #(
   assign fct_data  = fct_incoming ? {fence_count, fct_incoming_vc, byte2}
                                   : {fence_count, fct_waiting_vc, fct_waiting_limit[fct_waiting_vc]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fct_waiting_load;
+  logic clk_waiting;
+
+  assign fct_waiting_load = fence || fct_incoming || (fct_waiting_any && fct_ready);
+
+  clock_gate u_gate_waiting (
+    .clk     (clk),
+    .enable  (fct_waiting_load),
+    .scan_en (scan_en),
+    .gclk    (clk_waiting)
+  );
+
+  always_ff @(posedge clk_waiting or negedge rst_n) begin
     if (!rst_n) begin
       fct_waiting <= '0;
     end else if (fence) begin
       fct_waiting <= '0;
     end else if (fct_incoming) begin
       fct_waiting[fct_incoming_vc] <= !fct_ready;
-    end else if (fct_waiting_any && fct_ready) begin
+    end else begin
       fct_waiting[fct_waiting_vc] <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fct_incoming && !fct_ready) begin
-      fct_waiting_limit[fct_incoming_vc] <= byte2;
+  // one gate for each channel's waiting limit
+  for (genvar vc = 0; vc < NUM_VC; vc++) begin : g_waiting_limit
+    logic clk_limit;
+
+    clock_gate u_gate_limit (
+      .clk     (clk),
+      .enable  (fct_incoming && !fct_ready && fct_incoming_vc == 3'(vc)),
+      .scan_en (scan_en),
+      .gclk    (clk_limit)
+    );
+
+    always_ff @(posedge clk_limit) begin
+      fct_waiting_limit[vc] <= byte2;
     end
   end
 
@@ -321,9 +356,29 @@ module sf_rx #(
   assign frame_overlong = frame_data && (frame_words == 7'(MAX_WORDS));
   assign frame_sound    = held_valid && !frame_bad && (crc == {byte2, byte3});
 
+  logic frame_load;
+  logic clk_frame;
+  logic clk_held;
+
+  assign frame_load = is_sdf || frame_end || frame_cut || frame_data || (in_frame && control && !control_good);
+
   always_ff @(posedge clk or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin
-      pipe_live   <= 1'b0;
+      pipe_live <= 1'b0;
+    end else begin
+      pipe_live <= 1'b1;
+    end
+  end
+
+  clock_gate u_gate_frame (
+    .clk     (clk),
+    .enable  (frame_load),
+    .scan_en (scan_en),
+    .gclk    (clk_frame)
+  );
+
+  always_ff @(posedge clk_frame or negedge pipe_rst_n) begin
+    if (!pipe_rst_n) begin
       in_frame    <= 1'b0;
       frame_bad   <= 1'b0;
       frame_first <= 1'b0;
@@ -332,8 +387,6 @@ module sf_rx #(
       crc         <= 16'hFFFF;
       held_valid  <= 1'b0;
     end else begin
-      pipe_live <= 1'b1;
-
       if (is_sdf) begin
         in_frame    <= 1'b1;
         frame_bad   <= !word_vc_known;
@@ -361,11 +414,16 @@ module sf_rx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_data) begin
-      held_data <= word_data;
-      held_k    <= word_k;
-    end
+  clock_gate u_gate_held (
+    .clk     (clk),
+    .enable  (frame_data),
+    .scan_en (scan_en),
+    .gclk    (clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_data <= word_data;
+    held_k    <= word_k;
   end
 
   // ==========================================================================
@@ -404,44 +462,26 @@ module sf_rx #(
   assign nack_request   = frame_end && rx_valid && nack_armed && !(frame_sound && (in_order || duplicate));
   assign resend_request = frame_end && rx_valid && frame_sound && duplicate;
 
+  logic crc_error;
+  logic clk_accept;
+  logic clk_ack;
+  logic clk_frames;
+  logic clk_errors;
+
+  assign crc_error = frame_end && rx_valid && !frame_sound;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_running    <= 1'b0;
-      ret_ack_seq   <= 8'hFF;
-      expected_seq  <= 8'h00;
-      nack_armed    <= 1'b1;
-      accept_q      <= 1'b0;
-      accept_seq    <= 8'd0;
-      accept_vc     <= 3'd0;
-      for (int vc = 0; vc < NUM_VC; vc++) begin
-        ret_limit[vc] <= 8'(WINDOW_FRAMES);
-      end
+      rx_running <= 1'b0;
+      nack_armed <= 1'b1;
+      accept_q   <= 1'b0;
     end else if (fence) begin
-      accept_q     <= 1'b0;
-      rx_running   <= 1'b1;
-      ret_ack_seq  <= 8'hFF;
-      expected_seq <= 8'h00;
-      nack_armed   <= 1'b1;
-      for (int vc = 0; vc < NUM_VC; vc++) begin
-        ret_limit[vc] <= 8'(WINDOW_FRAMES);
-      end
+      accept_q   <= 1'b0;
+      rx_running <= 1'b1;
+      nack_armed <= 1'b1;
     end else begin
       rx_running <= 1'b1;
       accept_q   <= accept;
-      accept_seq <= byte1;
-      accept_vc  <= frame_vc;
-
-      if (commit) begin
-        ret_ack_seq  <= accept_seq;
-        expected_seq <= accept_seq + 8'd1;
-      end
-
-      for (int vc = 0; vc < NUM_VC; vc++) begin
-        if (commit && accept_vc == 3'(vc)) begin
-          ret_limit[vc] <= ret_limit[vc] + 8'd1;
-        end
-      end
-
       if (commit) begin
         nack_armed <= 1'b1;
       end else if (nack_request) begin
@@ -450,18 +490,95 @@ module sf_rx #(
     end
   end
 
-  // Counters, kept across fences
-  always_ff @(posedge clk or negedge rst_n) begin
+  // last frame's sequence and channel, held through a fence
+  clock_gate u_gate_accept (
+    .clk     (clk),
+    .enable  (!fence),
+    .scan_en (scan_en),
+    .gclk    (clk_accept)
+  );
+
+  always_ff @(posedge clk_accept or negedge rst_n) begin
     if (!rst_n) begin
-      rx_frames     <= 16'd0;
+      accept_seq <= 8'd0;
+      accept_vc  <= 3'd0;
+    end else begin
+      accept_seq <= byte1;
+      accept_vc  <= frame_vc;
+    end
+  end
+
+  // acknowledged sequence
+  clock_gate u_gate_ack (
+    .clk     (clk),
+    .enable  (fence || commit),
+    .scan_en (scan_en),
+    .gclk    (clk_ack)
+  );
+
+  always_ff @(posedge clk_ack or negedge rst_n) begin
+    if (!rst_n) begin
+      ret_ack_seq  <= 8'hFF;
+      expected_seq <= 8'h00;
+    end else if (fence) begin
+      ret_ack_seq  <= 8'hFF;
+      expected_seq <= 8'h00;
+    end else begin
+      ret_ack_seq  <= accept_seq;
+      expected_seq <= accept_seq + 8'd1;
+    end
+  end
+
+  // one gate for each channel's return limit
+  for (genvar vc = 0; vc < NUM_VC; vc++) begin : g_ret_limit
+    logic clk_limit;
+
+    clock_gate u_gate_limit (
+      .clk     (clk),
+      .enable  (fence || (commit && accept_vc == 3'(vc))),
+      .scan_en (scan_en),
+      .gclk    (clk_limit)
+    );
+
+    always_ff @(posedge clk_limit or negedge rst_n) begin
+      if (!rst_n) begin
+        ret_limit[vc] <= 8'(WINDOW_FRAMES);
+      end else if (fence) begin
+        ret_limit[vc] <= 8'(WINDOW_FRAMES);
+      end else begin
+        ret_limit[vc] <= ret_limit[vc] + 8'd1;
+      end
+    end
+  end
+
+  // Counters, kept across fences
+  clock_gate u_gate_frames (
+    .clk     (clk),
+    .enable  (commit),
+    .scan_en (scan_en),
+    .gclk    (clk_frames)
+  );
+
+  clock_gate u_gate_errors (
+    .clk     (clk),
+    .enable  (crc_error),
+    .scan_en (scan_en),
+    .gclk    (clk_errors)
+  );
+
+  always_ff @(posedge clk_frames or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_frames <= 16'd0;
+    end else begin
+      rx_frames <= rx_frames + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_errors or negedge rst_n) begin
+    if (!rst_n) begin
       rx_crc_errors <= 16'd0;
     end else begin
-      if (commit) begin
-        rx_frames <= rx_frames + 16'd1;
-      end
-      if (frame_end && rx_valid && !frame_sound) begin
-        rx_crc_errors <= rx_crc_errors + 16'd1;
-      end
+      rx_crc_errors <= rx_crc_errors + 16'd1;
     end
   end
 
@@ -474,18 +591,36 @@ module sf_rx #(
   logic       resend_waiting;
   logic       ret_resend_toggle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic nack_load;
+  logic resend_load;
+  logic clk_nack;
+  logic clk_resend;
+
+  assign nack_load   = fence || (nack_hold != 5'd0) || nack_request || nack_waiting;
+  assign resend_load = fence || (resend_hold != 5'd0) || resend_request || resend_waiting;
+
+  clock_gate u_gate_nack (
+    .clk     (clk),
+    .enable  (nack_load),
+    .scan_en (scan_en),
+    .gclk    (clk_nack)
+  );
+
+  clock_gate u_gate_resend (
+    .clk     (clk),
+    .enable  (resend_load),
+    .scan_en (scan_en),
+    .gclk    (clk_resend)
+  );
+
+  always_ff @(posedge clk_nack or negedge rst_n) begin
     if (!rst_n) begin
-      nack_hold         <= 5'd0;
-      nack_waiting      <= 1'b0;
-      ret_nack_toggle   <= 1'b0;
-      resend_hold       <= 5'd0;
-      resend_waiting    <= 1'b0;
-      ret_resend_toggle <= 1'b0;
+      nack_hold       <= 5'd0;
+      nack_waiting    <= 1'b0;
+      ret_nack_toggle <= 1'b0;
     end else begin
       if (fence) begin
-        nack_waiting   <= 1'b0;
-        resend_waiting <= 1'b0;
+        nack_waiting <= 1'b0;
       end
 
       if (nack_hold != 5'd0) begin
@@ -497,6 +632,18 @@ module sf_rx #(
         ret_nack_toggle <= !ret_nack_toggle;
         nack_waiting    <= 1'b0;
         nack_hold       <= 5'(HOLD_CYCLES);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_resend or negedge rst_n) begin
+    if (!rst_n) begin
+      resend_hold       <= 5'd0;
+      resend_waiting    <= 1'b0;
+      ret_resend_toggle <= 1'b0;
+    end else begin
+      if (fence) begin
+        resend_waiting <= 1'b0;
       end
 
       if (resend_hold != 5'd0) begin
@@ -525,21 +672,46 @@ module sf_rx #(
   assign fwd_ack  = is_ack && rx_valid;
   assign fwd_nack = is_nack && rx_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fwd_load;
+  logic fwd_nack_load;
+  logic clk_fwd;
+  logic clk_fwd_nack;
+
+  assign fwd_load      = fence || fwd_ack || fwd_nack;
+  assign fwd_nack_load = fence || (fwd_nack_hold != 5'd0) || fwd_nack || fwd_nack_waiting;
+
+  clock_gate u_gate_fwd (
+    .clk     (clk),
+    .enable  (fwd_load),
+    .scan_en (scan_en),
+    .gclk    (clk_fwd)
+  );
+
+  clock_gate u_gate_fwd_nack (
+    .clk     (clk),
+    .enable  (fwd_nack_load),
+    .scan_en (scan_en),
+    .gclk    (clk_fwd_nack)
+  );
+
+  always_ff @(posedge clk_fwd or negedge rst_n) begin
     if (!rst_n) begin
-      fwd_expected     <= 8'd0;
+      fwd_expected <= 8'd0;
+    end else if (fence) begin
+      fwd_expected <= 8'd0;
+    end else if (fwd_ack) begin
+      fwd_expected <= byte1 + 8'd1;
+    end else begin
+      fwd_expected <= byte1;
+    end
+  end
+
+  always_ff @(posedge clk_fwd_nack or negedge rst_n) begin
+    if (!rst_n) begin
       fwd_nack_toggle  <= 1'b0;
       fwd_nack_hold    <= 5'd0;
       fwd_nack_waiting <= 1'b0;
     end else begin
-      if (fence) begin
-        fwd_expected <= 8'd0;
-      end else if (fwd_ack) begin
-        fwd_expected <= byte1 + 8'd1;
-      end else if (fwd_nack) begin
-        fwd_expected <= byte1;
-      end
-
       if (fence) begin
         fwd_nack_waiting <= 1'b0;
       end
@@ -596,32 +768,47 @@ module sf_rx #(
   assign out_eof   = frame_end || frame_cut;
   assign out_error = frame_cut || (frame_end && !accept);
 
+  logic clk_beat;
+
   always_ff @(posedge clk or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin
       rp_valid <= 1'b0;
       rp_sof   <= 1'b0;
       rp_eof   <= 1'b0;
       rp_error <= 1'b0;
-      rp_vc    <= 3'd0;
-      rp_data  <= 32'd0;
-      rp_k     <= 4'd0;
     end else if (cut_by_reset) begin
       rp_valid <= 1'b1;
       rp_sof   <= 1'b0;
       rp_eof   <= 1'b1;
       rp_error <= 1'b1;
-      rp_data  <= 32'd0;
-      rp_k     <= 4'd0;
     end else begin
       rp_valid <= out_valid;
       rp_sof   <= out_valid && frame_first;
       rp_eof   <= out_valid && out_eof;
       rp_error <= out_valid && out_eof && out_error;
-      if (out_valid) begin
-        rp_vc   <= frame_vc;
-        rp_data <= held_data;
-        rp_k    <= held_k;
-      end
+    end
+  end
+
+  // beat data, also cleared by the closing beat
+  clock_gate u_gate_beat (
+    .clk     (clk),
+    .enable  (cut_by_reset || out_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_beat)
+  );
+
+  always_ff @(posedge clk_beat or negedge pipe_rst_n) begin
+    if (!pipe_rst_n) begin
+      rp_vc   <= 3'd0;
+      rp_data <= 32'd0;
+      rp_k    <= 4'd0;
+    end else if (cut_by_reset) begin
+      rp_data <= 32'd0;
+      rp_k    <= 4'd0;
+    end else begin
+      rp_vc   <= frame_vc;
+      rp_data <= held_data;
+      rp_k    <= held_k;
     end
   end
 

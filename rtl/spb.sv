@@ -458,7 +458,8 @@ module spb #(
       .fifo_flush    (fifo_in_flush[p]),
       .stop_pending  (spw_stop_pending),
       .drained       (ingress_drained[p]),
-      .core_in_reset (~core_up_spw)
+      .core_in_reset (~core_up_spw),
+      .scan_en       (scan_en)
     );
 
     async_fifo #(.WIDTH(40), .DEPTH(8), .REGISTERED(1'b1)) u_fifo_ingress (
@@ -541,7 +542,8 @@ module spb #(
     .tbl_addr     (tbl_addr),
     .tbl_wdata    (tbl_wdata),
     .tbl_ack      (tbl_ack),
-    .tbl_rdata    (tbl_rdata)
+    .tbl_rdata    (tbl_rdata),
+    .scan_en      (scan_en)
   );
 
   // ==========================================================================
@@ -637,6 +639,7 @@ module spb #(
     .rst_n         (sfrx_rst_n[0]),
     .pipe_rst_n    (pipe_rst_n),
     .open_rst_n    (open_rst_n),
+    .scan_en       (scan_en),
     .sf_rx_symbol  (sf_rx_symbol),
     .rp_data       (rp_data),
     .rp_k          (rp_k),
@@ -683,7 +686,8 @@ module spb #(
     .req_toggle   (req_toggle),
     .req_hold     (req_hold),
     .ack_toggle   (ack_toggle),
-    .resp_hold    (resp_hold)
+    .resp_hold    (resp_hold),
+    .scan_en      (scan_en)
   );
 
   side_handshake u_access_handshake (

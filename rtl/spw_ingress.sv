@@ -16,7 +16,8 @@ module spw_ingress (
   input  logic        fifo_flush,
   input  logic        stop_pending,
   output logic        drained,
-  input  logic        core_in_reset
+  input  logic        core_in_reset,
+  input  logic        scan_en
 );
 
   // ==========================================================================
@@ -42,34 +43,66 @@ module spw_ingress (
   logic       push;
   logic       pop;
   logic [1:0] entries_next;
+  logic       head_load;
+  logic       tail_load;
+  logic       clk_head;
+  logic       clk_tail;
 
-  assign push = spw_valid & spw_ready;
+  assign push      = spw_valid & spw_ready;
+  assign head_load = pop | (push & ~head_valid);
+  assign tail_load = (pop & tail_valid) | (~pop & push & head_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
-      head_char  <= '0;
-      tail_char  <= '0;
     end else begin
       if (pop) begin
         if (tail_valid) begin
-          head_char  <= tail_char;
           tail_valid <= push;
-          tail_char  <= spw_data;
         end else begin
           head_valid <= push;
-          head_char  <= spw_data;
         end
       end else if (push) begin
         if (head_valid) begin
           tail_valid <= 1'b1;
-          tail_char  <= spw_data;
         end else begin
           head_valid <= 1'b1;
-          head_char  <= spw_data;
         end
       end
+    end
+  end
+
+  // queued characters
+  clock_gate u_gate_head (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (clk_head)
+  );
+
+  clock_gate u_gate_tail (
+    .clk     (clk),
+    .enable  (tail_load),
+    .scan_en (scan_en),
+    .gclk    (clk_tail)
+  );
+
+  always_ff @(posedge clk_head or negedge rst_n) begin
+    if (!rst_n) begin
+      head_char <= '0;
+    end else if (pop && tail_valid) begin
+      head_char <= tail_char;
+    end else begin
+      head_char <= spw_data;
+    end
+  end
+
+  always_ff @(posedge clk_tail or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_char <= '0;
+    end else begin
+      tail_char <= spw_data;
     end
   end
 
@@ -282,34 +315,66 @@ module spw_ingress (
     end
   end
 
+  logic parse_load;
+  logic clk_parse;
+  logic clk_word;
+
+  assign parse_load = core_event | consume;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_done   <= 1'b0;
-      cut_pending  <= 1'b0;
-      parsing      <= 1'b0;
+      reset_done  <= 1'b0;
+      cut_pending <= 1'b0;
+    end else begin
+      reset_done  <= 1'b1;
+      cut_pending <= cut_pending_next;
+    end
+  end
+
+  // parser state, cleared by a core event
+  clock_gate u_gate_parse (
+    .clk     (clk),
+    .enable  (parse_load),
+    .scan_en (scan_en),
+    .gclk    (clk_parse)
+  );
+
+  always_ff @(posedge clk_parse or negedge rst_n) begin
+    if (!rst_n) begin
+      parsing    <= 1'b0;
+      word_count <= '0;
+    end else if (core_event) begin
+      parsing    <= 1'b0;
+      word_count <= '0;
+    end else begin
+      parsing    <= parsing_next;
+      word_count <= word_count_next;
+    end
+  end
+
+  // word and length, on each character taken
+  clock_gate u_gate_word (
+    .clk     (clk),
+    .enable  (consume),
+    .scan_en (scan_en),
+    .gclk    (clk_word)
+  );
+
+  always_ff @(posedge clk_word or negedge rst_n) begin
+    if (!rst_n) begin
       word_data    <= '0;
-      word_count   <= '0;
       word_first   <= 1'b0;
       byte_count   <= '0;
       length_high  <= '0;
       packet_limit <= '0;
       limit_known  <= 1'b0;
     end else begin
-      reset_done  <= 1'b1;
-      cut_pending <= cut_pending_next;
-      if (core_event) begin
-        parsing    <= 1'b0;
-        word_count <= '0;
-      end else if (consume) begin
-        parsing      <= parsing_next;
-        word_data    <= word_data_next;
-        word_count   <= word_count_next;
-        word_first   <= word_first_next;
-        byte_count   <= byte_count_next;
-        length_high  <= length_high_next;
-        packet_limit <= packet_limit_next;
-        limit_known  <= limit_known_next;
-      end
+      word_data    <= word_data_next;
+      word_first   <= word_first_next;
+      byte_count   <= byte_count_next;
+      length_high  <= length_high_next;
+      packet_limit <= packet_limit_next;
+      limit_known  <= limit_known_next;
     end
   end
 
@@ -317,20 +382,39 @@ module spw_ingress (
   // Output register
   // ==========================================================================
 
+  logic cut_word;
+  logic fifo_load;
+  logic clk_fifo;
+
+  assign cut_word  = reset_done & cut_pending & output_free;
+  assign fifo_load = ~core_event & (cut_word | (consume & emit));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_valid <= 1'b0;
-      fifo_data  <= '0;
     end else if (core_event) begin
       fifo_valid <= 1'b0;
-    end else if (reset_done && cut_pending && output_free) begin
+    end else if (cut_word || (consume && emit)) begin
       fifo_valid <= 1'b1;
-      fifo_data  <= {1'b1, 1'b1, 1'b1, 1'b1, 2'd0, 2'd0, 32'h0};
-    end else if (consume && emit) begin
-      fifo_valid <= 1'b1;
-      fifo_data  <= emit_word;
     end else if (fifo_ready) begin
       fifo_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_gate_fifo (
+    .clk     (clk),
+    .enable  (fifo_load),
+    .scan_en (scan_en),
+    .gclk    (clk_fifo)
+  );
+
+  always_ff @(posedge clk_fifo or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_data <= '0;
+    end else if (cut_word) begin
+      fifo_data <= {1'b1, 1'b1, 1'b1, 1'b1, 2'd0, 2'd0, 32'h0};
+    end else begin
+      fifo_data <= emit_word;
     end
   end
 

@@ -20,6 +20,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable is 0 outside shift, so clock gates and scan muxes take their functional inputs.
 set_case_analysis 0 [get_ports scan_en]
 
+# test_mode enters every reset net but is timed on clk_core alone, so a clear of another domain
+# arrives from a clock that the groups below cut, and synthesis infers almost no gate there. No
+# delay on test_mode serves every domain, and the units of the other domains instantiate gates.
 set_input_delay 0.000 -clock clk_core [get_ports {test_mode scan_en}]
 
 # ----------------------------------------------------------------------------

@@ -6,22 +6,23 @@ Each run of the flow that decided something has a record in this folder. The tab
 stage that each run reached and its figures at the slow corner (ss_100C_1v60), with ideal clocks
 until a clock tree is built.
 
-===  =======================  =======  ========  ========  =========  ==============  =======  ==========
-Run  Record                   Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow        DRC      Area (um2)
-===  =======================  =======  ========  ========  =========  ==============  =======  ==========
-1    ``first_placement.rst``  dplace   +1.84     0.00      +0.13      0.099 (placer)  not run  372,984
-2    ``clock_tree.rst``       cts      +3.17     0.00      +0.12      not run         not run  388,772
-3    ``global_route.rst``     grt      +3.01     0.00      +0.10      3, then 0       not run  390,140
-4    ``first_route.rst``      finish   +3.03     0.00      +0.10      0               0        390,140
-5    ``backend_checks.rst``   finish   +3.03     0.00      +0.10      0               0        390,140
-6    ``clock_gating.rst``     dplace   +1.89     0.00      +0.14      0.099 (placer)  not run  358,098
-7    ``clock_gating.rst``     finish   +2.14     0.00      +0.12      0               0        390,652
-8    ``gated_route.rst``      finish   +2.20     0.00      +0.12      0               0        382,066
-9    ``eco_slew.rst``         finish   +2.44     0.00      +0.12      0               0        390,626
-10   ``gated_route.rst``      finish   +3.44     0.00      +0.12      0               0        409,781
-11   ``signoff_first.rst``    signoff  +1.88     0.00      +0.10      0               0        400,250
-12   ``signoff_second.rst``   signoff  +3.54     0.00      +0.08      0               0        409,846
-===  =======================  =======  ========  ========  =========  ==============  =======  ==========
+===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
+Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow        DRC      Area (um2)
+===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
+1    ``first_placement.rst``          dplace   +1.84     0.00      +0.13      0.099 (placer)  not run  372,984
+2    ``clock_tree.rst``               cts      +3.17     0.00      +0.12      not run         not run  388,772
+3    ``global_route.rst``             grt      +3.01     0.00      +0.10      3, then 0       not run  390,140
+4    ``first_route.rst``              finish   +3.03     0.00      +0.10      0               0        390,140
+5    ``backend_checks.rst``           finish   +3.03     0.00      +0.10      0               0        390,140
+6    ``clock_gating.rst``             dplace   +1.89     0.00      +0.14      0.099 (placer)  not run  358,098
+7    ``clock_gating.rst``             finish   +2.14     0.00      +0.12      0               0        390,652
+8    ``gated_route.rst``              finish   +2.20     0.00      +0.12      0               0        382,066
+9    ``eco_slew.rst``                 finish   +2.44     0.00      +0.12      0               0        390,626
+10   ``gated_route.rst``              finish   +3.44     0.00      +0.12      0               0        409,781
+11   ``signoff_first.rst``            signoff  +1.88     0.00      +0.10      0               0        400,250
+12   ``signoff_second.rst``           signoff  +3.54     0.00      +0.08      0               0        409,846
+13   ``clock_gating_throughout.rst``  finish   +2.24     0.00      +0.11      0               0        408,781
+===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
 Overflow is the global placer's final density overflow, since no global route was run. Area is
@@ -29,7 +30,7 @@ the standard-cell area without taps and macros.
 
 From run 2 on, clocks are propagated, hold is the worst over the slow and fast corners in both
 modes, overflow is the global router's final overflow in tracks, and DRC counts the router's
-markers on the routed design. Runs 4, 5, 7, 8, 9 and 10 are read on extracted wires. Runs 11 and 12
+markers on the routed design. Runs 4, 5, 7, 8, 9, 10 and 13 are read on extracted wires. Runs 11 and 12
 are whole sign-off runs: their slack is sign-off's at ss (hold at ff) and their DRC count is the
 kit's deck on the GDS. Run 6 ends at
 detailed placement and is read like run 1.

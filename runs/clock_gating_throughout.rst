@@ -41,7 +41,7 @@ none                                               2,685        clk_core, a few 
 the same, without the clock groups                 15           none
 ``set_disable_timing`` on ``test_mode``            15           none
 ``set_ideal_network`` on ``test_mode``             15           none
-reset pins named with ``set_reset_inputs``         2,754        clk_core
+the five reset pins named as resets in synthesis   2,754        clk_core
 without the clock groups                           2,685        clk_core, a few hclk bits
 =================================================  ===========  ================================
 

@@ -10,8 +10,8 @@ until a clock tree is built.
 Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow        DRC      Area (um2)
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 1    ``first_placement.rst``          dplace   +1.84     0.00      +0.13      0.099 (placer)  not run  372,984
-2    ``clock_tree.rst``               cts      +3.17     0.00      +0.12      not             run      not run  388,772
-3    ``global_route.rst``             grt      +3.01     0.00      +0.10      3,              then     0       not run  390,140
+2    ``clock_tree.rst``               cts      +3.17     0.00      +0.12      not run         not run  388,772
+3    ``global_route.rst``             grt      +3.01     0.00      +0.10      3, then 0       not run  390,140
 4    ``first_route.rst``              finish   +3.03     0.00      +0.10      0               0        390,140
 5    ``backend_checks.rst``           finish   +3.03     0.00      +0.10      0               0        390,140
 6    ``clock_gating.rst``             dplace   +1.89     0.00      +0.14      0.099 (placer)  not run  358,098

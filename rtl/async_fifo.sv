@@ -20,7 +20,9 @@ module async_fifo #(
   output logic [WIDTH-1:0]         rd_data,
   input  logic                     rd_ready,
   output logic [$clog2(DEPTH):0]   rd_level,
-  output logic                     rd_flush
+  output logic                     rd_flush,
+
+  input  logic                     scan_en
 );
 
   localparam int            ADDR = $clog2(DEPTH);
@@ -149,10 +151,19 @@ module async_fifo #(
     assign wr_ready = room & wr_run;
   end
 
-  // storage
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      mem[wr_count[ADDR-1:0]] <= wr_data;
+  // storage, one clock gate a row
+  logic [DEPTH-1:0] row_clk;
+
+  for (genvar row = 0; row < DEPTH; row++) begin : g_row
+    clock_gate u_gate (
+      .clk     (wr_clk),
+      .enable  (push && wr_count[ADDR-1:0] == ADDR'(row)),
+      .scan_en (scan_en),
+      .gclk    (row_clk[row])
+    );
+
+    always_ff @(posedge row_clk[row]) begin
+      mem[row] <= wr_data;
     end
   end
 

@@ -475,7 +475,8 @@ module spb #(
       .rd_data  (in_data[p]),
       .rd_ready (in_ready[p]),
       .rd_level (unused_in_level[p]),
-      .rd_flush (in_flush[p])
+      .rd_flush (in_flush[p]),
+      .scan_en  (scan_en)
     );
 
   end
@@ -566,7 +567,8 @@ module spb #(
     .rd_data  (txf_data),
     .rd_ready (txf_ready),
     .rd_level (unused_txf_level),
-    .rd_flush (txf_flush)
+    .rd_flush (txf_flush),
+    .scan_en  (scan_en)
   );
 
   async_fifo #(.WIDTH(FCT_BITS), .DEPTH(8)) u_fifo_fct (
@@ -582,7 +584,8 @@ module spb #(
     .rd_data  (fct_data),
     .rd_ready (fct_ready),
     .rd_level (unused_fct_level),
-    .rd_flush (unused_fct_flush)
+    .rd_flush (unused_fct_flush),
+    .scan_en  (scan_en)
   );
 
   state_sync #(.WIDTH(TX_STATE_BITS)) u_state_tx (
@@ -592,7 +595,8 @@ module spb #(
     .dst_clk    (clk_core),
     .dst_rst_n  (link_rst_n[1]),
     .dst_data   (tx_state_core),
-    .dst_update (tx_update)
+    .dst_update (tx_update),
+    .scan_en    (scan_en)
   );
 
   state_sync #(.WIDTH(RX_STATE_BITS)) u_state_rx (
@@ -602,7 +606,8 @@ module spb #(
     .dst_clk    (clk_sftx_gated),
     .dst_rst_n  (sftx_rst_n[1]),
     .dst_data   (rx_state_sftx),
-    .dst_update (unused_rx_update)
+    .dst_update (unused_rx_update),
+    .scan_en    (scan_en)
   );
 
   state_sync #(.WIDTH(32)) u_state_count (
@@ -612,7 +617,8 @@ module spb #(
     .dst_clk    (clk_core),
     .dst_rst_n  (link_rst_n[1]),
     .dst_data   (rx_count),
-    .dst_update (unused_count_update)
+    .dst_update (unused_count_update),
+    .scan_en    (scan_en)
   );
 
   // ==========================================================================
@@ -713,7 +719,8 @@ module spb #(
     .dst_clk    (clk_core),
     .dst_rst_n  (core_rst_n[2]),
     .dst_data   (port_enable_core),
-    .dst_update (unused_enable_update)
+    .dst_update (unused_enable_update),
+    .scan_en    (scan_en)
   );
 
   // ==========================================================================

@@ -12,7 +12,9 @@ module state_sync #(
   input  logic             dst_clk,
   input  logic             dst_rst_n,
   output logic [WIDTH-1:0] dst_data,
-  output logic             dst_update
+  output logic             dst_update,
+
+  input  logic             scan_en
 );
 
   logic             src_run;
@@ -23,6 +25,7 @@ module state_sync #(
   logic             unused_dst_flush;
 
   logic [WIDTH-1:0] src_hold;
+  logic             hold_clk;
   logic             src_toggle;
   logic             ack_seen;
   logic             ack_delayed;
@@ -32,6 +35,7 @@ module state_sync #(
   logic             req_seen;
   logic             req_delayed;
   logic             capture;
+  logic             capture_clk;
 
   // ==========================================================================
   // Side-up handshake
@@ -79,10 +83,15 @@ module state_sync #(
 
   // Hold register has no reset, so a source reset never changes it under a
   // capture in the destination clock.
-  always_ff @(posedge src_clk) begin
-    if (sample) begin
-      src_hold <= src_data;
-    end
+  clock_gate u_gate_hold (
+    .clk     (src_clk),
+    .enable  (sample),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    src_hold <= src_data;
   end
 
   // ==========================================================================
@@ -102,7 +111,6 @@ module state_sync #(
     if (!dst_rst_n) begin
       req_delayed <= 1'b0;
       dst_toggle  <= 1'b0;
-      dst_data    <= '0;
       dst_update  <= 1'b0;
     end else begin
       req_delayed <= req_seen;
@@ -112,9 +120,21 @@ module state_sync #(
       end else if (capture) begin
         dst_toggle <= req_delayed;
       end
-      if (capture) begin
-        dst_data <= src_hold;
-      end
+    end
+  end
+
+  clock_gate u_gate_capture (
+    .clk     (dst_clk),
+    .enable  (capture),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      dst_data <= '0;
+    end else begin
+      dst_data <= src_hold;
     end
   end
 

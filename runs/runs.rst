@@ -21,6 +21,7 @@ Run  Record                   Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 10   ``gated_route.rst``      finish   +3.44     0.00      +0.12      0               0        409,781
 11   ``signoff_first.rst``    signoff  +1.88     0.00      +0.10      0               0        400,250
 12   ``signoff_second.rst``   signoff  +3.54     0.00      +0.08      0               0        409,846
+13   ``mutants.rst``          mutants  not run   not run   not run    not run         not run  not run
 ===  =======================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -32,4 +33,5 @@ modes, overflow is the global router's final overflow in tracks, and DRC counts 
 markers on the routed design. Runs 4, 5, 7, 8, 9 and 10 are read on extracted wires. Runs 11 and 12
 are whole sign-off runs: their slack is sign-off's at ss (hold at ff) and their DRC count is the
 kit's deck on the GDS. Run 6 ends at
-detailed placement and is read like run 1.
+detailed placement and is read like run 1. Run 13 is sign-off's bench and mutant checks on the RTL
+after the second round of directed checks, with no layout, and its counts are in its record.

@@ -9,9 +9,10 @@ the second the mutant build that sign-off makes (``mutants/bench0``) was built a
 bench and run with ``+signoff_mutant=N``, and the simulator's runs of ``make bench`` were repeated
 on a hand-mutated copy of the RTL.
 
-The counts are in the table. The round 2 figures come from run 13 of the run table, which took 567 s. Its
-only failing item was the pending row for this check, under which nothing failed any more, and the
-row has been removed. The survivors of the control draw (101, 107 and 108) were not looked at.
+The counts are in the table. The round 2 figures come from run 13 of the run table, which took
+567 s. Its only failing item was the pending row for this check, under which nothing failed any
+more. The row was removed and the check run again, and it passed with the same counts in 550 s.
+The three survivors of the control draw (numbered 100, 102 and 108 in that run) were not looked at.
 
 =============  ===========================  ===========================  ===========================  ===  ============
 Draw           Before                       After round 1                After round 2                Bar  Verdict
@@ -63,14 +64,13 @@ No.  Mutant                                                Check added (run)
 -------------
 
 The mutant compares the port mode with IDLE instead of WRITE where a flush aborts the channel
-buffer. A flushed port in write mode then leaves its written words in the buffer, and a flushed
-idle port aborts the channel that it last wrote. Traces of the buffer pointers were read side by
-side in the unmutated and mutated RTL of the reset_spw run, in the simulator of ``make bench``. In
-the round with every port mid-packet, the unmutated RTL aborted channels 0 to 3 at 161.44 us, and
-the mutant aborted none,
-so 28 to 30 words stayed above the commit pointer of each channel. No channel was written again
-before the end of the run, because each source still offered the remaining 900 bytes of its
-1024-byte packet (about 18 us at 50 MHz), which the ingress unit dropped, and the run drained
+buffer. A flushed port in write mode then leaves its written words in the buffer, and a flushed idle
+port aborts the channel that it last wrote. Traces of the buffer pointers were read side by side in
+the unmutated and mutated RTL of the reset_spw run, in the simulator of ``make bench``. In the round
+with every port mid-packet, the unmutated RTL aborted channels 0 to 3 at 161.44 us, and the mutant
+aborted none, so 28 to 30 words stayed above the commit pointer of each channel. No channel was
+written again before the end of the run, because each source still offered the remaining 900 bytes
+of its 1024-byte packet (about 18 us at 50 MHz), which the ingress unit dropped, and the run drained
 after 15 us. The stale words therefore never reached the lane. The earlier rounds only differed
 where an idle port's last channel was the channel being flushed, which aborted it anyway.
 
@@ -85,14 +85,14 @@ mutant the first of them is delivered behind the stale words:
 2.2 Mutant 11
 -------------
 
-The mutant never offers an FCT that waits in the receiver's per-channel register, so the
-register's limit is lost. The register is filled only when an FCT meets a full FCT FIFO. The
-Specification, section 6.4, gives 9 to 10 cycles before the writer sees a freed entry, which would
-let a burst of more than eight FCTs fill the FIFO. At the clocks of the clock table the writer saw
-at most five of the eight entries in use before a push, even during 72 FCTs back to back at eight
-phases of the recovered clock, so no FCT ever waited in any run. A transmit lane reset does not fill the register either, because the link reset also
-closes the receive side until 256 clean clk_sfrx edges have passed, and FCTs sent meanwhile are
-not decoded.
+The mutant never offers an FCT that waits in the receiver's per-channel register, so the register's
+limit is lost. The register is filled only when an FCT meets a full FCT FIFO. The Specification,
+section 6.4, gives 9 to 10 cycles before the writer sees a freed entry, which would let a burst of
+more than eight FCTs fill the FIFO. At the clocks of the clock table the writer saw at most five of
+the eight entries in use before a push, even during 72 FCTs back to back at eight phases of the
+recovered clock, so no FCT ever waited in any run. A transmit lane reset does not fill the register
+either, because the link reset also closes the receive side until 256 clean clk_sfrx edges have
+passed, and FCTs sent meanwhile are not decoded.
 
 The fct run therefore repeats a 72-FCT burst with clk_core 25% slower than clk_sfrx, which lies
 outside the clock table, with the far end's refresh off. Thirteen FCTs then waited in the unmutated
@@ -129,22 +129,22 @@ of clk_sftx follows 0 to 15 cycles later. With the mutant five trials fail in bo
 -------------------
 
 Mutant 1 inverts ``sfrx_sync_n`` in the sfrx gate enable. The gate is then closed during the sfrx
-reset, whose flip-flops clear asynchronously, and open during the 256-edge recovery after a reset
-or a loss of signal, while the decode pipeline is still held in reset. The far end's traces
-(``+trace``) of the reset_sfrx, protocol and clock_stops runs on a hand-mutated copy do differ. The receive-state crossing runs during the
-recovery, so the transmitter learns its receiver's first fence about three cycles earlier, and the
-echo in the block's LRSTs changes three words sooner (at 6,902 ns against 6,940 ns after
-power-up). Every word sent still follows section 5.5, and no figure of the specification bounds
-that delay to the cycle. A check would have to pin the cycle of a handshake word, which tests this
-implementation and not the specification, so mutant 1 stays argued unobservable against the
-specification.
+reset, whose flip-flops clear asynchronously, and open during the 256-edge recovery after a reset or
+a loss of signal, while the decode pipeline is still held in reset. The far end's traces
+(``+trace``) of the reset_sfrx, protocol and clock_stops runs on a hand-mutated copy do differ. The
+receive-state crossing runs during the recovery, so the transmitter learns its receiver's first
+fence about three cycles earlier, and the echo in the block's LRSTs changes three words sooner (at
+6,902 ns against 6,940 ns after power-up). Every word sent still follows section 5.5, and no figure
+of the specification bounds that delay to the cycle. A check would have to pin the cycle of a
+handshake word, which tests this implementation and not the specification, so mutant 1 stays argued
+unobservable against the specification.
 
-Mutant 4 removes the reset of the first stage of the synchronizer by which the clk_core side of
-the AHB access handshake sees the hclk side's answer. After a core reset the handshake then
-completes one clk_core cycle earlier. A probe run, not kept in the bench, of core-register reads at hclk edges 6 to 12 after
-the rise of ``rst_core_n``, at twelve release phases, gave the first OKAY at edge 10 (edge 9 at
-one phase) without the mutant and at edge 9 for eight of the twelve phases with it. The SPB
-Interface, section 9.3, gives the first OKAY at hclk edge 9 or 10, so both meet it, and mutant 4
+Mutant 4 removes the reset of the first stage of the synchronizer by which the clk_core side of the
+AHB access handshake sees the hclk side's answer. After a core reset the handshake then completes
+one clk_core cycle earlier. A probe run, not kept in the bench, of core-register reads at hclk edges
+6 to 12 after the rise of ``rst_core_n``, at twelve release phases, gave the first OKAY at edge 10
+(edge 9 at one phase) without the mutant and at edge 9 for eight of the twelve phases with it. The
+SPB Interface, section 9.3, gives the first OKAY at hclk edge 9 or 10, so both meet it, and mutant 4
 stays argued unobservable at the ports.
 
 3 Open items
@@ -158,8 +158,8 @@ meets, so this stands as a listed miss against the specification.
 While the trials for mutant 26 were built, one variant asked for the clk_sftx stop 0 to 7 cycles
 after a new far period while the link was UP under traffic. At one lead the far end reported a
 disparity error on the IDLE symbol ``555555557c`` at 185,526 ns, without any mutant. The likely
-cause is that the transmitter left UP during the drain with a frame open, which was then followed
-by IDLE words and the stopped clock instead of an LRST. The far end drops a repeated symbol only
+cause is that the transmitter left UP during the drain with a frame open, which was then followed by
+IDLE words and the stopped clock instead of an LRST. The far end drops a repeated symbol only
 between frames, so the error may come from the model, but section 5.2 allows IDLE inside a frame
 only after a core reset. This was not investigated further, and the variant is not part of the
 bench.

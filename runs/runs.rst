@@ -26,6 +26,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 15   ``one_fct_per_gap.rst``          dplace   +2.95     0.00      +0.17      0.099 (placer)  not run  378,825
 16   ``bench_cases.rst``              bench    -         -         -          -               -        -
 17   ``clock_gating_throughout.rst``  finish   +2.24     0.00      +0.11      0               0        408,781
+18   ``mutants.rst``                  mutants  -         -         -          -               -        -
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -39,3 +40,5 @@ are whole sign-off runs: their slack is sign-off's at ss (hold at ff) and their 
 kit's deck on the GDS. Runs 6 and 15 end at detailed placement and are read like run 1.
 Run 13 reads the hand-off views back at every corner. Its slacks are those of the read-back
 sessions, and a dash marks a figure that was not read. Run 16 ran the testbench on the RTL only.
+Run 18 is sign-off's bench and mutant checks on the RTL after the second round of directed checks,
+with no layout, and its counts are in its record.

@@ -14,6 +14,33 @@ global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
     -pad_left $CELL_PAD_LEFT -pad_right $CELL_PAD_RIGHT
 
 # ----------------------------------------------------------------------------
+# Root gates at their clock pins
+# ----------------------------------------------------------------------------
+
+# The root gates are the top level's clock gates, each clocked straight from its port. The placer
+# pulls a root gate toward the registers that it drives, and the root ahead of it then needed two
+# buffers and 0.8 ns at ss (clk_sfrx). It stands beside its pin instead, and the tree builder
+# starts at its output.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {![string match $ROOT_GATES [$inst getName]]} continue
+    set bterms [[[$inst findITerm CLK] getNet] getBTerms]
+    if {[llength $bterms] != 1} {
+        error "place: root gate [$inst getName] is not clocked straight from a port"
+    }
+    set pin [[lindex $bterms 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set inset [dbu $ROOT_GATE_INSET]
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $inst setLocation $x $y
+    puts [format "root gate: %-20s beside %-10s at %8.1f %8.1f" [$inst getName] \
+        [[lindex $bterms 0] getName] [microns $x] [microns $y]]
+}
+
+# ----------------------------------------------------------------------------
 # Constraint and supply checks
 # ----------------------------------------------------------------------------
 

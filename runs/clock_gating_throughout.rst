@@ -147,10 +147,34 @@ the reset state check passed on the RTL and on the routed netlist. ``make bench`
 5. Not checked and open
 =======================
 
-``make gating-check`` still fails, with 86 ungated groups, all in units that this run did not
-change. These are ``sf_tx`` (40 groups), the write rows of the four ingress FIFOs (32) and of the
-FCT FIFO (5), the state crossings (5), the loss-of-signal monitor (2) and the scheduler (2).
-The same cause holds for all of them except the scheduler, whose two groups are in clk_core.
+``make gating-check`` failed after this run, with 86 ungated groups in units that it did not
+change: ``sf_tx`` (40 groups), the write rows of the four ingress FIFOs (32) and of the FCT FIFO
+(5), the state crossings (5), the loss-of-signal monitor (2) and the scheduler (2).
+
+6. Closing the remaining groups
+===============================
+
+The transmitter's groups were gated in the RTL by the run of record ``one_fct_per_gap.rst``. Each
+row of every ``async_fifo`` and the hold and capture registers of every ``state_sync`` then got a
+``clock_gate`` of their own, with the row's write or the handshake's sample as the enable. Five
+groups of four bits or more stay ungated, and ``checks/clock_gating_exceptions.txt`` lists them
+with their reasons: the per-channel ``limit_seen``, ``partly`` and ``tracking`` flags of the
+scheduler, the loss-recovery counter and its flag, and the transmitter's ``send_retransmit``
+flag with its three-bit FCT pointer. The measure then passed on the synthesized netlist of
+commit f5bb5bd, with 5,798 of 5,894 enabled bits behind 339 gates. The table compares the units
+of this run with that netlist.
+
+===========================  ==================  ==================
+Unit                         Gated bits, gates   Gated bits, gates
+                             (this run)          (commit f5bb5bd)
+===========================  ==================  ==================
+each ingress FIFO            0, 0                304, 8
+``u_fifo_fct``               0, 0                120, 8
+``u_fifo_transmit``          656, inferred       656, 16
+``u_sf_tx``                  0, 0                500, 41
+state crossings (4)          0, 0                448, 8
+all units                    3,661, 292          5,798, 339
+===========================  ==================  ==================
 
 The measure reads the synthesized netlist only. It finds enables by random simulation, so an
 enable that a rare pattern alone asserts can be missed. The whole sign-off, gate-level

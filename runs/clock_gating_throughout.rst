@@ -170,7 +170,7 @@ Unit                         Gated bits, gates   Gated bits, gates
 ===========================  ==================  ==================
 each ingress FIFO            0, 0                304, 8
 ``u_fifo_fct``               0, 0                120, 8
-``u_fifo_transmit``          656, inferred       656, 16
+``u_fifo_transmit``          not recorded        656, 16
 ``u_sf_tx``                  0, 0                500, 41
 state crossings (4)          0, 0                448, 8
 all units                    3,661, 292          5,798, 339

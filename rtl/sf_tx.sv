@@ -109,6 +109,7 @@ module sf_tx #(
   logic [6:0]  fill_count;
   logic [2:0]  fill_vc;
   logic        send_in_frame;
+  logic        cut_due;
   logic        send_moved_q;
   logic        drained_q;
   logic        drain_quiet;
@@ -759,7 +760,7 @@ module sf_tx #(
                          && window_open_q;
 
   // No new work once the stop can be granted
-  assign drain_quiet      = stop_pending && !send_in_frame
+  assign drain_quiet      = stop_pending && !send_in_frame && !cut_due
                          && (los || (!txf_valid && !head_valid && !spare_valid && !fill_active && ack_base == fill_seq));
 
   assign frame_ready      = link_up && (retransmit_ready || new_frame_ready) && position_fresh
@@ -1078,6 +1079,19 @@ module sf_tx #(
       if (take_fct) begin
         gap_fct_sent <= 1'b1;
       end
+    end
+  end
+
+  // A frame on the lane as the link leaves UP is ended by the first LRST
+  // only. The drain waits for that LRST, so the clock never stops with the
+  // frame open and IDLE words inside it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_due <= 1'b0;
+    end else if (link_clear && send_in_frame) begin
+      cut_due <= 1'b1;
+    end else if (take_lrst) begin
+      cut_due <= 1'b0;
     end
   end
 

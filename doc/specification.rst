@@ -469,8 +469,9 @@ of each domain.
 +----------+-------------------------------------------+-------------------------------------------+
 | clk_sftx | the scheduler grants no new frame, and    | the transmit FIFO is empty, no frame is   |
 |          | the transmitter sends the frames in the   | being filled or sent, every frame is      |
-|          | transmit FIFO and waits until all frames  | acknowledged, and the last four words     |
-|          | are acknowledged                          | sent were IDLE                            |
+|          | transmit FIFO and waits until all frames  | acknowledged, and the plan, memory and    |
+|          | are acknowledged                          | data stages hold IDLE, so the symbol held |
+|          |                                           | on the lane during the stop is IDLE       |
 +----------+-------------------------------------------+-------------------------------------------+
 | hclk     | the AHB slave completes the transfer in   | no transfer or core access is pending     |
 |          | progress and any core access, and later   |                                           |

@@ -128,8 +128,10 @@ power-sources: $(BUILD)/dplace/spb.odb
 equivalence: $(BUILD)/dplace/spb.odb
 	$(EQUIVALENCE_RUN)
 
+SIGNOFF_JOBS ?= $(shell nproc)
+
 signoff-design:
-	signoff run signoff/spb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_design
+	signoff run signoff/spb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_design
 
 # make picture PICTURE_STAGE=finish draws the routed design.
 PICTURE_STAGE ?= dplace
@@ -161,12 +163,15 @@ rtl-files:
 	    sys.exit(0 if listed == found else f"design.json: unlisted {sorted(found - listed)}, missing {sorted(listed - found)}")'
 
 # Every step runs, whatever failed before it, and the last line counts them.
-CI_STEPS := rtl-files cases signoff-design gating-check dplace equivalence early floorcheck finish clock-check sram-slew scan-check reset-check
+# The flow stops at detailed placement, and the scan and reset checks read its netlist. The
+# stages after it and their checks run in make signoff.
+CI_STEPS := rtl-files cases signoff-design gating-check dplace equivalence early floorcheck scan-check reset-check
+CI_VARS  := SCAN_NETLIST=$(BUILD)/dplace/spb.v RESET_NETLIST=$(BUILD)/dplace/spb.v
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then echo "CI PASS $$step"; passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $$step $(CI_VARS); then echo "CI PASS $$step"; passed=$$((passed + 1)); \
 	    else echo "CI FAIL $$step"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \

@@ -46,7 +46,9 @@ module core #(
   output logic [3:0]                ev_cut,
   output logic                      ev_disabled,
   output logic                      ev_seq_gap,
-  output logic                      ev_eep_closing
+  output logic                      ev_eep_closing,
+
+  input  logic                      scan_en
 );
 
   // ==========================================================================
@@ -180,7 +182,8 @@ module core #(
     .buffer_rdata       (buffer_rdata),
     .buffer_desc_valid  (buffer_desc_valid),
     .buffer_desc_lane_words (buffer_desc_lane_words),
-    .buffer_desc_nbytes (buffer_desc_nbytes)
+    .buffer_desc_nbytes (buffer_desc_nbytes),
+    .scan_en            (scan_en)
   );
 
 endmodule

@@ -35,7 +35,9 @@ module scheduler #(
   input  logic [NUM_VC-1:0][31:0]   buffer_rdata,
   input  logic [NUM_VC-1:0]         buffer_desc_valid,
   input  logic [NUM_VC-1:0][8:0]    buffer_desc_lane_words,
-  input  logic [NUM_VC-1:0][1:0]    buffer_desc_nbytes
+  input  logic [NUM_VC-1:0][1:0]    buffer_desc_nbytes,
+
+  input  logic                      scan_en
 );
 
   // ==========================================================================
@@ -93,11 +95,8 @@ module scheduler #(
       for (int c = 0; c < NUM_VC; c++) begin
         limit[c]       <= '0;
         limit_fence[c] <= '0;
-        started[c]     <= '0;
       end
       limit_seen <= '0;
-      link_up    <= 1'b0;
-      fence_up   <= '0;
     end else begin
       for (int c = 0; c < NUM_VC; c++) begin
         if (fct_taken && fct_word[10:8] == 3'(c)) begin
@@ -106,13 +105,32 @@ module scheduler #(
           limit_seen[c]  <= 1'b1;
         end
       end
-      if (tx_update) begin
-        for (int c = 0; c < NUM_VC; c++) begin
-          started[c] <= tx_started[c*8 +: 8];
-        end
-        link_up  <= tx_link[8];
-        fence_up <= tx_link[3:0];
+    end
+  end
+
+  // transmitter state, loaded at each update
+  logic clk_update;
+
+  clock_gate u_gate_update (
+    .clk     (clk),
+    .enable  (tx_update),
+    .scan_en (scan_en),
+    .gclk    (clk_update)
+  );
+
+  always_ff @(posedge clk_update or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      for (int c = 0; c < NUM_VC; c++) begin
+        started[c] <= '0;
       end
+      link_up  <= 1'b0;
+      fence_up <= '0;
+    end else begin
+      for (int c = 0; c < NUM_VC; c++) begin
+        started[c] <= tx_started[c*8 +: 8];
+      end
+      link_up  <= tx_link[8];
+      fence_up <= tx_link[3:0];
     end
   end
 

@@ -517,7 +517,8 @@ module spb #(
     .ev_cut         (ev_cut),
     .ev_disabled    (ev_disabled),
     .ev_seq_gap     (ev_seq_gap),
-    .ev_eep_closing (unused_eep_closing)
+    .ev_eep_closing (unused_eep_closing),
+    .scan_en        (scan_en)
   );
 
   core_regs #(.NUM_VC(NUM_VC)) u_core_regs (

@@ -9,7 +9,7 @@ source flow/scenes.tcl
 
 open_scenes dplace
 set_dont_use [concat $::env(DONT_USE_CELLS) $BACKEND_DONT_USE]
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -11,7 +11,7 @@ source flow/scenes.tcl
 set ::clock_tree_built 1
 open_scenes route
 set_dont_use [concat $::env(DONT_USE_CELLS) $BACKEND_DONT_USE]
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set block   [ord::get_db_block]

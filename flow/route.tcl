@@ -9,7 +9,7 @@ source flow/scenes.tcl
 
 set ::clock_tree_built 1
 open_scenes grt
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
 
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports

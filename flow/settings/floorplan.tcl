@@ -55,6 +55,10 @@ set CHANNEL_MOUTH_PINS   {clk_core}
 set PLACE_SITE           unithd
 set MIN_ROUTING_LAYER    met1
 set MAX_ROUTING_LAYER    met4
+# Clock nets above the leaves take met3 and met4, whose wires have about a fifth of the resistance
+# of met1 and met2. Routed on any layer, 128 of the 208 mm of clock wire lay on met1 and met2, and
+# clk_core reached 3.63 ns at ss against the 2.88 ns that the tree stage had estimated.
+set MIN_CLOCK_LAYER      met3
 
 # ----------------------------------------------------------------------------
 # Taps and power grid

@@ -28,7 +28,8 @@ module async_fifo #(
   localparam int            ADDR = $clog2(DEPTH);
   localparam logic [ADDR:0] FULL = (ADDR + 1)'(DEPTH);
 
-  logic [WIDTH-1:0] mem [DEPTH];
+  // One register row a word, each with its own clock gate, so the storage is no memory.
+  logic [DEPTH-1:0][WIDTH-1:0] mem;
 
   logic             wr_run;
   logic             wr_clear;

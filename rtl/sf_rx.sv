@@ -259,7 +259,7 @@ module sf_rx #(
   logic              fct_incoming;
   logic [2:0]        fct_incoming_vc;
   logic [NUM_VC-1:0] fct_waiting;
-  logic [7:0]        fct_waiting_limit [NUM_VC];
+  logic [NUM_VC-1:0][7:0] fct_waiting_limit;
   logic              fct_waiting_any;
   logic [2:0]        fct_waiting_vc;
 

@@ -123,10 +123,10 @@ module sf_tx #(
   logic        take_lrst_up;
 
   // Slot records
-  logic [2:0]  slot_vc   [8];
-  logic [5:0]  slot_last [8];
-  logic [3:0]  slot_k    [8];
-  logic        slot_eep  [8];
+  logic [7:0][2:0] slot_vc;
+  logic [7:0][5:0] slot_last;
+  logic [7:0][3:0] slot_k;
+  logic [7:0]      slot_eep;
 
   // Counters and channel state
   logic [15:0]            frames_sent;

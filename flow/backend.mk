@@ -11,7 +11,7 @@ CHECKS          := $(BUILD)/checks
 export FAST_LIB TYPICAL_LIB PDK_ROOT
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: cts grt route eco finish gds views views-readback pin-table backend-checks clock-check sram-slew scan-check reset-check
+.PHONY: cts grt route eco finish gds views views-readback pin-table backend-checks clock-check sram-slew gating-slack scan-check reset-check
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -127,6 +127,21 @@ sram-slew: $(SRAM_SLEW_DB)
 	done; test -z "$$failed"
 
 # ----------------------------------------------------------------------------
+# Clock gating slack, reported at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+GATING_SLACK_DB ?= $(BUILD)/finish/spb.odb
+
+gating-slack: $(GATING_SLACK_DB)
+	@mkdir -p $(CHECKS) $(BUILD)/logs
+	@failed=""; for corner in ss ff; do \
+	    GATING_SLACK_CORNER=$$corner GATING_SLACK_DB=$(GATING_SLACK_DB) \
+	    GATING_SLACK_REPORT=$(CHECKS)/gating_slack_$$corner.rpt \
+	        $(call CHECK_SESSION,$(BUILD)/logs/gating_slack_$$corner.log,checks/gating_slack.tcl) || failed="$$failed $$corner"; \
+	    cat $(CHECKS)/gating_slack_$$corner.rpt 2>/dev/null || echo "GATING SLACK: no report at $$corner, see $(BUILD)/logs/gating_slack_$$corner.log"; \
+	done; test -z "$$failed"
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 
@@ -167,7 +182,7 @@ reset-check: $(RESET_NETLIST)
 # Every check runs, whatever failed before it, and the last line counts them.
 backend-checks:
 	@passed=0; failed=0; \
-	for check in gating-check clock-check sram-slew scan-check reset-check; do \
+	for check in gating-check clock-check sram-slew gating-slack scan-check reset-check; do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else echo "CHECK FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; \

@@ -1,0 +1,54 @@
+# ============================================================================
+# gating_slack.tcl    worst clock gating setup and hold slack
+# ============================================================================
+
+set corner   $::env(GATING_SLACK_CORNER)
+set database $::env(GATING_SLACK_DB)
+set report   $::env(GATING_SLACK_REPORT)
+set library  [dict get {ss SLOW_LIB tt TYPICAL_LIB ff FAST_LIB} $corner]
+set rules    [dict get {ss max tt nom ff min} $corner]
+
+# ----------------------------------------------------------------------------
+# Views of one corner, routed wires extracted, constraints with their derates
+# ----------------------------------------------------------------------------
+
+read_liberty $::env($library)
+foreach lib $::env(ADDITIONAL_LIBS) {
+    read_liberty $lib
+}
+read_db $database
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+set spef [file rootname $report].spef
+write_spef $spef
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Enable pins of every clock gate
+# ----------------------------------------------------------------------------
+
+set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *]
+set pins  [get_pins -of_objects $gates -filter "name == GATE"]
+if {[llength $pins] == 0} {
+    error "gating_slack: no clock gate found"
+}
+
+set file [open $report w]
+puts $file "clock gating checks at $corner, wires extracted ($rules RC), [llength $pins] gates"
+foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -to $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        close $file
+        error "gating_slack: no $kind path to a gate enable"
+    }
+    set worst ""
+    foreach path $paths {
+        if {$worst eq "" || [$path slack] < [$worst slack]} {
+            set worst $path
+        }
+    }
+    puts $file [format "%-6s worst slack %8.3f ns at %s" $kind [expr {[$worst slack] * 1e9}] [get_full_name [$worst pin]]]
+}
+close $file

@@ -874,9 +874,11 @@ module sf_tx #(
 
   assign frame_waiting = link_up && (retransmit_ready || new_frame_ready) && !drained_q && !drain_quiet;
 
-  assign control_nack = nack_pending && !(frame_waiting_q && gap_ack_sent);
-  assign control_ack  = ack_pending && !(frame_waiting_q && gap_ack_sent);
-  assign control_fct  = fct_any && !(frame_waiting_q && gap_fct_sent);
+  // The pending flags are a cycle old, and the values come from the receiver state of this cycle,
+  // so a word is taken only while that state is still of the period recorded at UP.
+  assign control_nack = nack_pending && control_live && !(frame_waiting_q && gap_ack_sent);
+  assign control_ack  = ack_pending && control_live && !(frame_waiting_q && gap_ack_sent);
+  assign control_fct  = fct_any && control_live && !(frame_waiting_q && gap_fct_sent);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

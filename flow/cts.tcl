@@ -118,6 +118,26 @@ clock_tree_synthesis -clk_nets [$trunk_net getName] -max_skew $CTS_MAX_SKEW \
 report_cts
 
 # ----------------------------------------------------------------------------
+# hclk against the other roots in shift mode
+# ----------------------------------------------------------------------------
+
+# While shifting, one test clock drives every root, and the port registers of all domains must
+# lie within 1.5 ns of their mean arrival. The hclk tree is the shortest by far (1.38 ns against
+# a mean of 3.16 ns at ss), so a delay cell at its pin brings it nearer the others.
+set balance_net [[$block findBTerm $SHIFT_BALANCE_CLOCK] getNet]
+set pin_box [[$block findBTerm $SHIFT_BALANCE_CLOCK] getBBox]
+set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + [dbu $TRUNK_INSET]), [$core xMax] - [dbu $TRUNK_INSET])}]
+set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + [dbu $TRUNK_INSET]), [$core yMax] - [dbu $TRUNK_INSET])}]
+set buffer [insert_buffer -net [$balance_net getName] -buffer_cell $SHIFT_BALANCE_CELL \
+    -location [list [microns $x] [microns $y]] -buffer_name shift_balance -net_name shift_balance]
+set balance_cell [$block findInst [get_full_name $buffer]]
+detailed_placement
+$balance_cell setPlacementStatus FIRM
+set_dont_touch [$balance_cell getName]
+puts [format "shift balance: %s ahead of the %s tree at %.1f %.1f" [$balance_cell getName] \
+    $SHIFT_BALANCE_CLOCK [microns $x] [microns $y]]
+
+# ----------------------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------------------
 

@@ -27,6 +27,15 @@ set TRUNK_STEP           3000.0
 set TRUNK_INSET          12.0
 
 # ----------------------------------------------------------------------------
+# Shift-mode balance
+# ----------------------------------------------------------------------------
+
+# Clock whose tree is delayed at its pin toward the others, and the delay cell (about 0.9 ns at
+# ss with its load)
+set SHIFT_BALANCE_CLOCK  hclk
+set SHIFT_BALANCE_CELL   sky130_fd_sc_hd__clkdlybuf4s50_2
+
+# ----------------------------------------------------------------------------
 # Tree builder
 # ----------------------------------------------------------------------------
 

@@ -206,7 +206,8 @@ A bench run is named by its plusarg (``+test=NAME``).
 ============
 
 The table lists the runs of the testbench that the findings name, with the result of a run of the
-bench on the frozen RTL (commit ef3cc13). The figures that sign-off 2 measured are in the README. Each is started with its plusarg. Every run passes in the two-state build that
+bench on the released RTL (commit b0f383b). The figures of the release run are in the README. Each
+is started with its plusarg. Every run passes in the two-state build that
 sign-off uses, from zero and all-one start values, and in the four-state simulator. From random
 start values every run passes with most seeds, but with one seed an assertion in the transmitter
 fires at the first clk_sftx edge, on a state that its reset has not yet set.

@@ -192,18 +192,21 @@ with the margins that the block's own slack gives.
 The chip must balance its clock to each domain against the block's insertion delay, which is at
 most 3.5 ns at ss, or 3.0 ns for clk_sftx and clk_sfrx as the PHY budget assumes.
 
-**Provisional figures.** The table gives the measured insertion delay from the clock pin to the
-earliest and latest register of each domain, root gate included, from ``make clock-check`` on the
-build of commit 3c35b47. These figures will be replaced by those of a later sign-off run.
+The table gives the measured insertion delay from the clock pin to the earliest and latest
+register of each domain, root gate included, from the project's clock tree check in the release
+run of the README (commit b0f383b), with wires extracted at each corner. clk_core exceeds its
+3.5 ns at ss by 0.121 ns there, which the block lists as open. The hclk figures include a clock
+delay cell at the pin, which keeps hclk near the other domains while one test clock drives them
+all.
 
 ==========  ====================  ====================  ====================
 Domain      ss_100C_1v60 (ns)     tt_025C_1v80 (ns)     ff_n40C_1v95 (ns)
 ==========  ====================  ====================  ====================
-clk_core    2.761 to 3.141        1.542 to 1.738        1.032 to 1.179
-clk_sftx    2.312 to 2.419        1.272 to 1.341        0.853 to 0.907
-clk_sfrx    2.262 to 2.321        1.236 to 1.267        0.817 to 0.842
-clk_spw     2.491 to 2.540        1.363 to 1.408        0.905 to 0.953
-hclk        1.279 to 1.330        0.681 to 0.713        0.446 to 0.471
+clk_core    3.163 to 3.621        1.739 to 1.999        1.163 to 1.343
+clk_sftx    2.690 to 2.933        1.456 to 1.578        0.967 to 1.054
+clk_sfrx    2.573 to 2.711        1.394 to 1.464        0.918 to 0.968
+clk_spw     2.622 to 2.915        1.430 to 1.583        0.950 to 1.055
+hclk        2.346 to 2.416        1.254 to 1.321        0.816 to 0.876
 ==========  ====================  ====================  ====================
 
 
@@ -233,8 +236,8 @@ The chip's core ring must meet every strap at both the west and the east edge of
 static IR drop is measured.
 
 The static IR drop budget is 3 % of the supply on each rail, from the chip's supply to the cells.
-In the run record "Sign-off 2" the block used 0.40 % (7.3 mV) of it on the worst rail, with the
-workload power of 118.0 mW and 5 mW for each SRAM, so 2.60 % is left to the chip's grid and ring
+In the release run of the README the block used 0.39 % (7.0 mV) of it on the worst rail, with the
+workload power of 109.3 mW and 5 mW for each SRAM, so 2.61 % is left to the chip's grid and ring
 up to the feed points. The block's figure rests on the SRAM's typical view (section 2.2), and the
-block is signed off only against 3 % of its own, so the chip should keep its share below 2.60 %
+block is signed off only against 3 % of its own, so the chip should keep its share below 2.61 %
 with a margin.

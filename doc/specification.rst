@@ -1361,8 +1361,10 @@ The plan had estimated 0.45 mm2 of cells, about 36,000 placed cells and a core o
 2,980 um x 1,990 um). The outline is taken from the synthesized netlist instead, as the definition
 of starting utilization requires. The block is built at ``NUM_VC`` = 6 with nine macros, because a
 tenth macro for ``NUM_VC`` = 7 would need a row of about 3,550 um against the 2,898 um core, and the
-requirements hold the block to nine. At that size the placed design has about 33,000 standard cells
-rather than 36,000, the figure of section 11 being the measured one. The design is neither padded
+requirements hold the block to nine. At that size the placed design has about 31,000 standard cells
+rather than 36,000, the figure of section 11 being the measured one. The count fell from 32,700
+in the run record "Sign-off 2", since a clock gate replaces the multiplexer ahead of every register
+of its group, while the drivers at the SRAM pins added about 1,200. The design is neither padded
 nor cut to reach the estimate.
 
 The shortest packet that the lane carries at the full input rate of all four ports follows from the
@@ -1395,7 +1397,7 @@ about 330 cycles.
 ===================
 
 Each figure below is printed by one bench run or read from one flow report. The table gives the
-bound and the latest value. A value marked 'not yet measured' has no run behind it. Every bench run
+bound and the value of the release run of the README. A value marked 'not yet measured' has no run behind it. Every bench run
 passes in the two-state build that sign-off uses and in the four-state simulator (SPB Design Review,
 section 2).
 
@@ -1410,7 +1412,7 @@ section 2).
 +-----------------------+----------------------------------------+--------------+------------------+
 | los_detect_cycles     | bench run ``stress``                   | at most 16   | 13               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| stress_cycles         | bench run ``stress``                   | below 50,000 | 34,634           |
+| stress_cycles         | bench run ``stress``                   | below 50,000 | 34,660           |
 +-----------------------+----------------------------------------+--------------+------------------+
 | stress_stops_min      | bench run ``stress``                   | at least 20  | 21               |
 +-----------------------+----------------------------------------+--------------+------------------+
@@ -1420,45 +1422,45 @@ section 2).
 +-----------------------+----------------------------------------+--------------+------------------+
 | stress_uncounted_cuts | bench run ``stress``                   | 0            | 0                |
 +-----------------------+----------------------------------------+--------------+------------------+
-| cell area             | synthesis that set the outline         | 0.45 mm2     | 0.283 mm2        |
-|                       |                                        | planned      |                  |
+| cell area             | synthesis at RTL freeze, which set the | 0.45 mm2     | 0.286 mm2        |
+|                       | outline                                | planned      |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| synthesized cells     | latest synthesis                       |              | 23,597, of which |
-|                       |                                        |              | 8,276 registers  |
+| synthesized cells     | synthesis in the release run           |              | 20,649, of which |
+|                       |                                        |              | 8,277 registers  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| placed standard cells | detailed placement with inferred clock | about 36,000 | 28,892           |
-|                       | gates, before the clock tree           | planned      |                  |
+| placed standard cells | final layout of the release run, taps  | about 36,000 | 31,028           |
+|                       | and fill left out                      | planned      |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| starting utilization  | floorplan script                       | 48%          | 47.90%           |
+| utilization           | sign-off of the release run, taps      |              | 50.8 %           |
+|                       | counted                                |              |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| utilization after     | placement report, taps and repair      |              | 50.7%            |
-| placement             | buffers included                       |              |                  |
+| static IR drop, worst | sign-off of the release run, SRAMs at  | 3 % per rail | 0.39 % (7.0 mV), |
+| rail                  | 5 mW, activity of the workload run     |              | an estimate      |
 +-----------------------+----------------------------------------+--------------+------------------+
-| static IR drop, VPWR  | sign-off, SRAMs at 5 mW, activity of   | 3% per rail  | 0.42% and 0.40%  |
-| and VGND              | the workload run                       |              | (7.5 mV and 7.2  |
-|                       |                                        |              | mV), an estimate |
+| clock gates           | gating measure of the synthesized      | every        | 336 gates, 5,798 |
+|                       | netlist                                | enabled      | of 5,900 enabled |
+|                       |                                        | group of 4   | bits             |
+|                       |                                        | bits or more |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| inferred clock gates  | synthesis                              |              | 234 gates in the |
-|                       |                                        |              | placed netlist   |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 3.621 ns, 0.458  |
+| skew, clk_core        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay,      | clock check of the routed design with  | 3.5 ns       | 2.856 ns         |
-| clk_core              | inferred gates, ss                     |              |                  |
+| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.933 ns, 0.243  |
+| skew, clk_sftx        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| skew, clk_core        | clock check of the routed design with  | 0.6 ns       | 0.439 ns         |
-|                       | inferred gates, ss                     |              |                  |
+| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.711 ns, 0.137  |
+| skew, clk_sfrx        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay,      | clock check of the routed design       | 3.0 ns       | 2.206 ns         |
-| clk_sftx              | without inferred gates, ss             |              |                  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.915 ns, 0.294  |
+| skew, clk_spw         | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay,      | clock check of the routed design       | 3.0 ns       | 2.049 ns         |
-| clk_sfrx              | without inferred gates, ss             |              |                  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.416 ns, 0.070  |
+| skew, hclk            | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay,      | clock check of the routed design       | 3.5 ns       | 2.638 ns and     |
-| clk_spw and hclk      | without inferred gates, ss             |              | 1.609 ns         |
+| worst setup and hold  | sign-off of the release run, ss and ff | at least 0   | +3.329 ns and    |
+| slack                 |                                        | ns           | +0.075 ns        |
 +-----------------------+----------------------------------------+--------------+------------------+
-| worst setup and hold  | routed design with inferred gates, ss  | at least 0   | +2.20 ns and     |
-| slack                 | and ff                                 | ns           | +0.12 ns         |
-+-----------------------+----------------------------------------+--------------+------------------+
+
 
 The fct run measures from the FCT at ``sf_rx_symbol`` to the SDF at ``sf_tx_symbol`` and subtracts
 the smallest grant-to-SDF latency of section 6.4, so its figure is an upper bound of the grant

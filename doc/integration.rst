@@ -183,8 +183,10 @@ once. Their arcs are tables of the input transition and the output load.
 The arcs of a Liberty model count from the block's clock pin and contain the domain's insertion
 delay, whereas the budgets count from the mean arrival at the registers. A model's input setup is
 therefore shorter, and its clock-to-output longer, than the budget suggests, by about the insertion
-delay of section 3.3. A chip that balances its clock to the block's registers meets the budgets
-with the margins that the block's own slack gives.
+delay of section 3.3. The models hold no on-chip variation, whereas the block was timed with a 5 %
+late derate, which makes an output of the block 0.2 to 0.3 ns later at ss than its model says.
+The chip should apply its own derates to the models. A chip that balances its clock to the block's
+registers meets the budgets with the margins that the block's own slack gives.
 
 3.3 Clock insertion delay
 -------------------------

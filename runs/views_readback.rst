@@ -102,7 +102,12 @@ model's at inputs and higher at outputs, by about the reference register's clock
 remains is 0.05 to 0.08 ns at inputs, from transitions that the hand evaluation did not
 match. At outputs the model's clock-to-output is 0.30 to 0.40 ns shorter than the flat arrival.
 Of that, 0.05 to 0.18 ns is the driving cell at the clock port, which the model leaves out. The
-rest, 0.21 to 0.31 ns, was not traced.
+rest, 0.21 to 0.31 ns, is the 5 % late derate of the constraints, which the block's own timing
+applies to the clock and data path of each output and the model's tables do not hold. A later
+session on the released layout (commit b0f383b, ss, extracted wires) read the output slack with
+the constraints' derates and with derates of 1.0. The slack grew by 0.208 ns at ``rp_vc[2]``,
+0.301 ns at ``sf_tx_symbol[0]``, 0.260 ns at ``ahb_hreadyout`` and 0.239 ns at ``spw0_ready``,
+which matches the rest of the table. That session was typed by hand and is not a make target.
 
 5. Not checked
 ==============

@@ -99,5 +99,13 @@ coverage reached 99.2 % of lines and 98.8 % of branches.
 6. Not checked
 ==============
 
-The run was not repeated on the commit tagged ``v1.0``, which changes documentation, the recorded
-figures and the pending list only. Figures through the SRAMs rest on their typical-only views.
+Figures through the SRAMs rest on their typical-only views.
+
+7. Run on the tagged commit
+===========================
+
+``make signoff`` ran once more on a clean clone of the commit tagged ``v1.0`` (a535c36), which
+adds documentation, ``runs/signoff.csv`` and ``signoff/pending`` to b0f383b. It took 36 minutes and
+gave ``SIGNOFF PASS spb: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the
+record check comparing every main figure with ``runs/signoff.csv``. The clock check read the same
+clk_core insertion delay, 3.621 ns at ss, so the layout was rebuilt the same.

@@ -11,13 +11,13 @@ CHECKS          := $(BUILD)/checks
 export FAST_LIB TYPICAL_LIB PDK_ROOT
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: cts grt route eco finish gds views views-readback pin-table backend-checks clock-check sram-slew gating-slack scan-check reset-check
+.PHONY: cts grt route eco finish gds views views-readback pin-table backend-checks clock-check clock-paths sram-slew gating-slack scan-check reset-check
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-$(eval $(call layout_stage,cts,$(BUILD)/dplace/spb.odb,flow/settings/floorplan.tcl $(BACKEND_COMMON)))
+$(eval $(call layout_stage,cts,$(BUILD)/dplace/spb.odb,flow/settings/floorplan.tcl flow/clock_top.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,grt,$(BUILD)/cts/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,route,$(BUILD)/grt/spb.odb,flow/settings/floorplan.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,eco,$(BUILD)/route/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
@@ -110,6 +110,20 @@ clock-check: $(CLOCK_CHECK_DB)
 	        $(call CHECK_SESSION,$(BUILD)/logs/clock_tree_$$corner.log,checks/clock_tree.tcl) || failed="$$failed $$corner"; \
 	    cat $(CHECKS)/clock_tree_$$corner.rpt 2>/dev/null || echo "CLOCK TREE FAIL $$corner: no report, see $(BUILD)/logs/clock_tree_$$corner.log"; \
 	done; test -z "$$failed"
+
+# Stage-by-stage clock paths of the latest and earliest sinks, a report that judges nothing
+CLOCK_PATHS_DB     ?= $(BUILD)/finish/spb.odb
+CLOCK_PATHS_CORNER ?= ss
+CLOCK_PATHS_CLOCKS ?= clk_core clk_sftx clk_sfrx clk_spw hclk
+CLOCK_PATHS_REPORT ?= $(CHECKS)/clock_paths_$(CLOCK_PATHS_CORNER).rpt
+
+clock-paths: $(CLOCK_PATHS_DB)
+	@mkdir -p $(CHECKS) $(BUILD)/logs
+	@CLOCK_PATHS_CORNER=$(CLOCK_PATHS_CORNER) CLOCK_PATHS_DB=$(CLOCK_PATHS_DB) CLOCK_PATHS_CLOCKS="$(CLOCK_PATHS_CLOCKS)" \
+	    CLOCK_PATHS_REPORT=$(CLOCK_PATHS_REPORT) \
+	    $(call CHECK_SESSION,$(BUILD)/logs/clock_paths_$(CLOCK_PATHS_CORNER).log,flow/clock_paths.tcl) || \
+	    { tail -20 $(BUILD)/logs/clock_paths_$(CLOCK_PATHS_CORNER).log; exit 1; }
+	@echo "clock paths: $(CLOCK_PATHS_REPORT)"
 
 # ----------------------------------------------------------------------------
 # Input slew at the SRAM macros, slow and fast corners

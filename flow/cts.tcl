@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl    clock trees, clk_core trunk and post-tree repair
+# cts.tcl    clock trees, designed trees of clk_core and clk_sftx, post-tree repair
 # ============================================================================
 
 source flow/settings/floorplan.tcl
@@ -16,105 +16,35 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
 # ----------------------------------------------------------------------------
-# Trees of the gated domains
+# Trees of the other domains
 # ----------------------------------------------------------------------------
 
 # Each of these runs from its pin through its root gate, and the builder balances the few
-# free-running registers at the pin against the gated branch.
-set_cts_config -skip_nets $TRUNK_CLOCK
+# free-running registers at the pin against the gated branch. The clocks with designed trees
+# are left out.
+source flow/clock_top.tcl
+set skip_nets {}
+foreach clock [dict keys $DESIGNED_TREES] {
+    lappend skip_nets {*}[prepare_designed_tree $clock]
+}
+set_cts_config -skip_nets [lsort -unique $skip_nets]
 clock_tree_synthesis -max_skew $CTS_MAX_SKEW -sink_clustering_size $CTS_CLUSTER_SIZE \
     -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER -apply_ndr none -buf_list $CTS_BUFFERS
 
 # ----------------------------------------------------------------------------
-# clk_core trunk
+# Designed trees
 # ----------------------------------------------------------------------------
 
-# The trunk runs from the pin through the nearest channel of the lower macro row to the middle
-# of the macro array, and the tree builder takes the leaves from there.
-set macro_left   [$core xMax]
-set macro_right  [$core xMin]
-set macro_bottom [$core yMax]
-set macro_top    [$core yMin]
-set lower_row    {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    set box [$inst getBBox]
-    set macro_left   [expr {min($macro_left, [$box xMin])}]
-    set macro_right  [expr {max($macro_right, [$box xMax])}]
-    set macro_bottom [expr {min($macro_bottom, [$box yMin])}]
-    set macro_top    [expr {max($macro_top, [$box yMax])}]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set designed_cells {}
+dict for {clock depths} $DESIGNED_TREES {
+    lappend designed_cells {*}[designed_tree $clock $depths]
 }
-set middle_x [expr {($macro_left + $macro_right) / 2}]
-set middle_y [expr {($macro_bottom + $macro_top) / 2}]
-
-# Macros that stand on the lowest macro edge form the lower row.
-foreach box $macro_boxes {
-    if {[lindex $box 1] == $macro_bottom} {
-        lappend lower_row $box
-    }
-}
-set lower_row [lsort -integer -index 0 $lower_row]
-
-set port_box [[$block findBTerm $TRUNK_CLOCK] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set start_y [expr {[$core yMin] + [dbu $TRUNK_INSET]}]
-
-set channel_x ""
-foreach left [lrange $lower_row 0 end-1] right [lrange $lower_row 1 end] {
-    set x [expr {([lindex $left 2] + [lindex $right 0]) / 2}]
-    if {$channel_x eq "" || abs($x - $port_x) < abs($channel_x - $port_x)} {
-        set channel_x $x
-    }
-}
-
-set corners [list [list $port_x $start_y] [list $channel_x $start_y] [list $channel_x $middle_y] \
-    [list $middle_x $middle_y]]
-set length 0
-foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-}
-set stages [expr {int(ceil($length / double([dbu $TRUNK_STEP])))}]
-
-# Point at a distance along the trunk
-proc trunk_point {corners distance} {
-    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-        lassign $from x1 y1
-        lassign $to x2 y2
-        set span [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-        if {$distance <= $span} {
-            set share [expr {$span == 0 ? 0.0 : double($distance) / $span}]
-            return [list [expr {round($x1 + $share * ($x2 - $x1))}] [expr {round($y1 + $share * ($y2 - $y1))}]]
-        }
-        set distance [expr {$distance - $span}]
-    }
-    return [lindex $corners end]
-}
-
-set trunk_net [[$block findBTerm $TRUNK_CLOCK] getNet]
-set trunk_cells {}
-for {set stage 0} {$stage <= $stages} {incr stage} {
-    lassign [trunk_point $corners [expr {$stage * $length / $stages}]] x y
-    set buffer [insert_buffer -net [$trunk_net getName] -buffer_cell $TRUNK_CELL \
-        -location [list [microns $x] [microns $y]] -buffer_name clock_trunk_$stage -net_name clock_trunk_$stage]
-    set trunk_cell [$block findInst [get_full_name $buffer]]
-    set trunk_net [[$trunk_cell findITerm X] getNet]
-    lappend trunk_cells $trunk_cell
-    puts [format "trunk: %-20s at %8.1f %8.1f" [$trunk_cell getName] [microns $x] [microns $y]]
-}
-puts [format "trunk: %.0f um in %d buffers, tap net %s with %d loads" [microns $length] [llength $trunk_cells] \
-    [$trunk_net getName] [expr {[llength [$trunk_net getITerms]] - 1}]]
-
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-foreach cell $trunk_cells {
+foreach cell $designed_cells {
     $cell setPlacementStatus FIRM
     set_dont_touch [$cell getName]
 }
-
-clock_tree_synthesis -clk_nets [$trunk_net getName] -max_skew $CTS_MAX_SKEW \
-    -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER -apply_ndr none \
-    -buf_list $CTS_BUFFERS
 report_cts
 
 # ----------------------------------------------------------------------------
@@ -126,8 +56,8 @@ report_cts
 # a mean of 3.16 ns at ss), so a delay cell at its pin brings it nearer the others.
 set balance_net [[$block findBTerm $SHIFT_BALANCE_CLOCK] getNet]
 set pin_box [[$block findBTerm $SHIFT_BALANCE_CLOCK] getBBox]
-set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + [dbu $TRUNK_INSET]), [$core xMax] - [dbu $TRUNK_INSET])}]
-set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + [dbu $TRUNK_INSET]), [$core yMax] - [dbu $TRUNK_INSET])}]
+set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + [dbu $ROOT_INSET]), [$core xMax] - [dbu $ROOT_INSET])}]
+set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + [dbu $ROOT_INSET]), [$core yMax] - [dbu $ROOT_INSET])}]
 set buffer [insert_buffer -net [$balance_net getName] -buffer_cell $SHIFT_BALANCE_CELL \
     -location [list [microns $x] [microns $y]] -buffer_name shift_balance -net_name shift_balance]
 set balance_cell [$block findInst [get_full_name $buffer]]

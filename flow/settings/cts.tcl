@@ -14,17 +14,38 @@ set BACKEND_DONT_USE     {sky130_fd_sc_hd__probec_*}
 set CONSTANT_PORTS       {scan_en test_mode}
 
 # ----------------------------------------------------------------------------
-# clk_core trunk
+# Designed trees
 # ----------------------------------------------------------------------------
 
-set TRUNK_CLOCK          clk_core
-set TRUNK_CELL           sky130_fd_sc_hd__clkbuf_16
-# Longest run of trunk wire between two of its buffers. A clkbuf_16 drives the 2 mm from a pin
-# to the middle of the array in about 0.4 ns at ss, less than the stage that a buffer halfway
-# would add, so the trunk is one buffer at the pin and one at the middle.
-set TRUNK_STEP           3000.0
-# Trunk buffers stand this far inside the rows from the core edge and the macro halos.
-set TRUNK_INSET          12.0
+# Clocks whose trees are designed (flow/clock_top.tcl), each with the split depths of the sinks
+# at which a level of cells stands: at depths 1, 3 and 5 the root drives 2 cells, each of these
+# 4, and each of these 4 again, 32 groups in all.
+set DESIGNED_TREES       {clk_core {1 3 5} clk_sftx {1 3} clk_sfrx {1 3}}
+# Levels and leaves are inverters, which at ss take half the time of a clock buffer of the same
+# drive on a long wire. The root is one inverter, or a small one and a large one.
+set ROOT_CELL            sky130_fd_sc_hd__clkinv_16
+set ROOT_DRIVER_CELL     sky130_fd_sc_hd__clkinv_4
+set LEVEL_CELL           sky130_fd_sc_hd__clkinv_16
+# Leaf clusters of at most this many sinks and this half perimeter (um), and the leaf cell by
+# the count it drives
+set LEAF_SINKS           20
+set LEAF_SPAN            200.0
+set LEAF_CELLS           {6 sky130_fd_sc_hd__clkinv_4 20 sky130_fd_sc_hd__clkinv_8}
+# Leaf of the sinks beside a root gate on the pin's net
+set PIN_LEAF_CELL        sky130_fd_sc_hd__clkbuf_4
+# Gate cell of every clock gate on a designed tree. A gate with more sinks than
+# GATE_FANOUT_LIMIT, or with sinks wider apart than LEAF_SPAN, is split into copies, one for
+# each cluster of its sinks.
+set GATE_CELL            sky130_fd_sc_hd__sdlclkp_4
+set GATE_FANOUT_LIMIT    20
+# Balance cells in front of early leaves, coarse to fine, each with its delay at ss with one
+# load (ns); the share of the fine step left unfilled, so that a leaf rather comes early than
+# late; and the rounds of measurement
+set BALANCE_CELLS        {{sky130_fd_sc_hd__clkdlybuf4s15_2 0.40} {sky130_fd_sc_hd__clkbuf_2 0.16}}
+set BALANCE_BIAS         0.30
+set BALANCE_ROUNDS       3
+# The root stands this far inside the rows from the core edge.
+set ROOT_INSET           12.0
 
 # ----------------------------------------------------------------------------
 # Shift-mode balance

@@ -1,0 +1,490 @@
+# ============================================================================
+# clock_top.tcl    designed clock trees by recursive bisection of the sinks
+# ============================================================================
+
+# A designed tree replaces the tree builder on the net that feeds a clock's sinks: the pin's
+# net, or the output of the root gate at the pin. Before any tree is built, every clock gate on
+# that net gets the gate cell of the settings, and the builder is told to leave these nets
+# alone. The sinks on the tree net (registers, latches, macro clock pins and clock gates) are
+# split in two, again and again, each time across the longer side of their bounding box and at
+# the median, so that both halves hold the same number of sinks. At the split depths that the
+# settings name, each group gets one inverter that drives the inverters of its sub-groups,
+# placed at the sink nearest the group's centre, which always lies in the rows. Below the last
+# level, each group's sinks are sorted by kind (gates with more sinks than GATE_FANOUT_LIMIT,
+# which drive leaf buffers of their own; other gates, which drive their registers directly;
+# and all other sinks) and each kind is split into leaf clusters of at most LEAF_SINKS sinks,
+# each driven by one leaf inverter. The root stands beside the source: one inverter, or two
+# where the levels below would otherwise invert the clock.
+#
+# Every sink thus passes the same cells up to its leaf. What differs below the leaf, a gate and
+# the buffers behind it, is balanced by measurement: with the wires estimated from placement,
+# the latest register arrival behind each leaf is read, and a leaf that comes earlier than the
+# latest gets a chain of balance cells in front of it, coarse ones first. The sinks that stand
+# beside a root gate on the pin's net get a leaf of their own at the pin, balanced the same way.
+
+# Kind of a sink: gate for the clock input of a clock gate, else sink
+proc sink_kind {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {__(sdlclkp|dlclkp)_} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        return gate
+    }
+    return sink
+}
+
+# Sinks of a net: {iterm x y kind}
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend sinks [list $iterm $x $y [sink_kind $iterm]]
+    }
+    return $sinks
+}
+
+# Two halves of equal count, across the longer side of the bounding box
+proc split_sinks {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Groups after a number of splits
+proc split_groups {sinks splits} {
+    if {$splits == 0 || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set groups {}
+    foreach half [split_sinks $sinks] {
+        lappend groups {*}[split_groups $half [expr {$splits - 1}]]
+    }
+    return $groups
+}
+
+# Half perimeter of the sinks' bounding box, in database units
+proc sink_span {sinks} {
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+# Clusters of at most a given size and of at most LEAF_SPAN across
+proc leaf_clusters {sinks size} {
+    if {[llength $sinks] < 2 || ([llength $sinks] <= $size && [sink_span $sinks] <= [dbu $::LEAF_SPAN])} {
+        return [list $sinks]
+    }
+    set clusters {}
+    foreach half [split_sinks $sinks] {
+        lappend clusters {*}[leaf_clusters $half $size]
+    }
+    return $clusters
+}
+
+# The sink nearest the centre of a group, in database units
+proc group_place {sinks} {
+    set sx 0.0
+    set sy 0.0
+    foreach sink $sinks {
+        set sx [expr {$sx + [lindex $sink 1]}]
+        set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    set cx [expr {$sx / [llength $sinks]}]
+    set cy [expr {$sy / [llength $sinks]}]
+    set best ""
+    foreach sink $sinks {
+        set distance [expr {abs([lindex $sink 1] - $cx) + abs([lindex $sink 2] - $cy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [lindex $sink 1] [lindex $sink 2]]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+# One cell in front of the given loads, which all lie on one net; returns the cell's input as
+# a sink. The cell's output drives a new net of the cell's name.
+proc tree_cell {loads cell place name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "designed tree: no cell $cell"
+    }
+    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+        error "designed tree: name $name is taken"
+    }
+    set source [[lindex $loads 0 0] getNet]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach sink $loads {
+        set iterm [lindex $sink 0]
+        if {[$iterm getNet] ne $source} {
+            error "designed tree: loads of $name lie on more than one net"
+        }
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set output ""
+    foreach mterm [$master getMTerms] {
+        set iterm [$inst getITerm $mterm]
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            $iterm connect $source
+            set input $iterm
+        } else {
+            $iterm connect $net
+        }
+    }
+    lassign $place x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::tree_cells $inst
+    return [list $input $x $y sink]
+}
+
+# Leaf cell by the number of sinks it drives
+proc leaf_cell {count} {
+    foreach {limit cell} $::LEAF_CELLS {
+        if {$count <= $limit} {
+            return $cell
+        }
+    }
+    return [lindex $::LEAF_CELLS end]
+}
+
+# The levels below a group of sinks; returns the inputs that the level above drives
+proc build_levels {sinks depths depth prefix} {
+    set inputs {}
+    if {![llength $depths]} {
+        foreach kind {gate sink} {
+            set members {}
+            foreach sink $sinks {
+                if {[lindex $sink 3] eq $kind} {
+                    lappend members $sink
+                }
+            }
+            set index 0
+            foreach cluster [leaf_clusters $members $::LEAF_SINKS] {
+                if {![llength $cluster]} continue
+                set input [tree_cell $cluster [leaf_cell [llength $cluster]] [group_place $cluster] \
+                    ${prefix}_${kind}_$index]
+                lappend ::tree_leaves [[lindex $input 0] getInst]
+                lappend inputs $input
+                incr index
+            }
+        }
+        return $inputs
+    }
+    set next [lindex $depths 0]
+    set index 0
+    foreach group [split_groups $sinks [expr {$next - $depth}]] {
+        set below [build_levels $group [lrange $depths 1 end] $next ${prefix}_$index]
+        lappend inputs [tree_cell $below $::LEVEL_CELL [group_place $group] ${prefix}_$index]
+        incr index
+    }
+    return $inputs
+}
+
+# The root gate of a clock: a clock gate on the pin's net whose output feeds the domain
+proc root_gate {clock} {
+    set net [[[ord::get_db_block] findBTerm $clock] getNet]
+    set gate ""
+    set most 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [sink_kind $iterm] ne "gate"} continue
+        set count [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+        if {$count > $most} {
+            set most $count
+            set gate $inst
+        }
+    }
+    # A gate is the root only if it feeds most of what the pin's net does not.
+    if {$gate ne "" && $most > [llength [$net getITerms]]} {
+        return $gate
+    }
+    return ""
+}
+
+# Net that feeds the clock's sinks: the root gate's output, or the pin's net
+proc tree_net {clock} {
+    set gate [root_gate $clock]
+    if {$gate ne ""} {
+        return [[$gate findITerm GCLK] getNet]
+    }
+    return [[[ord::get_db_block] findBTerm $clock] getNet]
+}
+
+# Registers, latches and macro pins behind a clock pin, through the tree's cells and gates
+proc end_sinks {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output ""
+    if {[regexp {__(sdlclkp|dlclkp)_} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+    } elseif {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s[0-9]+)_} $master]} {
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set output $candidate
+            }
+        }
+    }
+    if {$output eq ""} {
+        return [list $iterm]
+    }
+    set ends {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        lappend ends {*}[end_sinks $load]
+    }
+    return $ends
+}
+
+proc pin_arrival {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set value [get_property [get_pins $name] arrival_max_rise]
+    if {$value eq "" || abs($value) > 1e9} {
+        error "designed tree: no arrival at $name"
+    }
+    return $value
+}
+
+# Latest arrival behind a leaf, and the pin where it falls
+proc leaf_latest {leaf} {
+    set input [$leaf findITerm A]
+    set latest ""
+    foreach end [end_sinks $input] {
+        set arrival [pin_arrival $end]
+        if {$latest eq "" || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival "[[$end getInst] getName]/[[$end getMTerm] getName]"]
+        }
+    }
+    return $latest
+}
+
+# Balance cells in front of the leaves that come early, in rounds, with the wires estimated
+proc balance_leaves {clock leaves} {
+    set chains [dict create]
+    foreach leaf $leaves {
+        dict set chains $leaf {}
+    }
+    # The target is the latest leaf of the first round; later rounds only fill what is left.
+    for {set round 0} {$round < $::BALANCE_ROUNDS} {incr round} {
+        estimate_parasitics -placement
+        set latest [dict create]
+        set ends [dict create]
+        set round_latest 0.0
+        foreach leaf $leaves {
+            lassign [leaf_latest $leaf] value end
+            dict set latest $leaf $value
+            dict set ends $leaf $end
+            set round_latest [expr {max($round_latest, $value)}]
+        }
+        if {$round == 0} {
+            set target $round_latest
+        }
+        set added 0
+        foreach leaf $leaves {
+            set gap [expr {$target - [dict get $latest $leaf]}]
+            foreach cell_name [balance_chain $gap] {
+                set input [$leaf findITerm A]
+                # The chain's head is the cell in front of the leaf, or of the chain so far.
+                set first $input
+                set driver [lindex [dict get $chains $leaf] end]
+                if {$driver ne ""} {
+                    set first [$driver findITerm A]
+                }
+                lassign [$leaf getLocation] x y
+                set name [$leaf getName]_b[llength [dict get $chains $leaf]]
+                set cell [tree_cell [list [list $first $x $y sink]] $cell_name [list $x $y] $name]
+                dict lappend chains $leaf [[lindex $cell 0] getInst]
+                incr added
+            }
+        }
+        set order [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap leaf $leaves {list $leaf [dict get $latest $leaf]}]]]
+        puts [format "designed tree %s: balance round %d, target %.3f ns, latest %.3f ns, %d cells added; latest leaves %s" \
+            $clock $round $target $round_latest $added \
+            [join [lmap {leaf value} [lrange $order 0 5] {format "%s %.3f at %s" [$leaf getName] $value [dict get $ends $leaf]}] ", "]]
+        if {!$added} break
+    }
+    return $chains
+}
+
+# Clock gates on a clock's tree net, the root gate first if there is one
+proc tree_gates {clock} {
+    set gates {}
+    set root [root_gate $clock]
+    if {$root ne ""} {
+        lappend gates $root
+    }
+    foreach iterm [[tree_net $clock] getITerms] {
+        if {![$iterm isOutputSignal] && [sink_kind $iterm] eq "gate"} {
+            lappend gates [$iterm getInst]
+        }
+    }
+    return $gates
+}
+
+# Before any tree is built: the gates of a designed tree get the gate cell of the settings, and
+# the nets that the builder must leave alone are returned: the pin's net, the tree net and the
+# output of every gate on it.
+proc prepare_designed_tree {clock} {
+    set master [[ord::get_db] findMaster $::GATE_CELL]
+    set nets [list [[[ord::get_db_block] findBTerm $clock] getNet] [tree_net $clock]]
+    set resized 0
+    foreach gate [tree_gates $clock] {
+        if {[[$gate getMaster] getName] ne $::GATE_CELL} {
+            if {![$gate swapMaster $master]} {
+                error "designed tree $clock: gate [$gate getName] cannot take $::GATE_CELL"
+            }
+            incr resized
+        }
+        lappend nets [[$gate findITerm GCLK] getNet]
+    }
+    puts [format "designed tree %s: %d gates, %d of them resized to %s" $clock [llength [tree_gates $clock]] \
+        $resized $::GATE_CELL]
+    set names {}
+    foreach net $nets {
+        lappend names [$net getName]
+    }
+    return [lsort -unique $names]
+}
+
+# Chain of balance cells for a gap (ns): coarse cells first, then fine ones
+proc balance_chain {gap} {
+    set cells {}
+    set last [expr {[llength $::BALANCE_CELLS] - 1}]
+    set index 0
+    foreach {cell step} [concat {*}$::BALANCE_CELLS] {
+        if {$index == $last} {
+            set count [expr {int(floor($gap / $step + 0.5 - $::BALANCE_BIAS))}]
+        } else {
+            set count [expr {int(floor($gap / $step))}]
+        }
+        for {set n 0} {$n < $count} {incr n} {
+            lappend cells $cell
+        }
+        set gap [expr {$gap - max($count, 0) * $step}]
+        incr index
+    }
+    return $cells
+}
+
+# Copy of a clock gate that drives the given sinks, placed at their centre
+proc clone_gate {gate loads name} {
+    set block [ord::get_db_block]
+    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+        error "designed tree: name $name is taken"
+    }
+    set master [$gate getMaster]
+    set copy [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach pin {CLK GATE SCE} {
+        set source [[$gate findITerm $pin] getNet]
+        if {$source eq "NULL"} {
+            error "designed tree: gate [$gate getName] has no net on $pin"
+        }
+        [$copy findITerm $pin] connect $source
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach sink $loads {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lassign [group_place $loads] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend ::tree_cells $copy
+    return $copy
+}
+
+# Designed tree of one clock; depths are the split depths at which a level of cells stands
+proc designed_tree {clock depths} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set ::tree_cells {}
+    set ::tree_leaves {}
+    set gate [root_gate $clock]
+    set net [tree_net $clock]
+    set pin_net [[$block findBTerm $clock] getNet]
+
+    # Every gate moves to the centre of its sinks. A gate with more sinks than the limit, or
+    # with sinks spread wider than a leaf, is split: its sinks form leaf clusters, and each
+    # cluster gets a copy of the gate at its centre, with the gate's enable and test enable.
+    set counts [dict create gate 0 sink 0]
+    set copies 0
+    foreach sink [tree_sinks $net] {
+        if {[lindex $sink 3] ne "gate"} continue
+        set split [[lindex $sink 0] getInst]
+        set below [tree_sinks [[$split findITerm GCLK] getNet]]
+        set clusters [leaf_clusters $below $::GATE_FANOUT_LIMIT]
+        lassign [group_place [lindex $clusters 0]] x y
+        $split setLocation $x $y
+        foreach cluster [lrange $clusters 1 end] {
+            clone_gate $split $cluster ${clock}_gate_[incr copies]
+        }
+    }
+    set sinks [tree_sinks $net]
+    foreach sink $sinks {
+        dict incr counts [lindex $sink 3]
+    }
+
+    # The root stands beside the source, inside the rows.
+    if {$gate ne ""} {
+        lassign [$gate getLocation] x y
+        set source "root gate [$gate getName]"
+    } else {
+        set box [[$block findBTerm $clock] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set source "pin $clock"
+    }
+    set inset [dbu $::ROOT_INSET]
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+
+    set inputs [build_levels $sinks $depths 0 ${clock}_tree]
+    # Levels and leaf are inverters: the root makes the count even.
+    set inversions [expr {[llength $depths] + 1}]
+    set root_cells [expr {$inversions % 2 ? [list $::ROOT_CELL] : [list $::ROOT_DRIVER_CELL $::ROOT_CELL]}]
+    set index 0
+    foreach cell [lreverse $root_cells] {
+        set inputs [list [tree_cell $inputs $cell [list $x $y] ${clock}_root_$index]]
+        incr index
+    }
+
+    # Sinks beside the root gate on the pin's net get a leaf of their own at the pin.
+    set leaves $::tree_leaves
+    if {$gate ne ""} {
+        set beside {}
+        foreach sink [tree_sinks $pin_net] {
+            if {[[lindex $sink 0] getInst] ne $gate} {
+                lappend beside $sink
+            }
+        }
+        if {[llength $beside]} {
+            set input [tree_cell $beside $::PIN_LEAF_CELL [list $x $y] ${clock}_pin_leaf]
+            lappend leaves [[lindex $input 0] getInst]
+        }
+    }
+
+    set built [llength $::tree_cells]
+    balance_leaves $clock $leaves
+    puts [format "designed tree %s: %d sinks (%d gates, %d of them copies), root beside %s, levels at splits %s, %d leaves, %d cells, %d of them balance" \
+        $clock [llength $sinks] [dict get $counts gate] $copies $source $depths [llength $leaves] \
+        [llength $::tree_cells] [expr {[llength $::tree_cells] - $built}]]
+    return $::tree_cells
+}

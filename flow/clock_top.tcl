@@ -20,7 +20,8 @@
 # the buffers behind it, is balanced by measurement: with the wires estimated from placement,
 # the latest register arrival behind each leaf is read, and a leaf that comes earlier than the
 # latest gets a chain of balance cells in front of it, coarse ones first. The sinks that stand
-# beside a root gate on the pin's net get a leaf of their own at the pin, balanced the same way.
+# beside a root gate on the pin's net get leaves of their own, in clusters as above, behind one
+# buffer at the pin, and are balanced the same way.
 
 # Kind of a sink: gate for the clock input of a clock gate, else sink
 proc sink_kind {iterm} {
@@ -466,7 +467,7 @@ proc designed_tree {clock depths} {
         incr index
     }
 
-    # Sinks beside the root gate on the pin's net get a leaf of their own at the pin.
+    # Sinks beside the root gate on the pin's net get leaves of their own.
     set leaves $::tree_leaves
     if {$gate ne ""} {
         set beside {}
@@ -475,9 +476,18 @@ proc designed_tree {clock depths} {
                 lappend beside $sink
             }
         }
-        if {[llength $beside]} {
-            set input [tree_cell $beside $::PIN_LEAF_CELL [list $x $y] ${clock}_pin_leaf]
+        set index 0
+        set inputs {}
+        foreach cluster [leaf_clusters $beside $::LEAF_SINKS] {
+            if {![llength $cluster]} continue
+            set input [tree_cell $cluster $::PIN_LEAF_CELL [group_place $cluster] ${clock}_pin_leaf_$index]
             lappend leaves [[lindex $input 0] getInst]
+            lappend inputs $input
+            incr index
+        }
+        # One buffer at the pin drives these leaves, so that the pin's net stays short.
+        if {[llength $inputs]} {
+            tree_cell $inputs $::PIN_BUFFER_CELL [list $x $y] ${clock}_pin_buffer
         }
     }
 

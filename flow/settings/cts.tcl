@@ -20,7 +20,7 @@ set CONSTANT_PORTS       {scan_en test_mode}
 # Clocks whose trees are designed (flow/clock_top.tcl), each with the split depths of the sinks
 # at which a level of cells stands: at depths 1, 3 and 5 the root drives 2 cells, each of these
 # 4, and each of these 4 again, 32 groups in all.
-set DESIGNED_TREES       {clk_core {1 3 5} clk_sftx {1 3} clk_sfrx {1 3}}
+set DESIGNED_TREES       {clk_core {1 3 5} clk_sftx {1 3} clk_sfrx {1 3} clk_spw {1 3}}
 # Levels and leaves are inverters, which at ss take half the time of a clock buffer of the same
 # drive on a long wire. The root is one inverter, or a small one and a large one.
 set ROOT_CELL            sky130_fd_sc_hd__clkinv_16
@@ -31,8 +31,10 @@ set LEVEL_CELL           sky130_fd_sc_hd__clkinv_16
 set LEAF_SINKS           20
 set LEAF_SPAN            200.0
 set LEAF_CELLS           {6 sky130_fd_sc_hd__clkinv_4 20 sky130_fd_sc_hd__clkinv_8}
-# Leaf of the sinks beside a root gate on the pin's net
-set PIN_LEAF_CELL        sky130_fd_sc_hd__clkbuf_4
+# Leaf cell of the sinks beside a root gate on the pin's net, and the buffer at the pin that
+# drives these leaves
+set PIN_LEAF_CELL        sky130_fd_sc_hd__clkbuf_8
+set PIN_BUFFER_CELL      sky130_fd_sc_hd__clkbuf_8
 # Gate cell of every clock gate on a designed tree. A gate with more sinks than
 # GATE_FANOUT_LIMIT, or with sinks wider apart than LEAF_SPAN, is split into copies, one for
 # each cluster of its sinks.

@@ -5,23 +5,28 @@
 # A designed tree replaces the tree builder on the net that feeds a clock's sinks: the pin's
 # net, or the output of the root gate at the pin. Before any tree is built, every clock gate on
 # that net gets the gate cell of the settings, and the builder is told to leave these nets
-# alone. The sinks on the tree net (registers, latches, macro clock pins and clock gates) are
-# split in two, again and again, each time across the longer side of their bounding box and at
-# the median, so that both halves hold the same number of sinks. At the split depths that the
+# alone.
+#
+# Each gate moves to the centre of its registers. A gate whose registers are more than
+# GATE_FANOUT_LIMIT or lie wider apart than GATE_SPAN is split: its registers form clusters, and
+# each cluster gets a copy of the gate, with the same enable and test enable, at its centre. Every
+# gate then drives its registers directly and adds about the same delay.
+#
+# The sinks on the tree net (registers, latches, macro clock pins and clock gates) are split in
+# two, again and again, each time across the longer side of their bounding box and at the
+# median, so that both halves hold the same number of sinks. At the split depths that the
 # settings name, each group gets one inverter that drives the inverters of its sub-groups,
 # placed at the sink nearest the group's centre, which always lies in the rows. Below the last
-# level, each group's sinks are sorted by kind (gates with more sinks than GATE_FANOUT_LIMIT,
-# which drive leaf buffers of their own; other gates, which drive their registers directly;
-# and all other sinks) and each kind is split into leaf clusters of at most LEAF_SINKS sinks,
-# each driven by one leaf inverter. The root stands beside the source: one inverter, or two
-# where the levels below would otherwise invert the clock.
+# level, each group's gates and its other sinks form leaf clusters of at most LEAF_SINKS sinks
+# and LEAF_SPAN across, each driven by one leaf inverter. The root stands beside the source: one
+# inverter, or two where the levels below would otherwise invert the clock.
 #
-# Every sink thus passes the same cells up to its leaf. What differs below the leaf, a gate and
-# the buffers behind it, is balanced by measurement: with the wires estimated from placement,
-# the latest register arrival behind each leaf is read, and a leaf that comes earlier than the
-# latest gets a chain of balance cells in front of it, coarse ones first. The sinks that stand
-# beside a root gate on the pin's net get leaves of their own, in clusters as above, behind one
-# buffer at the pin, and are balanced the same way.
+# Every sink thus passes the same cells up to its leaf. What differs below the leaf, a gate or
+# none, is balanced by measurement: with the wires estimated from placement, the latest register
+# arrival behind each leaf is read, and a leaf that comes earlier than the latest gets a chain of
+# balance cells in front of it, coarse ones first. The sinks that stand beside a root gate on
+# the pin's net get leaves of their own, in clusters as above, behind one buffer at the pin, and
+# are balanced the same way.
 
 # Kind of a sink: gate for the clock input of a clock gate, else sink
 proc sink_kind {iterm} {
@@ -81,14 +86,14 @@ proc sink_span {sinks} {
     return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
 }
 
-# Clusters of at most a given size and of at most LEAF_SPAN across
-proc leaf_clusters {sinks size} {
-    if {[llength $sinks] < 2 || ([llength $sinks] <= $size && [sink_span $sinks] <= [dbu $::LEAF_SPAN])} {
+# Clusters of at most a given size and span (um, half perimeter)
+proc leaf_clusters {sinks size span} {
+    if {[llength $sinks] < 2 || ([llength $sinks] <= $size && [sink_span $sinks] <= [dbu $span])} {
         return [list $sinks]
     }
     set clusters {}
     foreach half [split_sinks $sinks] {
-        lappend clusters {*}[leaf_clusters $half $size]
+        lappend clusters {*}[leaf_clusters $half $size $span]
     }
     return $clusters
 }
@@ -114,19 +119,19 @@ proc group_place {sinks} {
 }
 
 # One cell in front of the given loads, which all lie on one net; returns the cell's input as
-# a sink. The cell's output drives a new net of the cell's name.
+# a sink. The cell's output drives a new net, named after the cell with _clk added.
 proc tree_cell {loads cell place name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
         error "designed tree: no cell $cell"
     }
-    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_clk] ne "NULL"} {
         error "designed tree: name $name is taken"
     }
     set source [[lindex $loads 0 0] getNet]
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     foreach sink $loads {
         set iterm [lindex $sink 0]
@@ -176,7 +181,7 @@ proc build_levels {sinks depths depth prefix} {
                 }
             }
             set index 0
-            foreach cluster [leaf_clusters $members $::LEAF_SINKS] {
+            foreach cluster [leaf_clusters $members $::LEAF_SINKS $::LEAF_SPAN] {
                 if {![llength $cluster]} continue
                 set input [tree_cell $cluster [leaf_cell [llength $cluster]] [group_place $cluster] \
                     ${prefix}_${kind}_$index]
@@ -385,12 +390,12 @@ proc balance_chain {gap} {
 # Copy of a clock gate that drives the given sinks, placed at their centre
 proc clone_gate {gate loads name} {
     set block [ord::get_db_block]
-    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_clk] ne "NULL"} {
         error "designed tree: name $name is taken"
     }
     set master [$gate getMaster]
     set copy [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     foreach pin {CLK GATE SCE} {
         set source [[$gate findITerm $pin] getNet]
@@ -431,7 +436,7 @@ proc designed_tree {clock depths} {
         if {[lindex $sink 3] ne "gate"} continue
         set split [[lindex $sink 0] getInst]
         set below [tree_sinks [[$split findITerm GCLK] getNet]]
-        set clusters [leaf_clusters $below $::GATE_FANOUT_LIMIT]
+        set clusters [leaf_clusters $below $::GATE_FANOUT_LIMIT $::GATE_SPAN]
         lassign [group_place [lindex $clusters 0]] x y
         $split setLocation $x $y
         foreach cluster [lrange $clusters 1 end] {
@@ -478,7 +483,7 @@ proc designed_tree {clock depths} {
         }
         set index 0
         set inputs {}
-        foreach cluster [leaf_clusters $beside $::LEAF_SINKS] {
+        foreach cluster [leaf_clusters $beside $::LEAF_SINKS $::LEAF_SPAN] {
             if {![llength $cluster]} continue
             set input [tree_cell $cluster $::PIN_LEAF_CELL [group_place $cluster] ${clock}_pin_leaf_$index]
             lappend leaves [[lindex $input 0] getInst]

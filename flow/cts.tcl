@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl    clock trees, designed trees of clk_core and clk_sftx, post-tree repair
+# cts.tcl    clock trees: designed trees, the builder's hclk tree, post-tree repair
 # ============================================================================
 
 source flow/settings/floorplan.tcl
@@ -16,12 +16,12 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
 # ----------------------------------------------------------------------------
-# Trees of the other domains
+# The builder's trees
 # ----------------------------------------------------------------------------
 
-# Each of these runs from its pin through its root gate, and the builder balances the few
-# free-running registers at the pin against the gated branch. The clocks with designed trees
-# are left out.
+# The clocks with designed trees are prepared first (their gates sized) and their nets kept
+# from the builder. The builder builds the rest, hclk, from its pin through its root gate, and
+# balances the few free-running registers at the pin against the gated branch.
 source flow/clock_top.tcl
 set skip_nets {}
 foreach clock [dict keys $DESIGNED_TREES] {
@@ -51,9 +51,9 @@ report_cts
 # hclk against the other roots in shift mode
 # ----------------------------------------------------------------------------
 
-# While shifting, one test clock drives every root, and the port registers of all domains must
-# lie within 1.5 ns of their mean arrival. The hclk tree is the shortest by far (1.38 ns against
-# a mean of 3.16 ns at ss), so a delay cell at its pin brings it nearer the others.
+# While shifting, one test clock drives every root, and sign-off wants the port registers of
+# all domains within 2 % of the 50 ns period (1.0 ns) of their mean arrival. The hclk tree is
+# the shortest, so a delay cell at its pin brings it nearer the others (settings).
 set balance_net [[$block findBTerm $SHIFT_BALANCE_CLOCK] getNet]
 set pin_box [[$block findBTerm $SHIFT_BALANCE_CLOCK] getBBox]
 set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + [dbu $ROOT_INSET]), [$core xMax] - [dbu $ROOT_INSET])}]

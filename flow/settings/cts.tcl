@@ -35,11 +35,13 @@ set LEAF_CELLS           {6 sky130_fd_sc_hd__clkinv_4 20 sky130_fd_sc_hd__clkinv
 # drives these leaves
 set PIN_LEAF_CELL        sky130_fd_sc_hd__clkbuf_8
 set PIN_BUFFER_CELL      sky130_fd_sc_hd__clkbuf_8
-# Gate cell of every clock gate on a designed tree. A gate with more sinks than
-# GATE_FANOUT_LIMIT, or with sinks wider apart than LEAF_SPAN, is split into copies, one for
-# each cluster of its sinks.
+# Gate cell of every clock gate on a designed tree. A gate with more registers than
+# GATE_FANOUT_LIMIT, or with registers wider apart than GATE_SPAN (um, half perimeter), is
+# split into copies, one for each cluster of its registers. Sign-off holds the clock pins to
+# 150 ps at tt, which an sdlclkp_4 keeps up to about 0.045 pF: ten registers and 120 um of wire.
 set GATE_CELL            sky130_fd_sc_hd__sdlclkp_4
-set GATE_FANOUT_LIMIT    20
+set GATE_FANOUT_LIMIT    10
+set GATE_SPAN            100.0
 # Balance cells in front of early leaves, coarse to fine, each with its delay at ss with one
 # load (ns); the share of the fine step left unfilled, so that a leaf rather comes early than
 # late; and the rounds of measurement
@@ -53,10 +55,13 @@ set ROOT_INSET           12.0
 # Shift-mode balance
 # ----------------------------------------------------------------------------
 
-# Clock whose tree is delayed at its pin toward the others, and the delay cell (about 0.9 ns at
-# ss with its load)
+# Clock whose tree is delayed at its pin toward the others, and the delay cell. With the designed
+# trees the other domains' latest registers come at 2.3 to 3.0 ns at ss and hclk's at about
+# 1.5 ns without the cell; the clkdlybuf4s50_2 of the builder's trees (1.16 ns) took hclk past
+# the mean, and shift-mode hold from the AHB pins failed by 0.28 ns. A clkdlybuf4s15_2 (about
+# 0.6 ns with its load) keeps hclk just ahead of the mean.
 set SHIFT_BALANCE_CLOCK  hclk
-set SHIFT_BALANCE_CELL   sky130_fd_sc_hd__clkdlybuf4s50_2
+set SHIFT_BALANCE_CELL   sky130_fd_sc_hd__clkdlybuf4s15_2
 
 # ----------------------------------------------------------------------------
 # Tree builder

@@ -137,10 +137,16 @@ A bench run is named by its plusarg (``+test=NAME``).
 |       |                           |          | area, as the floorplan   |                        |
 |       |                           |          | script measures it.      |                        |
 +-------+---------------------------+----------+--------------------------+------------------------+
-| DR-14 | A stock clk_core tree     | minor    | clk_core gets a placed   | insertion delay and    |
+| DR-14 | A stock clk_core tree     | minor    | clk_core got a placed    | insertion delay and    |
 |       | reaches 2.5 to 3.0 ns at  |          | trunk to the middle of   | skew at every corner   |
-|       | ss against the 3.5 ns     |          | the macro array.         | after the clock tree   |
-|       | limit.                    |          |                          |                        |
+|       | ss against the 3.5 ns     |          | the macro array, which   | after the clock tree,  |
+|       | limit.                    |          | left it at 3.02 to 3.82  | on three netlists      |
+|       |                           |          | ns over twelve builds.   | (run 23)               |
+|       |                           |          | clk_core, clk_sftx,      |                        |
+|       |                           |          | clk_sfrx and clk_spw now |                        |
+|       |                           |          | have designed trees      |                        |
+|       |                           |          | (Specification, section  |                        |
+|       |                           |          | 2.3).                    |                        |
 +-------+---------------------------+----------+--------------------------+------------------------+
 | R2-1  | A reset of one lane       | serious  | After a reset of either  | ``+test=reset_sftx``,  |
 |       | direction alone left the  |          | lane direction both ends | ``+test=reset_sfrx``,  |

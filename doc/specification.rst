@@ -182,11 +182,76 @@ transmit FIFO's registered valid among them, and each test enable is ``scan_en``
 ---------------
 
 Each tree has at most 0.6 ns of skew, root gate included. The insertion delay limit is 3.0 ns on
-clk_sftx and clk_sfrx, as the PHY budget assumes, and 3.5 ns elsewhere. A stock tree for clk_core
-reaches about 3 ns at ss over this die. clk_core is therefore built as a placed trunk from its south
-pin through the nearest channel of the lower macro row to the middle of the macro array, with one
-buffer at the pin and one at the middle. The tree builder completes the leaves from the trunk's last
-net.
+clk_sftx and clk_sfrx, as the PHY budget assumes, and 3.5 ns elsewhere.
+
+A tree that the builder balances from a single tap takes as many levels as its clusters need, and
+each level costs 0.25 to 0.45 ns at ss. In release 1.0 the clk_core path to the latest register
+passed ten cells (two trunk buffers, the builder's root 386 um from the tap, six builder levels and
+a clock gate), and twelve builds of small netlist changes gave 3.02 to 3.82 ns, a level more or
+less at a time.
+
+clk_core, clk_sftx, clk_sfrx and clk_spw therefore have designed trees, with the same cells on
+every path to a register:
+
+- **Root.** At the clk_core pin, a clkinv_4 and a clkinv_16. In the other three, one clkinv_16
+  after the root gate, which stands at the pin (section 2.2).
+- **Levels.** The sinks on the root's net, which are registers, macro clock pins and clock gates,
+  are split into halves of equal count across the longer side of their bounding box, again and
+  again. An inverter (clkinv_16) stands at split depths 1, 3 and 5 for clk_core, so the root
+  drives 2, each of these 4 and each of those 4 again (32 groups), and at depths 1 and 3 for the
+  other three (8 groups). Each stands at the sink nearest its group's centre.
+- **Leaves.** Below the last level, the gates and the other sinks of each group form leaf clusters
+  of at most 20 sinks within 200 um (half perimeter), each driven by a clkinv_4 or clkinv_8. The
+  count of inverters on every path is even.
+- **Gates.** Each clock gate on a designed tree is an sdlclkp_4 at the centre of its registers and
+  drives them directly. A gate whose registers number more than 10, or lie wider apart than 100
+  um, is copied once for each cluster of them, with the same enable and test enable, so that its
+  output edge stays within the 150 ps that sign-off allows at a clock pin at tt.
+- **Balance.** A leaf without gates comes about one gate delay before a leaf with gates. With the
+  wires estimated from placement, the latest register behind each leaf is timed, and a leaf that
+  comes earlier than the latest gets a chain of delay cells (clkdlybuf4s15_2, about 0.40 ns, then
+  clkbuf_2, about 0.16 ns) in front of it. The free-running sinks beside a root gate get leaves of
+  their own behind one clkbuf_8 at the pin, balanced the same way.
+
+hclk, with 136 registers near its pin, keeps the builder's tree behind its root gate, and a delay
+cell at its pin (clkdlybuf4s15_2, about 0.6 ns at ss) keeps it near the other domains while one
+test clock drives them all (section 2.5).
+
+The stage delays at ss of the clk_core paths, from the clock paths report of the routed layout of
+commit 2ef94fd (wires extracted with maximum RC, no derate), and the arrivals they add up to:
+
+==============================================  ============  ============
+Stage                                           Delay (ns)    Arrival (ns)
+==============================================  ============  ============
+pin and wire to the root                        0.06          0.06
+root, clkinv_4 and clkinv_16 (1.77 mm of wire)  0.49          0.55
+level 1, clkinv_16, fanout 4 (1.3 mm)           0.46          1.01
+level 2, clkinv_16, fanout 4 (0.6 to 1.1 mm)    0.39 to 0.43  1.40 to 1.43
+level 3, clkinv_16, fanout 10 to 22             0.25 to 0.49  1.66 to 1.93
+leaf, clkinv_4 or clkinv_8                      0.09 to 0.24  1.8 to 2.2
+clock gate, sdlclkp_4, up to 10 registers       0.30 to 0.45  2.1 to 2.6
+balance chains, to the latest leaf                            2.77
+==============================================  ============  ============
+
+So the latest clk_core register comes at about 2.8 ns at ss, with five cells before its leaf
+whatever the netlist. The trees with two levels and a root gate (0.43 ns) come at about 2.3 to
+2.5 ns. The skew is what the balance leaves: the chains are set on wires estimated from
+placement, and the extracted arrivals lie up to 0.4 ns apart. Three netlists built with this flow,
+the release netlist and the RTL of commits f5bb5bd and 7c317f4, gave at ss:
+
+==========  ==========  =================  =================  =================
+Domain      Limit (ns)  release netlist    f5bb5bd            7c317f4
+==========  ==========  =================  =================  =================
+clk_core    3.5         2.774, skew 0.380  2.861, skew 0.383  2.962, skew 0.355
+clk_sftx    3.0         2.429, skew 0.332  2.500, skew 0.297  2.423, skew 0.287
+clk_sfrx    3.0         2.296, skew 0.273  2.231, skew 0.281  2.296, skew 0.257
+clk_spw     3.5         2.267, skew 0.365  2.227, skew 0.373  2.238, skew 0.358
+hclk        3.5         2.063, skew 0.121  2.274, skew 0.051  2.174, skew 0.090
+==========  ==========  =================  =================  =================
+
+The latest arrival moved by at most 0.21 ns between netlists (hclk, on the builder's tree), against
+0.8 ns for the builder's clk_core tree of release 1.0, and every domain keeps at least 0.5 ns below
+its limit.
 
 2.4 Paths between domains
 -------------------------

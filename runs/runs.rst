@@ -31,6 +31,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 20   ``signoff_third.rst``            signoff  +3.40     0.00      +0.07      0               0        400,361
 21   ``signoff_fourth.rst``           signoff  +3.42     0.00      +0.08      0               0        397,206
 22   ``release_1_0.rst``              signoff  +3.33     0.00      +0.08      0               0        395,959
+23   ``clock_trees_designed.rst``     finish   +3.83     0.00      +0.07      0               0        399,275
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -45,4 +46,6 @@ kit's deck on the GDS. Runs 6 and 15 end at detailed placement and are read like
 Run 13 reads the hand-off views back at every corner. Its slacks are those of the read-back
 sessions, and a dash marks a figure that was not read. Run 16 ran the testbench on the RTL only.
 Run 18 is sign-off's bench and mutant checks on the RTL after the second round of directed checks,
-with no layout, and its counts are in its record.
+with no layout, and its counts are in its record. Run 23 is read by a partial sign-off run (slack,
+clocks and the logic checks, and placement for the area) on the release netlist's layout with the
+designed clock trees; its record also gives two other netlists.

@@ -196,19 +196,20 @@ most 3.5 ns at ss, or 3.0 ns for clk_sftx and clk_sfrx as the PHY budget assumes
 
 The table gives the measured insertion delay from the clock pin to the earliest and latest
 register of each domain, root gate included, from the project's clock tree check in the release
-run of the README (commit b0f383b), with wires extracted at each corner. clk_core exceeds its
-3.5 ns at ss by 0.121 ns there, which the block lists as open. The hclk figures include a clock
-delay cell at the pin, which keeps hclk near the other domains while one test clock drives them
-all.
+run of the README (release 1.1, commit 7593ec1), with wires extracted at each corner. clk_core,
+clk_sftx, clk_sfrx and clk_spw have designed trees (SPB Specification, section 2.3), and on three
+netlists built with the same flow their latest arrival at ss moved by at most 0.19 ns. The hclk
+figures include a clock delay cell at the pin, which keeps hclk near the other domains while one
+test clock drives them all.
 
 ==========  ====================  ====================  ====================
 Domain      ss_100C_1v60 (ns)     tt_025C_1v80 (ns)     ff_n40C_1v95 (ns)
 ==========  ====================  ====================  ====================
-clk_core    3.163 to 3.621        1.739 to 1.999        1.163 to 1.343
-clk_sftx    2.690 to 2.933        1.456 to 1.578        0.967 to 1.054
-clk_sfrx    2.573 to 2.711        1.394 to 1.464        0.918 to 0.968
-clk_spw     2.622 to 2.915        1.430 to 1.583        0.950 to 1.055
-hclk        2.346 to 2.416        1.254 to 1.321        0.816 to 0.876
+clk_core    2.394 to 2.774        1.335 to 1.546        0.904 to 1.043
+clk_sftx    2.097 to 2.429        1.129 to 1.315        0.751 to 0.883
+clk_sfrx    2.023 to 2.296        1.083 to 1.246        0.719 to 0.830
+clk_spw     1.902 to 2.267        1.037 to 1.229        0.686 to 0.825
+hclk        1.942 to 2.063        1.018 to 1.119        0.659 to 0.733
 ==========  ====================  ====================  ====================
 
 
@@ -238,8 +239,8 @@ The chip's core ring must meet every strap at both the west and the east edge of
 static IR drop is measured.
 
 The static IR drop budget is 3 % of the supply on each rail, from the chip's supply to the cells.
-In the release run of the README the block used 0.39 % (7.0 mV) of it on the worst rail, with the
-workload power of 109.3 mW and 5 mW for each SRAM, so 2.61 % is left to the chip's grid and ring
+In the release run of the README the block used 0.40 % (7.16 mV) of it on the worst rail, with the
+workload power of 114.1 mW and 5 mW for each SRAM, so 2.60 % is left to the chip's grid and ring
 up to the feed points. The block's figure rests on the SRAM's typical view (section 2.2), and the
-block is signed off only against 3 % of its own, so the chip should keep its share below 2.61 %
+block is signed off only against 3 % of its own, so the chip should keep its share below 2.60 %
 with a margin.

@@ -1493,13 +1493,13 @@ section 2).
 | synthesized cells     | synthesis in the release run           |              | 20,649, of which |
 |                       |                                        |              | 8,277 registers  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| placed standard cells | final layout of the release run, taps  | about 36,000 | 31,028           |
+| placed standard cells | final layout of the release run, taps  | about 36,000 | 31,022           |
 |                       | and fill left out                      | planned      |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| utilization           | sign-off of the release run, taps      |              | 50.8 %           |
+| utilization           | sign-off of the release run, taps      |              | 50.9 %           |
 |                       | counted                                |              |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| static IR drop, worst | sign-off of the release run, SRAMs at  | 3 % per rail | 0.39 % (7.0 mV), |
+| static IR drop, worst | sign-off of the release run, SRAMs at  | 3 % per rail | 0.40 % (7.2 mV), |
 | rail                  | 5 mW, activity of the workload run     |              | an estimate      |
 +-----------------------+----------------------------------------+--------------+------------------+
 | clock gates           | gating measure of the synthesized      | every        | 336 gates, 5,798 |
@@ -1507,23 +1507,23 @@ section 2).
 |                       |                                        | group of 4   | bits             |
 |                       |                                        | bits or more |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 3.621 ns, 0.458  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.774 ns, 0.380  |
 | skew, clk_core        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.933 ns, 0.243  |
+| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.429 ns, 0.332  |
 | skew, clk_sftx        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.711 ns, 0.137  |
+| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.296 ns, 0.273  |
 | skew, clk_sfrx        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.915 ns, 0.294  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.267 ns, 0.365  |
 | skew, clk_spw         | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.416 ns, 0.070  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.063 ns, 0.121  |
 | skew, hclk            | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| worst setup and hold  | sign-off of the release run, ss and ff | at least 0   | +3.329 ns and    |
-| slack                 |                                        | ns           | +0.075 ns        |
+| worst setup and hold  | sign-off of the release run, ss and ff | at least 0   | +3.833 ns and    |
+| slack                 |                                        | ns           | +0.065 ns        |
 +-----------------------+----------------------------------------+--------------+------------------+
 
 

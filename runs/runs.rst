@@ -31,7 +31,8 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 20   ``signoff_third.rst``            signoff  +3.40     0.00      +0.07      0               0        400,361
 21   ``signoff_fourth.rst``           signoff  +3.42     0.00      +0.08      0               0        397,206
 22   ``release_1_0.rst``              signoff  +3.33     0.00      +0.08      0               0        395,959
-23   ``clock_trees_designed.rst``     finish   +3.83     0.00      +0.07      0               0        399,275
+23   ``clock_trees_designed.rst``     finish   +3.83     0.00      +0.06      0               0        399,275
+24   ``release_1_1.rst``              signoff  +3.83     0.00      +0.06      0               0        399,275
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -41,7 +42,7 @@ the standard-cell area without taps and macros.
 From run 2 on, clocks are propagated, hold is the worst over the slow and fast corners in both
 modes, overflow is the global router's final overflow in tracks, and DRC counts the router's
 markers on the routed design. Runs 4, 5, 7, 8, 9, 10, 14, 17 and 19 are read on extracted wires. Runs 11, 12,
-20, 21 and 22 are whole sign-off runs: their slack is sign-off's at ss (hold at ff) and their DRC count is the
+20, 21, 22 and 24 are whole sign-off runs: their slack is sign-off's at ss (hold at ff) and their DRC count is the
 kit's deck on the GDS. Runs 6 and 15 end at detailed placement and are read like run 1.
 Run 13 reads the hand-off views back at every corner. Its slacks are those of the read-back
 sessions, and a dash marks a figure that was not read. Run 16 ran the testbench on the RTL only.

@@ -61,18 +61,18 @@ copies of the designed trees included), was +4.453 ns for setup at ss and +0.291
 The project's clock check, root gate included, wires extracted at each corner (limits 3.5 ns, or
 3.0 ns for clk_sftx and clk_sfrx, and 0.6 ns of skew):
 
-==========  ================  =========  ===============  =============
-Domain      ss latest (ns)    ss skew    tt latest (ns)   ff latest (ns)
-==========  ================  =========  ===============  =============
-clk_core    2.774             0.380      1.546            1.043
-clk_sftx    2.429             0.332      1.315            0.883
-clk_sfrx    2.296             0.273      1.246            0.830
-clk_spw     2.267             0.365      1.229            0.825
-hclk        2.063             0.121      1.119            0.733
-==========  ================  =========  ===============  =============
+==========  =============  =============  =============
+Domain      ss (ns)        tt (ns)        ff (ns)
+==========  =============  =============  =============
+clk_core    2.774 / 0.380  1.546 / 0.211  1.043 / 0.139
+clk_sftx    2.429 / 0.332  1.315 / 0.186  0.883 / 0.131
+clk_sfrx    2.296 / 0.273  1.246 / 0.163  0.830 / 0.111
+clk_spw     2.267 / 0.365  1.229 / 0.193  0.825 / 0.139
+hclk        2.063 / 0.121  1.119 / 0.100  0.733 / 0.074
+==========  =============  =============  =============
 
-The figures equal those of run 23's build of the same flow on the same netlist, so the layout was
-rebuilt the same. Sign-off's clocks check passed 19 of 19 items, with the port registers within
+Each cell gives the latest register's arrival and the skew. The figures equal those of run 23's
+build of the same flow on the same netlist, so the layout was rebuilt the same. Sign-off's clocks check passed 19 of 19 items, with the port registers within
 0.522 ns of their mean and a clock-pin slew of 130.6 ps at tt (limit 150).
 
 4. Layout and supplies

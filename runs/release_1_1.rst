@@ -107,5 +107,16 @@ Mutants caught were 29 of 30 over all modules (80 % of the control-logic set), a
 ==============
 
 - Figures through the SRAMs rest on their typical-only views.
-- No second run was made on the tagged commit itself. The commit that records this run changes
-  no input of the flow.
+- No second run was made on the tagged commit itself; section 7 gives the run on the commit that
+  records this one, which changes no input of the flow.
+
+7. Run on the recording commit
+==============================
+
+``make signoff`` ran once more, without ``--record``, on a clean clone of commit 598370d, which
+adds this record, ``runs/signoff.csv`` and the documentation to 7593ec1 and empties
+``signoff/pending``. It took 33 minutes and gave ``SIGNOFF PASS spb: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, the record check passing 23 of 23 items against
+``runs/signoff.csv``. The own checks passed again (``backend-checks: 6 passed, 0 failed``, views
+read back at each corner), the clock check read the same clk_core figure, 2.774 ns at ss, and
+``make signoff`` exited with 0.

@@ -184,5 +184,5 @@ clk_sfrx 154, clk_spw 336.
 - The copies of the clock gates add load to each gate's enable and to ``scan_en``; their timing
   is in sign-off's gating, setup and hold figures, which passed. The gating measure counts the
   gates of the synthesized netlist (336), not the copies.
-- The balance cells and gate copies add about 1,000 cells to clk_core's tree against the builder's
-  493; clock power was not compared here.
+- clk_core's designed tree has 1,279 cells, 687 of them balance cells, and 253 gate copies,
+  against the 493 cells of the builder's tree in release 1.0; clock power was not compared here.

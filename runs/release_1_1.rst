@@ -91,9 +91,9 @@ DRC markers, LVS                  0, passed
 SRAM input slew, worst            0.129 ns (ss), 0.057 ns (ff)
 ================================  ============================
 
-Power rose by 4.8 mW from release 1.0's 109.3 mW. The designed trees add about 1,000 clock cells
-(balance cells and gate copies) that switch every cycle; the rise was not split by cause, and
-release 1.0's record gives no clock power to compare.
+Power rose by 4.8 mW from release 1.0's 109.3 mW. The designed trees hold 955 balance cells and
+601 gate copies, while the placed cell count barely moved (31,022 against 31,028); the rise was
+not split by cause, and release 1.0's record gives no clock power to compare.
 
 5. Bench
 ========

@@ -2,12 +2,12 @@
 # ============================================================================
 # bench.py    runs the testbench in poppy
 # ============================================================================
-"""Run every run of the testbench that design.json lists, on the RTL, in poppy.
+"""Run every run of the testbench that a design description (design.json) lists, on the RTL, in poppy.
 
 Each run is compiled and simulated by one poppy sim call with the SRAM models of the bench,
 and passes when poppy exits 0 and the last line it prints is BENCH PASS. A run whose plusargs ask
 Verilator for a random start (+verilator+rand+reset+2, seed from +verilator+seed+N) starts the
-design from drawn two-state values of seed N here too.
+design from drawn two-state values of seed N here too, and --start N starts every run so.
 """
 
 import argparse
@@ -21,8 +21,10 @@ import sys
 CELL_MODELS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
 
 
-def start_options(run, top):
+def start_options(run, top, start=None):
     words = run.split()
+    if start:
+        return [f"--two-state=random:{start}", "--two-state-module", top]
     if "+verilator+rand+reset+2" not in words:
         return []
     seeds = [word.rsplit("+", 1)[1] for word in words if word.startswith("+verilator+seed+")]
@@ -34,9 +36,11 @@ def main():
     parser.add_argument("--run", action="append", help="only these plusargs (test=NAME)")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--threads", default="2")
+    parser.add_argument("--start", help="every run from this random start of the whole design")
+    parser.add_argument("--design", default="design.json", help="design description, as sign-off reads it")
     args = parser.parse_args()
 
-    design = json.load(open("design.json"))
+    design = json.load(open(args.design))
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     sources = design["files"] + sorted(glob.glob("tb/models/*.v")) + bench["files"]
@@ -50,7 +54,7 @@ def main():
                    "--timescale", bench.get("timescale", "1ns/1ps")]
         command += ["-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-v", f"{CELL_MODELS}/primitives.v",
                     "-v", f"{CELL_MODELS}/sky130_fd_sc_hd.v"]
-        command += start_options(run, design["top"])
+        command += start_options(run, design["top"], args.start)
         command += sources + run.split() + [f"+period_ns={period}"]
         result = subprocess.run(command, capture_output=True, text=True)
         lines = [line for line in result.stdout.splitlines() if line.strip()]

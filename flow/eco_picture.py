@@ -1,0 +1,60 @@
+# ============================================================================
+# eco_picture.py    ECO layout picture with the ECO's cells marked
+# ============================================================================
+#
+# klayout -zz -r flow/eco_picture.py -rd gds=GDS -rd def=DEF -rd mark=PREFIX -rd out=PNG
+
+import re
+import sys
+
+import pya
+
+# The new cells are a few microns wide on a die of nearly 3 mm, so each is marked by a ring
+# of this size.
+MARK_UM = 40.0
+WIDTH_PX = 1200
+
+
+def marked_cells(def_path, prefix):
+    cells = []
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(def_path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match and match.group(1).startswith(prefix):
+                cells.append((int(match.group(2)), int(match.group(3))))
+    return cells
+
+
+def main(gds, def_path, prefix, out):
+    view = pya.LayoutView()
+    view.load_layout(gds, True)
+    view.max_hier()
+    layout = view.cellview(0).layout()
+    top = layout.top_cell()
+
+    cells = marked_cells(def_path, prefix)
+    if not cells:
+        sys.exit(f"eco_picture: no cell named {prefix}* in {def_path}")
+    marks = layout.layer(pya.LayerInfo(1000, 0, "eco"))
+    half = int(MARK_UM / 2 / layout.dbu)
+    ring = int(8.0 / layout.dbu)
+    for x, y in cells:
+        outer = pya.Region(pya.Box(x - half, y - half, x + half, y + half))
+        inner = pya.Region(pya.Box(x - half + ring, y - half + ring, x + half - ring, y + half - ring))
+        top.shapes(marks).insert(outer - inner)
+
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.fill_color = 0xFFFF00
+    properties.frame_color = 0xFFFF00
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+    view.zoom_fit()
+    box = top.bbox()
+    height = int(WIDTH_PX * box.height() / box.width())
+    view.save_image(out, WIDTH_PX, height)
+    print(f"eco_picture: {len(cells)} cells marked in {out}")
+
+
+main(gds, def_path=globals()["def"], prefix=mark, out=out)

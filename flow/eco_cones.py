@@ -29,7 +29,6 @@ import sys
 WIDTH = 1024
 GUIDED = {}         # leaf key -> (mask, value) of bits set from counterexamples
 MASK = (1 << WIDTH) - 1
-PREFIX = "eco1"
 
 
 # ----------------------------------------------------------------------------
@@ -762,8 +761,8 @@ def apply_substitution(old, values, pins, value):
 # ----------------------------------------------------------------------------
 
 class Patch:
-    def __init__(self, new, old, locations, folder):
-        self.new, self.old, self.locations, self.folder = new, old, locations, folder
+    def __init__(self, new, old, locations, folder, prefix):
+        self.new, self.old, self.locations, self.folder, self.prefix = new, old, locations, folder, prefix
         self.leaf_ids = leaf_numbers(old, new)
         self.proofs = {}
         self.by_value = collections.defaultdict(list)
@@ -784,7 +783,7 @@ class Patch:
 
     def new_name(self, kind):
         self.count += 1
-        return f"{PREFIX}_{kind}_{self.count}"
+        return f"{self.prefix}_{kind}_{self.count}"
 
     def existing(self, net, complement=False):
         value = self.new.value[net]
@@ -890,12 +889,10 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="only compare, and fail if any endpoint differs (an edited netlist against the new one)")
     parser.add_argument("--seed", default="1")
-    parser.add_argument("--prefix", default=PREFIX, help="start of the names of new cells and nets")
+    parser.add_argument("--prefix", default="eco1", help="start of the names of new cells and nets")
     parser.add_argument("--inserted-ports", nargs="*", default=["scan_out"],
                         help="outputs that the layout flow drives, left out of the comparison")
     args = parser.parse_args()
-    global PREFIX
-    PREFIX = args.prefix
 
     library = read_liberty(args.lib)
     for name, cell in library.items():
@@ -950,7 +947,7 @@ def main():
     for instance, pin, _, _ in changed:
         print(f"eco_cones: changed {instance}/{pin}")
     locations = read_locations(args.routed_def)
-    patch = Patch(new, old, locations, os.path.dirname(args.edit) or ".")
+    patch = Patch(new, old, locations, os.path.dirname(args.edit) or ".", args.prefix)
     substitutions, changed = rectify(old, new, compared, changed, patch)
     for instance, pin, old_net, new_net in changed:
         if instance == "port":
@@ -1055,7 +1052,7 @@ def main():
         "substitutions": [{"net": net, "pins": [f"{name}/{pin}" for name, pin in pins], "like": offer,
                            "endpoints_right": count} for net, pins, offer, count in substitutions],
         "endpoints_copied": [f"{instance}/{pin}" for instance, pin, _, _ in changed],
-        "nets_reused": sorted({net for net in patch.made.values() if not net.startswith(PREFIX)}),
+        "nets_reused": sorted({net for net in patch.made.values() if not net.startswith(args.prefix)}),
         "reuse_proofs": len(patch.proofs),
     }
     with open(args.report, "w") as handle:

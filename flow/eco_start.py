@@ -22,7 +22,7 @@ import sys
 UNCOUNTED = re.compile(r"sky130_fd_sc_hd__(decap|fill|tapvpwrvgnd)_\d+$|sky130_sram_")
 
 
-NOTED = ("tool", "threads")
+NOTED = ("layout_tool", "threads")
 
 
 def read_def(path):
@@ -35,8 +35,9 @@ def read_def(path):
     with open(path) as handle:
         for line in handle:
             if line.startswith("#"):
+                # The writer's version and source, without its name
                 if "generated-by" in line:
-                    version = line.split(":", 1)[1].strip()
+                    version = " ".join(line.split(":", 1)[1].split()[1:])
                 continue
             digest.update(line.encode())
             words = line.split()
@@ -56,7 +57,7 @@ def read_def(path):
                 wire_dbu += segment_length(words)
     return {
         "def_digest": digest.hexdigest(),
-        "tool": version,
+        "layout_tool": version,
         "components": components,
         "placed_cells": placed,
         "wire_length_um": round(wire_dbu / units, 1),

@@ -7,7 +7,7 @@ worked concrete cases through it in ordinary operation, at limits, errors and mo
 against its budgets, and reported each fault with its failing case. The findings of the design
 review are numbered DR-1 to DR-14. A second review of the plan found six more cases, numbered R2-1
 to R2-6. Every finding led to a change of the plan, and the SPB Specification states the rules that
-result.
+result. The review of the plan for ECO 1 on release 1.1 found DR-15 to DR-19.
 
 1 Findings
 ==========
@@ -147,6 +147,59 @@ A bench run is named by its plusarg (``+test=NAME``).
 |       |                           |          | have designed trees      |                        |
 |       |                           |          | (Specification, section  |                        |
 |       |                           |          | 2.3).                    |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-15 | No digest of release      | serious  | The rebuilt start was    | ``eco1-start`` on a    |
+|       | 1.1's routed layout was   |          | compared with the        | start with one         |
+|       | recorded, so a later      |          | release run's figures,   | register moved by one  |
+|       | rebuild at another thread |          | and its DEF digest,      | site (stops) and on a  |
+|       | count or tool version     |          | placed cells and wire    | rebuild at 4 threads   |
+|       | could start the ECO from  |          | length are committed     | (same digest), run 25  |
+|       | another layout without    |          | (``eco/start.json``).    |                        |
+|       | notice.                   |          | ``eco1-start`` stops on  |                        |
+|       |                           |          | any difference and       |                        |
+|       |                           |          | writes a row to          |                        |
+|       |                           |          | ``signoff/pending``.     |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-16 | Fill covers every free    | serious  | Fill is removed only     | frozen check of the    |
+|       | site, so each new or      |          | under new cells and only | ECO sign-off           |
+|       | larger cell takes fill    |          | those gaps are refilled. | (``cells_moved`` 0),   |
+|       | sites. Re-creating all    |          | Repairs may add cells    | its hold and clock     |
+|       | fill, as the slew-repair  |          | but never resize or move | figures against        |
+|       | stage does, would count   |          | one. Hold at ff in both  | release 1.1's, run 26  |
+|       | thousands of removed      |          | modes is timed after     |                        |
+|       | cells, and rerouting      |          | each round.              |                        |
+|       | moves neighbouring wires  |          |                          |                        |
+|       | while hold at ff has 65   |          |                          |                        |
+|       | ps.                       |          |                          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-17 | A design description that | serious  | ``eco/design.json``      | the transmitter's new  |
+|       | still lists ``rtl/``      |          | points into the patched  | assertions fail on     |
+|       | makes bench, coverage,    |          | copy, and every own      | release 1.1's RTL, run |
+|       | mutants, gate simulation  |          | check of the ECO is      | 25, and the ECO        |
+|       | and the rtl check judge   |          | given the ECO's RTL,     | sign-off, run 26       |
+|       | release 1.1's RTL, and    |          | netlists and chain list  |                        |
+|       | the own checks would read |          | (``make eco1-checks``).  |                        |
+|       | release files.            |          |                          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-18 | "eco" is already release  | serious  | The ECO builds in        | ``make signoff`` on a  |
+|       | 1.1's slew-repair stage,  |          | ``build/spb_eco1`` under | clean checkout, both   |
+|       | whose folder feeds its    |          | targets that start with  | verdicts in            |
+|       | finish stage, so an ECO   |          | ``eco1-``. ``make        | ``runs/signoff.csv``,  |
+|       | writing there changes     |          | signoff`` signs off      | run 26                 |
+|       | release 1.1's layout. A   |          | release 1.1 and then ECO |                        |
+|       | recording run might       |          | 1, and fails if either   |                        |
+|       | rewrite the record        |          | fails. The record keeps  |                        |
+|       | without release 1.1's     |          | rows by configuration    |                        |
+|       | rows.                     |          | name.                    |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-19 | A new register left off   | minor    | Each candidate fix was   | scan shift through     |
+|       | the chains breaks full    |          | counted in registers,    | every chain on the ECO |
+|       | scan, and a reset added   |          | reset pins and cells,    | netlist, recovery and  |
+|       | to the 224 held-data bits |          | and the smallest correct | removal at every       |
+|       | adds that many pins to    |          | one taken. The fixes add | corner in the ECO      |
+|       | reset nets whose removal  |          | no register and no reset | sign-off, run 26       |
+|       | slack is 107 ps at ff.    |          | pin, so the chains are   |                        |
+|       |                           |          | release 1.1's.           |                        |
 +-------+---------------------------+----------+--------------------------+------------------------+
 | R2-1  | A reset of one lane       | serious  | After a reset of either  | ``+test=reset_sftx``,  |
 |       | direction alone left the  |          | lane direction both ends | ``+test=reset_sfrx``,  |

@@ -224,7 +224,7 @@ response to each kind of access.
 | a core register, address 0x0104 and above            | 7 wait states, then OKAY, or ERROR for an |
 |                                                      | address that section 7 does not list      |
 +------------------------------------------------------+-------------------------------------------+
-| an APID table entry                                  | 9 or 10 wait states, then OKAY            |
+| an APID table entry                                  | 9 to 12 wait states, then OKAY            |
 +------------------------------------------------------+-------------------------------------------+
 | any transfer while the slave is in reset, while a    | ERROR from the responder                  |
 | stop of hclk is requested, or while hclk is stopped  |                                           |
@@ -234,7 +234,9 @@ response to each kind of access.
 +------------------------------------------------------+-------------------------------------------+
 
 The wait states hold at the nominal clock frequencies, and another phase between hclk and clk_core
-can change them by one.
+can change them by one. A table access takes 9 or 10 wait states when it starts at once. It starts
+only at an edge at which no lookup holds the read-write port, which takes up to three clk_core
+cycles (SPB Specification, section 7.3), so it can take up to two wait states more.
 
 An ERROR response takes two cycles, as AHB-Lite defines it. ``ahb_hresp`` is 1 in both, and
 ``ahb_hreadyout`` is 0 in the first and 1 in the second. A write that gets ERROR has no effect,

@@ -697,12 +697,14 @@ go-back takes effect at the next frame boundary, and each frame sent again is co
 RETRANSMITS.
 
 Control words are sent between frames only, in the order NACK, ACK, FCT and then the SDF, with at
-most one ACK or NACK and one FCT between two frames. The one exception is a transmitter that leaves
-UP in the middle of a frame, which cuts the frame with its first LRST. Control words therefore take
-at most 2 of every 68 lane cycles. While no frame is ready, control words go out one per cycle. An
-FCT is due for each channel whose limit differs from the last one sent, and the FCTs rotate over
-these channels. The ACK and all FCTs are made due again after a duplicate frame and each 1,024
-clk_sftx cycles, so a control word lost on the lane is repaired even when no value changes.
+most one ACK or NACK and one FCT between two frames while a frame waits. The one exception is a
+transmitter that leaves UP in the middle of a frame, which cuts the frame with its first LRST.
+Control words therefore take at most 2 of every 68 lane cycles. While no frame is ready, control
+words go out one per cycle. The limit is judged in the cycle in which a frame becomes ready, so a
+second word of a kind that the gap already holds waits behind that frame. An FCT is due for each
+channel whose limit differs from the last one sent, and the FCTs rotate over these channels. The ACK
+and all FCTs are made due again after a duplicate frame and each 1,024 clk_sftx cycles, so a control
+word lost on the lane is repaired even when no value changes.
 
 5.5 Link-reset handshake
 ------------------------

@@ -11,8 +11,9 @@ import pya
 
 # The new cells are a few microns wide on a die of nearly 3 mm, so each is marked by a ring
 # of this size.
-MARK_UM = 40.0
+MARK_UM = 90.0
 WIDTH_PX = 1200
+SHOWN = {(70, 20), (71, 20)}      # met3 and met4
 
 
 def marked_cells(def_path, prefix):
@@ -31,23 +32,33 @@ def main(gds, def_path, prefix, out):
     view.load_layout(gds, True)
     view.max_hier()
     layout = view.cellview(0).layout()
-    top = layout.top_cell()
+    top = layout.cell("spb")
+    if top is None:
+        sys.exit(f"eco_picture: no cell spb in {gds}")
+    view.select_cell(top.cell_index(), 0)
 
     cells = marked_cells(def_path, prefix)
     if not cells:
         sys.exit(f"eco_picture: no cell named {prefix}* in {def_path}")
     marks = layout.layer(pya.LayerInfo(1000, 0, "eco"))
     half = int(MARK_UM / 2 / layout.dbu)
-    ring = int(8.0 / layout.dbu)
+    ring = int(15.0 / layout.dbu)
     for x, y in cells:
         outer = pya.Region(pya.Box(x - half, y - half, x + half, y + half))
         inner = pya.Region(pya.Box(x - half + ring, y - half + ring, x + half - ring, y + half - ring))
         top.shapes(marks).insert(outer - inner)
 
+    # Only the upper signal layers are drawn, so that the cells' own layers do not cover the marks.
+    layers = view.begin_layers()
+    while not layers.at_end():
+        node = layers.current()
+        node.visible = (node.source_layer, node.source_datatype) in SHOWN
+        view.set_layer_properties(layers, node)
+        layers.next()
     properties = pya.LayerPropertiesNode()
     properties.source = "1000/0@1"
-    properties.fill_color = 0xFFFF00
-    properties.frame_color = 0xFFFF00
+    properties.fill_color = 0xFF00FF
+    properties.frame_color = 0xFF00FF
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
     view.zoom_fit()

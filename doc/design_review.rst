@@ -153,7 +153,7 @@ A bench run is named by its plusarg (``+test=NAME``).
 |       | recorded, so a later      |          | release run's figures,   | register moved by one  |
 |       | rebuild at another thread |          | and its DEF digest,      | site (stops) and on a  |
 |       | count or tool version     |          | placed cells and wire    | rebuild at 4 threads   |
-|       | could start the ECO from  |          | length are committed     | (same digest), run 25  |
+|       | could start the ECO from  |          | length are committed     | (same digest), run 28  |
 |       | another layout without    |          | (``eco/start.json``).    |                        |
 |       | notice.                   |          | ``eco1-start`` stops on  |                        |
 |       |                           |          | any difference and       |                        |
@@ -165,7 +165,7 @@ A bench run is named by its plusarg (``+test=NAME``).
 |       | larger cell takes fill    |          | those gaps are refilled. | (``cells_moved`` 0),   |
 |       | sites. Re-creating all    |          | Repairs may add cells    | its hold and clock     |
 |       | fill, as the slew-repair  |          | but never resize or move | figures against        |
-|       | stage does, would count   |          | one. Hold at ff in both  | release 1.1's, run 26  |
+|       | stage does, would count   |          | one. Hold at ff in both  | release 1.1's, run 29  |
 |       | thousands of removed      |          | modes is timed after     |                        |
 |       | cells, and rerouting      |          | each round.              |                        |
 |       | moves neighbouring wires  |          |                          |                        |
@@ -176,7 +176,7 @@ A bench run is named by its plusarg (``+test=NAME``).
 |       | still lists ``rtl/``      |          | points into the patched  | assertions fail on     |
 |       | makes bench, coverage,    |          | copy, and every own      | release 1.1's RTL, run |
 |       | mutants, gate simulation  |          | check of the ECO is      | 25, and the ECO        |
-|       | and the rtl check judge   |          | given the ECO's RTL,     | sign-off, run 26       |
+|       | and the rtl check judge   |          | given the ECO's RTL,     | sign-off, run 29       |
 |       | release 1.1's RTL, and    |          | netlists and chain list  |                        |
 |       | the own checks would read |          | (``make eco1-checks``).  |                        |
 |       | release files.            |          |                          |                        |
@@ -185,7 +185,7 @@ A bench run is named by its plusarg (``+test=NAME``).
 |       | 1.1's slew-repair stage,  |          | ``build/spb_eco1`` under | clean checkout, both   |
 |       | whose folder feeds its    |          | targets that start with  | verdicts in            |
 |       | finish stage, so an ECO   |          | ``eco1-``. ``make        | ``runs/signoff.csv``,  |
-|       | writing there changes     |          | signoff`` signs off      | run 26                 |
+|       | writing there changes     |          | signoff`` signs off      | run 29                 |
 |       | release 1.1's layout. A   |          | release 1.1 and then ECO |                        |
 |       | recording run might       |          | 1, and fails if either   |                        |
 |       | rewrite the record        |          | fails. The record keeps  |                        |
@@ -197,7 +197,7 @@ A bench run is named by its plusarg (``+test=NAME``).
 |       | scan, and a reset added   |          | reset pins and cells,    | netlist, recovery and  |
 |       | to the 224 held-data bits |          | and the smallest correct | removal at every       |
 |       | adds that many pins to    |          | one taken. The fixes add | corner in the ECO      |
-|       | reset nets whose removal  |          | no register and no reset | sign-off, run 26       |
+|       | reset nets whose removal  |          | no register and no reset | sign-off, run 29       |
 |       | slack is 107 ps at ff.    |          | pin, so the chains are   |                        |
 |       |                           |          | release 1.1's.           |                        |
 +-------+---------------------------+----------+--------------------------+------------------------+

@@ -33,6 +33,10 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 22   ``release_1_0.rst``              signoff  +3.33     0.00      +0.08      0               0        395,959
 23   ``clock_trees_designed.rst``     finish   +3.83     0.00      +0.06      0               0        399,275
 24   ``release_1_1.rst``              signoff  +3.83     0.00      +0.06      0               0        399,275
+25   ``eco1_fct_gap.rst``             bench    -         -         -          -               -        -
+26   ``eco1_random_starts.rst``       bench    -         -         -          -               -        -
+27   ``eco1_mutants.rst``             mutants  -         -         -          -               -        -
+28   ``eco1_layout.rst``              signoff  +2.99     0.00      +0.06      0               0        399,282
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -49,4 +53,6 @@ sessions, and a dash marks a figure that was not read. Run 16 ran the testbench 
 Run 18 is sign-off's bench and mutant checks on the RTL after the second round of directed checks,
 with no layout, and its counts are in its record. Run 23 is read by a partial sign-off run (slack,
 clocks and the logic checks, and placement for the area) on the release netlist's layout with the
-designed clock trees; its record also gives two other netlists.
+designed clock trees; its record also gives two other netlists. Runs 25 to 27 ran the testbench
+and sign-off's mutant check on the RTL of ECO 1. Run 28 is a whole sign-off run of the ECO layout
+on release 1.1, read like run 24.

@@ -357,3 +357,20 @@ The table gives the latest result of the flow and sign-off checks that the findi
 +---------+-------------------------------------------+--------------------------------------------+
 | R2-2    | sign-off's clock-domain crossing check    | passes                                     |
 +---------+-------------------------------------------+--------------------------------------------+
+| DR-15   | start check of the ECO (eco1-start)       | passes on the clean rebuild with the same  |
+|         |                                           | digest, and stops on a start with one      |
+|         |                                           | register moved (run 28)                    |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-16   | frozen check of the ECO sign-off, hold at | passes with cells_moved 0 and 1 cell       |
+|         | ff, clock check                           | added, hold +0.065 and +0.097 ns as in     |
+|         |                                           | release 1.1, clock reports equal           |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-17   | ECO bench and own checks on the patched   | pass, and the gap assertions fail 9 of 12  |
+|         | copy                                      | runs on release 1.1's RTL                  |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-18   | make signoff of both configurations       | passes, SIGNOFF PASS for spb and spb_eco1, |
+|         |                                           | both in runs/signoff.csv                   |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-19   | scan shift on the ECO netlist, recovery   | pass, 8 chains, recovery +7.221 ns,        |
+|         | and removal                               | removal +0.107 ns                          |
++---------+-------------------------------------------+--------------------------------------------+

@@ -37,6 +37,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 26   ``eco1_random_starts.rst``       bench    -         -         -          -               -        -
 27   ``eco1_mutants.rst``             mutants  -         -         -          -               -        -
 28   ``eco1_layout.rst``              signoff  +2.99     0.00      +0.06      0               0        399,282
+29   ``release_1_2.rst``              signoff  +2.99     0.00      +0.06      0               0        399,282
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -54,5 +55,6 @@ Run 18 is sign-off's bench and mutant checks on the RTL after the second round o
 with no layout, and its counts are in its record. Run 23 is read by a partial sign-off run (slack,
 clocks and the logic checks, and placement for the area) on the release netlist's layout with the
 designed clock trees; its record also gives two other netlists. Runs 25 to 27 ran the testbench
-and sign-off's mutant check on the RTL of ECO 1. Run 28 is a whole sign-off run of the ECO layout
-on release 1.1, read like run 24.
+and sign-off's mutant check on the RTL of ECO 1. Runs 28 and 29 are whole sign-off runs of the ECO
+layout on release 1.1, read like run 24, and run 29 signed off release 1.1 in the same run with
+run 24's figures.

@@ -168,3 +168,15 @@ argued unobservable, not proven:
 - The all-modules draw fell from release 1.1's 29 of 30 to 27 of 30 (the bar is 85 %), for the
   reasons of section 5.
 - No register was added, so the stitching of added registers into the chains was not exercised.
+
+7. Run on the recording commit
+==============================
+
+``make signoff`` ran once more, without ``--record``, on a clean clone of commit 5e08f11, which
+adds this record, ``runs/signoff.csv`` with both configurations' rows and the documentation to
+6f48c26. It took 68 minutes and gave ``SIGNOFF PASS spb: 30 passed`` and ``SIGNOFF PASS spb_eco1:
+31 passed`` (rebuilt, levels and faults not applicable), the record check passing 23 of 23 items
+for release 1.1 and 24 of 24 for the ECO against ``runs/signoff.csv``. The start check found the
+recorded start again, the cone stage made the same one-gate edit, every own check passed on both
+layouts, and ``make signoff`` exited with 0.
+

@@ -164,10 +164,8 @@ rtl-files:
 
 # Every step runs, whatever failed before it, and the last line counts them.
 # The flow stops at detailed placement, and the scan and reset checks read its netlist. The
-# stages after it and their checks run in make signoff. The last step applies the ECO's patches
-# and runs the patched design's bench.
-CI_STEPS := rtl-files cases signoff-design gating-check dplace equivalence early floorcheck scan-check reset-check \
-            eco1-bench
+# stages after it and their checks run in make signoff.
+CI_STEPS := rtl-files cases signoff-design gating-check dplace equivalence early floorcheck scan-check reset-check
 CI_VARS  := SCAN_NETLIST=$(BUILD)/dplace/spb.v RESET_NETLIST=$(BUILD)/dplace/spb.v
 
 ci:
@@ -194,21 +192,16 @@ FORCE:
 
 SIGNOFF_ARGS ?=
 
-# Release 1.1 is signed off first, then ECO 1 is built on its layout and signed off; the target
-# fails if either fails.
 signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory views-readback || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
 	signoff run signoff/spb.toml $(SIGNOFF_ARGS) || status=1; \
-	echo "release 1.1 sign-off: exit $$status"; \
-	eco_status=0; \
-	$(MAKE) --no-print-directory eco1-signoff || eco_status=1; \
-	echo "ECO 1 sign-off: exit $$eco_status"; \
-	test $$status -eq 0 -a $$eco_status -eq 0
+	echo "sign-off: exit $$status"; \
+	exit $$status
 
 # Stages after detailed placement
 -include flow/backend.mk
 
-# Functional ECO 1 on the routed layout
--include flow/eco1.mk
+# Functional ECOs on a routed release layout
+-include flow/eco_change.mk

@@ -53,7 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=fct",
-      "+test=stress",
+      "+test=stress +verilator+rand+reset+2 +verilator+seed+17",
       "+test=reset_core",
       "+test=reset_sftx +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_sfrx",

@@ -889,7 +889,7 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="only compare, and fail if any endpoint differs (an edited netlist against the new one)")
     parser.add_argument("--seed", default="1")
-    parser.add_argument("--prefix", default="eco1", help="start of the names of new cells and nets")
+    parser.add_argument("--prefix", required=True, help="start of the names of new cells and nets")
     parser.add_argument("--inserted-ports", nargs="*", default=["scan_out"],
                         help="outputs that the layout flow drives, left out of the comparison")
     args = parser.parse_args()

@@ -116,7 +116,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "eco repair: round $round added [llength $added] cells"
     global_route -end_incremental
-    detailed_route -droute_end_iter $ROUTE_ITERATIONS -bridge_antennas -output_drc $reports/eco1_repair_drc.rpt -verbose 1
+    detailed_route -droute_end_iter $ROUTE_ITERATIONS -bridge_antennas -output_drc $reports/${prefix}_repair_drc.rpt -verbose 1
     check_placement -verbose
 }
 

@@ -68,9 +68,9 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 
 # Antennas are cured by metal alone, so that the edit adds no diodes or repeaters.
-detailed_route -droute_end_iter $ROUTE_ITERATIONS -bridge_antennas -output_drc $reports/eco1_route_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $reports/eco1_route_drc_check.rpt
-set antennas [check_antennas -report_file $reports/eco1_route_antennas.rpt]
+detailed_route -droute_end_iter $ROUTE_ITERATIONS -bridge_antennas -output_drc $reports/${prefix}_route_drc.rpt -verbose 1
+detailed_route -check_only -output_drc $reports/${prefix}_route_drc_check.rpt
+set antennas [check_antennas -report_file $reports/${prefix}_route_antennas.rpt]
 puts "eco route: $antennas antenna violations"
 
 set handle [open $::env(RESULTS_DIR)/route/touched_nets.txt w]

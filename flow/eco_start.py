@@ -98,7 +98,7 @@ def main():
     parser.add_argument("--start", required=True, help="committed start file")
     parser.add_argument("--threads", required=True)
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--key", default="spb_eco1:start")
+    parser.add_argument("--key", required=True, help="key of the pending row written on a mismatch")
     parser.add_argument("--write", action="store_true")
     args = parser.parse_args()
 

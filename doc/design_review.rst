@@ -7,7 +7,8 @@ worked concrete cases through it in ordinary operation, at limits, errors and mo
 against its budgets, and reported each fault with its failing case. The findings of the design
 review are numbered DR-1 to DR-14. A second review of the plan found six more cases, numbered R2-1
 to R2-6. Every finding led to a change of the plan, and the SPB Specification states the rules that
-result. The review of the plan for ECO 1 on release 1.1 found DR-15 to DR-19.
+result. The review of the plan for ECO 1 on release 1.1 found DR-15 to DR-19, and the review of the plan
+for release 1.3 found DR-20 to DR-24.
 
 1 Findings
 ==========
@@ -200,6 +201,68 @@ A bench run is named by its plusarg (``+test=NAME``).
 |       | reset nets whose removal  |          | no register and no reset | sign-off, run 29       |
 |       | slack is 107 ps at ff.    |          | pin, so the chains are   |                        |
 |       |                           |          | release 1.1's.           |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-20 | A spare flip-flop or      | serious  | Combinational spares     | placement setup check, |
+|       | clock gate with a tied    |          | stand on a grid. Spare   | floorplan chain check, |
+|       | clock pin is an unclocked |          | flip-flops are scan      | scan shift through     |
+|       | register, which fails the |          | flops with a reset, a    | every chain and the    |
+|       | setup check at placement  |          | few in each domain's own | clock check at ss, tt  |
+|       | and sign-off; a plain     |          | region, clocked by its   | and ff on the release  |
+|       | spare flop, or a scan     |          | tree and stitched into   | 1.3 layout, run 32 and |
+|       | flop off the chains,      |          | the eight chains, with D | 34                     |
+|       | breaks full scan; a       |          | and the reset tied       |                        |
+|       | clk_sftx or clk_sfrx      |          | inactive.                |                        |
+|       | spare on a die-wide grid  |          |                          |                        |
+|       | puts a sink 2.9 mm from   |          |                          |                        |
+|       | the east pins and pushes  |          |                          |                        |
+|       | that tree past 3.0 ns.    |          |                          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-21 | The bench cannot see      | serious  | The table of open gates  | gate table check seen  |
+|       | inside the design and     |          | (Specification, section  | to fail on mutant 1,   |
+|       | mutants are built without |          | 2) is checked on the RTL | proofs seen to fail on |
+|       | assertions, so a bench    |          | and the netlist by a     | observable mutants,    |
+|       | check of gated clocks     |          | script outside the       | run 31                 |
+|       | cannot kill a mutant.     |          | bench. Survivors with an |                        |
+|       | Mutants 1, 5 and 109      |          | allowed port difference  |                        |
+|       | change the ports in ways  |          | stay listed with their   |                        |
+|       | that the specification    |          | trace, and only those    |                        |
+|       | allows, so a proof that   |          | with none get a proof.   |                        |
+|       | no port sees them must    |          |                          |                        |
+|       | fail.                     |          |                          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-22 | The far end dropped a     | serious  | The far end ignores the  | the judge seen to fail |
+|       | repeated symbol only      |          | lane while the           | on a transmitter       |
+|       | between frames, while the |          | acknowledge is high, and | drained with a frame   |
+|       | integration notes tell    |          | when it rises checks     | open,                  |
+|       | the chip to ignore the    |          | that no frame is open    | ``+test=clock_stops``, |
+|       | lane while the clk_sftx   |          | and that the held word   | run 30                 |
+|       | acknowledge is high. A    |          | is IDLE. The trial adds  |                        |
+|       | model that dropped        |          | the three resets and     |                        |
+|       | repeats inside frames too |          | events inside the stop   |                        |
+|       | would hide a stop with an |          | and at the restart.      |                        |
+|       | open frame.               |          |                          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-23 | The bench has twelve      | minor    | ``+test=clock_stops``    | bench run times of the |
+|       | runs, the command's       |          | keeps the traced event   | release run, and the   |
+|       | limit, and all runs       |          | at every lead and two or | recorded sweep, run 30 |
+|       | together should stay      |          | three leads of every     | and 34                 |
+|       | under 40 s, which mutants |          | other event. The whole   |                        |
+|       | and gate simulation       |          | sweep is a make target   |                        |
+|       | repeat. The full sweep of |          | outside CI, run once and |                        |
+|       | events and leads adds     |          | recorded.                |                        |
+|       | over a millisecond of     |          |                          |                        |
+|       | simulated time to every   |          |                          |                        |
+|       | mutant.                   |          |                          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-24 | The ECO stages place new  | minor    | The README and the ECO   | the README and         |
+|       | cells into gaps of the    |          | notes say that the ECO   | ``eco/README.rst``     |
+|       | fill and refill them,     |          | flow makes base-layer    | against the stages'    |
+|       | which changes the base    |          | changes only, that it    | scripts                |
+|       | layers, and nothing maps  |          | last ran at release 1.2, |                        |
+|       | a change onto spare       |          | and that mapping a fix   |                        |
+|       | cells, so calling them    |          | onto spare cells is not  |                        |
+|       | the flow of a metal-only  |          | written yet.             |                        |
+|       | change would mislead.     |          |                          |                        |
 +-------+---------------------------+----------+--------------------------+------------------------+
 | R2-1  | A reset of one lane       | serious  | After a reset of either  | ``+test=reset_sftx``,  |
 |       | direction alone left the  |          | lane direction both ends | ``+test=reset_sfrx``,  |

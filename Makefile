@@ -205,3 +205,6 @@ signoff: gds views
 
 # Functional ECOs on a routed release layout
 -include flow/eco_change.mk
+
+# Clock power by domain, a report
+-include flow/clock_power.mk

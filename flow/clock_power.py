@@ -305,7 +305,12 @@ def main():
         total = sum(totals[domain][1:])
         grand += total
         lines.append(f"  {domain:<9}{cells_text} {total * 1e3:9.3f}")
-    lines.append(f"  {'all':<9}{'':>{16 * len(CLASSES)}} {grand * 1e3:9.3f}")
+    cells_text = ""
+    for name in CLASSES:
+        count = sum(table[domain][name][0] for domain in DOMAINS)
+        total = sum(sum(table[domain][name][1:]) for domain in DOMAINS)
+        cells_text += f" {total * 1e3:7.3f} ({count:>5})"
+    lines.append(f"  {'all':<9}{cells_text} {grand * 1e3:9.3f}")
     lines.append("")
 
     cell_power = sum(sum(power[cell["instance"]]) for cell in cells)

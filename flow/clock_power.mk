@@ -13,7 +13,7 @@ CLOCK_POWER_SPEF      ?= $(CLOCK_POWER_SIGNOFF)/parasitics/tt_025C_1v80.spef
 CLOCK_POWER_FIGURES   ?= $(CLOCK_POWER_SIGNOFF)/report.json
 CLOCK_POWER_DIR       ?= $(BUILD)/reports/clock_power
 
-# A report that judges nothing: it fails only where an input is missing or a session fails.
+# A report that judges nothing: it fails only where an input is missing or a layout run fails.
 # The databases are not prerequisites, so that the report never rebuilds a layout.
 clock-power:
 	@mkdir -p $(CLOCK_POWER_DIR) $(BUILD)/logs

@@ -62,17 +62,17 @@ differs by 0.01 % or more.
 1.4 Tree estimate
 -----------------
 
-Two layout sessions open the detailed-placement database of the same build and build the trees as
-the clock tree stage does: the gates are sized, the builder makes the hclk tree, and
-``flow/clock_top.tcl`` builds each designed tree. One session keeps the three balance rounds of
-the settings, and the other sets them to none. The rising edge's arrival at every register and
+Two runs of the layout tool open the detailed-placement database of the same build and build the
+trees as the clock tree stage does: the gates are sized, the builder makes the hclk tree, and
+``flow/clock_top.tcl`` builds each designed tree. One run keeps the three balance rounds of the
+settings, and the other sets them to none. The rising edge's arrival at every register and
 macro clock pin is then read at ss in func mode, with wires estimated from placement, no derate,
 and the cells where the tree script put them, before the stage legalizes them. Insertion delay is
 the latest arrival and skew the latest less the earliest, as in the clock tree check.
 
-The session with balance added 687, 149, 67 and 52 balance cells, as the release's clock tree
+The run with balance added 687, 149, 67 and 52 balance cells, as the release's clock tree
 stage did, and its first-round targets equal those of the stage's log. That log reads 2.842 ns
-for clk_core against 2.707 ns here, because the tree script reads a pin's latest arrival over
+for clk_core against 2.707 ns here without balance, because the tree script reads a pin's latest arrival over
 every scene, and the scenes carry the constraints' 5 % late derate.
 
 2. Results
@@ -133,7 +133,7 @@ hclk       none     not applicable   -         1.499            0.088     none
 Without balance cells every designed tree has 0.90 to 1.45 ns of skew, over the 0.6 ns limit of
 the Specification, section 2.3. With them the skew is 0.28 to 0.37 ns, and the latest arrival is
 0.06 to 0.14 ns later. hclk keeps the builder's tree, which balances the branches behind its gate
-itself and has nothing to leave out. Its figures are those of both sessions, without the
+itself and has nothing to leave out. Its figures are those of both runs, without the
 shift-mode delay cell that the stage adds at the pin after the trees.
 
 3. Not covered

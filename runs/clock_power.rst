@@ -70,10 +70,10 @@ macro clock pin is then read at ss in func mode, with wires estimated from place
 and the cells where the tree script put them, before the stage legalizes them. Insertion delay is
 the latest arrival and skew the latest less the earliest, as in the clock tree check.
 
-The run with balance added 687, 149, 67 and 52 balance cells, as the release's clock tree
-stage did, and its first-round targets equal those of the stage's log. That log reads 2.842 ns
-for clk_core against 2.707 ns here without balance, because the tree script reads a pin's latest arrival over
-every scene, and the scenes carry the constraints' 5 % late derate.
+The run with balance added 687, 149, 67 and 52 balance cells, as the release's clock tree stage
+did, and its first-round targets equal those of the stage's log. That log reads 2.842 ns for
+clk_core against 2.707 ns here without balance, because the tree script reads a pin's latest
+arrival over every scene, and the scenes carry the constraints' 5 % late derate.
 
 2. Results
 ==========

@@ -205,3 +205,6 @@ signoff: gds views
 
 # Functional ECOs on a routed release layout
 -include flow/eco_change.mk
+
+# Clock-gate table and mutant proofs
+-include checks/survivors.mk

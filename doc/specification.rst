@@ -272,6 +272,89 @@ pins, and ``test_mode`` and ``scan_en`` are 1. All resets inside the block are h
 global placement. A lockup latch is placed wherever a chain passes from one clock tree to another,
 and no chain ends on the first flip-flop of a synchronizer.
 
+2.6 Gate states
+---------------
+
+Every root gate and every ``clock_gate`` cell of the RTL below it is open, closed or driven by its
+load enable in each state of the block. The states are these:
+
+- Reset: every reset pin low, with all clocks running.
+- Link reset: ``rst_sftx_n`` low alone, so the link reset is asserted and the loss-of-signal monitor
+  is in the loss state (section 3.3).
+- Recovery: from the release of the resets, or from the return of clk_sfrx after a loss, until the
+  256 clean clk_sfrx edges of section 4.4 are counted. The other domains run.
+- Stopped: ``pm_stop_ack`` high for clk_spw, clk_sftx and hclk, all three requested together.
+- Running: every reset released, no stop request, clk_sfrx present and counted clean.
+- Scan shift: ``test_mode`` and ``scan_en`` at 1.
+
+The table gives the state of each gate. Open means that every edge of the gate's clock passes,
+closed that none passes, and enable that the gate follows its load enable. A gate behind a closed
+root gate sees no edge and is closed. The cells are the instance names of the gate cells in the
+flattened design, and a cell belongs to the first row that names it. clk_core has no root gate.
+
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| Gates              | Cells                        | Reset  | Link   | Recovery | Stopped | Running | Scan   |
+|                    |                              |        | reset  |          |         |         | shift  |
++====================+==============================+========+========+==========+=========+=========+========+
+| clk_sftx root gate | ``u_gate_sftx.*``            | open   | open   | open     | closed  | open    | open   |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| Transmitter quiet  | ``u_sf_tx.u_gate_quiet.*``   | open   | open   | enable   | closed  | enable  | open   |
+| count              |                              |        |        |          |         |         |        |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| Transmitter        | ``u_sf_tx.*``,               | closed | closed | enable   | closed  | enable  | open   |
+| groups, clk_sftx   | ``u_state_tx.*hold*``,       |        |        |          |         |         |        |
+| sides of the state | ``u_state_rx.*capture*``     |        |        |          |         |         |        |
+| crossings          |                              |        |        |          |         |         |        |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| clk_sfrx root gate | ``u_gate_sfrx.*``            | open   | closed | closed   | open    | open    | open   |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| Receiver accept    | ``u_sf_rx.u_gate_accept.*``  | open   | closed | closed   | enable  | enable  | open   |
+| record             |                              |        |        |          |         |         |        |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| Receiver groups    | ``u_sf_rx.*``,               | closed | closed | closed   | enable  | enable  | open   |
+| and decode         | ``u_fifo_fct.*``,            |        |        |          |         |         |        |
+| pipeline, FCT FIFO | ``u_state_rx.*hold*``,       |        |        |          |         |         |        |
+| rows, clk_sfrx     | ``u_state_count.*hold*``     |        |        |          |         |         |        |
+| sides of the state |                              |        |        |          |         |         |        |
+| crossings          |                              |        |        |          |         |         |        |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| clk_spw root gate  | ``u_gate_spw.*``             | open   | open   | open     | closed  | open    | open   |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| Ingress parsers    | ``g_port*u_gate_parse*``     | open   | enable | enable   | closed  | enable  | open   |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| Ingress groups,    | ``g_port*.u_ingress.*``,     | closed | enable | enable   | closed  | enable  | open   |
+| ingress FIFO rows  | ``g_port*.u_fifo_ingress.*`` |        |        |          |         |         |        |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| hclk root gate     | ``u_gate_hclk.*``            | open   | open   | open     | closed  | open    | open   |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| AHB slave          | ``u_ahb_slave.*``            | closed | enable | enable   | closed  | enable  | open   |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| CTRL crossing,     | ``u_state_ctrl.*hold*``      | closed | enable | enable   | enable  | enable  | open   |
+| source side on the |                              |        |        |          |         |         |        |
+| free-running hclk  |                              |        |        |          |         |         |        |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| clk_core           | ``u_state_tx.*capture*``,    | closed | closed | enable   | enable  | enable  | open   |
+| link-state         | ``u_state_count.*capture*``, |        |        |          |         |         |        |
+| captures,          | ``u_core.*``                 |        |        |          |         |         |        |
+| scheduler update   |                              |        |        |          |         |         |        |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+| clk_core counters, | ``u_core_regs.*``,           | closed | enable | enable   | enable  | enable  | open   |
+| transmit FIFO      | ``u_fifo_transmit.*``,       |        |        |          |         |         |        |
+| rows, CTRL capture | ``u_state_ctrl.*capture*``   |        |        |          |         |         |        |
++--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
+
+The clk_sfrx root gate is open during the sfrx reset although the monitor then shows loss, because
+its enable is the recovery counter's output or the inverted sfrx reset (section 2.2). A link reset
+without the sfrx reset closes it, and it stays closed until the 256th clean edge. While clk_sfrx is
+absent the loss clears the recovery counter asynchronously, so the first edge after the clock
+returns is not passed. The quiet count of the transmitter, the parsers of the ingress units and the
+receiver's accept record load during their reset, because their enables are true in the reset
+state (link in QUIET, a core event, no fence).
+
+``checks/gate_table.py`` takes the RTL or the placed netlist through these states in the simulator
+and compares the edges at the clock pins of every cell with this table (``make gate-table``).
+
+
 
 3 Resets
 ========

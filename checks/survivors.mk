@@ -34,3 +34,25 @@ gate-table: $(GATE_NETLIST)
 	    grep -q "^GATE TABLE FAIL" $(GATE_DIR)/mutant.judge && grep -q "u_gate_sfrx" $(GATE_DIR)/mutant.judge \
 	    || failed="$$failed mutant"; grep -E "u_gate_sfrx|^GATE TABLE" $(GATE_DIR)/mutant.judge | head -6; \
 	test -z "$$failed" || { echo "gate-table failed on:$$failed"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Miter proofs of the survivors with no port difference claimed
+# ----------------------------------------------------------------------------
+
+PROOF_DIR       := $(BUILD)/proofs
+PROOF_RUN        = python3 checks/survivor_proofs.py $(1) --out $(PROOF_DIR)/$(1) --depth $(2) --timeout 600
+
+# The unchanged copies must prove and a change that the ports see must not; each survivor must prove.
+proofs:
+	@mkdir -p $(PROOF_DIR); failed=""; \
+	for control in sf_tx_same:8 fifo_fct_same:10; do \
+	    $(call PROOF_RUN,$${control%:*},$${control#*:}) | tail -1 | grep -q "^PROOF PASS" || failed="$$failed $${control%:*}"; \
+	done; \
+	for control in frame_waiting_q_1:8 near_block_1:10; do \
+	    ! $(call PROOF_RUN,$${control%:*},$${control#*:}) > /dev/null || failed="$$failed $${control%:*}"; \
+	done; \
+	for survivor in frame_waiting_q_0:8 near_block_0:10; do \
+	    $(call PROOF_RUN,$${survivor%:*},$${survivor#*:}) | tail -1; \
+	    grep -q "DONE (PASS" $(PROOF_DIR)/$${survivor%:*}/sby.log || failed="$$failed $${survivor%:*}"; \
+	done; \
+	test -z "$$failed" || { echo "proofs failed:$$failed"; exit 1; }

@@ -12,6 +12,7 @@ compares each cell with the table.
 import argparse
 import fnmatch
 import json
+import os
 import pathlib
 import re
 import subprocess
@@ -57,7 +58,8 @@ END_NS = 22100
 
 def rtl_cells(files, listing):
     """Paths of the clock_gate cells in the elaborated RTL."""
-    blackbox = pathlib.Path("/opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v")
+    blackbox = (pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+                / "sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v")
     models = " ".join(sorted(str(path) for path in pathlib.Path("tb/models").glob("*.v")))
     script = (f"read_verilog -lib {blackbox}; read_verilog -lib {models}; "
               f"read_slang {' '.join(files)} --top spb; flatten; select -write {listing} t:{CELL}")

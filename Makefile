@@ -33,7 +33,7 @@ export SYNTH_DIR       := $(BUILD)/synth
 export SYNTH_NETLIST   := $(BUILD)/synth/spb.v
 export DESIGN_HOME     := $(CURDIR)
 
-.PHONY: signoff all synth floorplan scan place stitch dplace early floorcheck equivalence model cases bench ci rtl-files power-sources gating-check \
+.PHONY: signoff all synth floorplan scan place spares stitch dplace early floorcheck equivalence model cases bench ci rtl-files power-sources gating-check \
         signoff-design picture versions clean FORCE
 all: dplace
 
@@ -95,7 +95,8 @@ endef
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/spb.v,))
 $(eval $(call layout_stage,scan,$(BUILD)/floorplan/spb.odb,))
 $(eval $(call layout_stage,place,$(BUILD)/scan/spb.odb,flow/settings/floorplan.tcl))
-$(eval $(call layout_stage,stitch,$(BUILD)/place/spb.odb,flow/settings/scan.tcl))
+$(eval $(call layout_stage,spares,$(BUILD)/place/spb.odb,flow/settings/scan.tcl flow/clock_top.tcl))
+$(eval $(call layout_stage,stitch,$(BUILD)/spares/spb.odb,flow/settings/scan.tcl))
 $(eval $(call layout_stage,dplace,$(BUILD)/stitch/spb.odb,flow/settings/floorplan.tcl))
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ source flow/settings/scan.tcl
 source flow/common.tcl
 
 # Lockup latches are added, so the constraints are read once they stand.
-open_checkpoint place 0
+open_checkpoint spares 0
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

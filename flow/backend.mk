@@ -11,7 +11,7 @@ CHECKS          := $(BUILD)/checks
 export FAST_LIB TYPICAL_LIB PDK_ROOT
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: cts grt route eco finish gds views views-readback pin-table backend-checks clock-check clock-paths sram-slew gating-slack scan-check reset-check
+.PHONY: cts grt route eco finish gds spare-picture views views-readback pin-table backend-checks clock-check clock-paths sram-slew gating-slack scan-check reset-check
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -21,7 +21,7 @@ $(eval $(call layout_stage,cts,$(BUILD)/dplace/spb.odb,flow/settings/floorplan.t
 $(eval $(call layout_stage,grt,$(BUILD)/cts/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,route,$(BUILD)/grt/spb.odb,flow/settings/floorplan.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,eco,$(BUILD)/route/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
-$(eval $(call layout_stage,finish,$(BUILD)/eco/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl $(BACKEND_COMMON)))
+$(eval $(call layout_stage,finish,$(BUILD)/eco/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -36,6 +36,11 @@ gds: $(BUILD)/finish/spb.gds
 $(BUILD)/finish/spb.gds: $(BUILD)/finish/spb.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd design=$(BUILD)/finish/spb.def -rd out=$@ -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt \
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(CELL_GDS) $(SRAM_GDS)"
+
+# The routed layout's upper signal layers with every spare cell marked
+spare-picture: $(BUILD)/finish/spb.gds flow/eco_picture.py
+	klayout -zz -r flow/eco_picture.py -rd gds=$(BUILD)/finish/spb.gds -rd def=$(BUILD)/finish/spb.def \
+	    -rd mark=spare_ -rd out=$(BUILD)/reports/layout_spares.png
 
 # ----------------------------------------------------------------------------
 # Hand-off views

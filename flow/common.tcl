@@ -44,14 +44,15 @@ proc dbu {microns} {
     expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# Standard cells with the spare cells apart, taps and fill left out; printed and written to a file
-proc report_spares {path} {
+# Standard cells with the spare cells apart, taps and the given fill cells left out; printed and
+# written to a file
+proc report_spares {path {fill {}}} {
     set block [ord::get_db_block]
     set counts [dict create spare 0 design 0]
     set areas  [dict create spare 0.0 design 0.0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] in {BLOCK CORE_WELLTAP CORE_SPACER}} continue
+        if {[$master getType] in {BLOCK CORE_WELLTAP CORE_SPACER} || [$master getName] in $fill} continue
         set kind [expr {[string match spare_* [$inst getName]] ? "spare" : "design"}]
         dict incr counts $kind
         dict set areas $kind [expr {[dict get $areas $kind] + [microns [$master getWidth]] * [microns [$master getHeight]]}]

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_picture.py    ECO layout picture with the ECO's cells marked
+# eco_picture.py    layout picture with the cells of one prefix marked
 # ============================================================================
 #
 # klayout -zz -r flow/eco_picture.py -rd gds=GDS -rd def=DEF -rd mark=PREFIX -rd out=PNG

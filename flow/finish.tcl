@@ -4,6 +4,7 @@
 
 source flow/settings/floorplan.tcl
 source flow/settings/cts.tcl
+source flow/settings/route.tcl
 source flow/common.tcl
 source flow/scenes.tcl
 
@@ -53,6 +54,7 @@ with_free_ports {
 puts "finish: $electrical slew, load and fanout violations"
 
 report_design_area > $reports/final_area.rpt
+report_spares $reports/spares_finish.rpt $FILL_CELLS
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -1345,6 +1345,51 @@ meets the met5 straps at the west and east edges, and these points are the sourc
 IR-drop analysis. Static IR drop is limited to 3% of the supply on each rail, with 5 mW for each
 SRAM.
 
+9.5 Spare cells
+---------------
+
+Spare cells are placed with the design, so that a later fix can be made in the metal layers alone.
+They are added after global placement and before the scan chains are stitched. Every spare cell,
+its tie cell and its nets are named ``spare_*``, so that a metal-only change can hold every other
+cell in its place and leave these out of the comparison.
+
+A gate group holds the cells below in one row. One tie cell holds every input of the group low,
+and the outputs are left open. The one fix so far needed an OR2, so each group has two.
+
+==================  =================  =====
+Member              Cell               Count
+==================  =================  =====
+OR2                 or2_2              2
+AND2                and2_2             1
+NAND2               nand2_2            1
+NOR2                nor2_2             1
+inverter            inv_2              2
+2:1 multiplexer     mux2_2             1
+buffer              buf_2              1
+tie                 conb_1             1
+==================  =================  =====
+
+One group stands in every tile of a grid of about 400 um over the core, at the centre of the tile
+or, where that lies under a macro, its halo or a channel keep-out, at the nearest free spot in the
+tile. The units that have changed, the transmitter (``u_sf_tx``), the scheduler, the lookup and
+every handshake, are found by the placed cells of their hierarchy. Each gets one group more for
+every 150 of its cells, and at least one. These groups stand among the unit's cells: the cells are
+split into as many parts of equal count, each time across the longer side of their bounding box,
+and each group stands at the cell nearest the centre of its part.
+
+The spare flip-flops are scan flops with an asynchronous reset (sdfrtp_1). Each domain has one for
+every 600 of its registers, rounded up, and at least two, and clk_sftx, the transmitter's domain,
+has twice that. A domain's registers are split in the same way, and each flop stands at the
+register nearest the centre of its part, inside the span that the domain's tree already covers.
+A clk_sftx or clk_sfrx flop placed far from the east pins could take that tree past its 3.0 ns
+(section 2.3). The clock pin is on the net that the domain's tree is built on, behind the root
+gate where the domain has one, so the flop is a sink of its own tree. D is tied low and RESET_B
+high by a tie cell of the flop's own, SCE is on ``scan_en``, and the flop joins a scan chain with
+the registers of its tree.
+
+The gates, the tie cells and the tie nets are marked so that repair keeps them. The flops are
+left unmarked, because the tree builder must reconnect their clock pins.
+
 
 10 Sizes and margins
 ====================
@@ -1423,6 +1468,28 @@ The main sizes follow from the requirements and the macro sizes as the table sho
 +--------------------------+--------------------------------------------+--------------------------+
 | static IR budget         | 3% of 1.8 V per rail                       | 54 mV                    |
 +--------------------------+--------------------------------------------+--------------------------+
+| spare budget             | about 1% of the placed cell area of        | about 4,000 um2          |
+|                          | release 1.2, 399,282 um2                   |                          |
++--------------------------+--------------------------------------------+--------------------------+
+| spare gate group         | 2 or2_2, and2_2, nand2_2, nor2_2, 2 inv_2, | 60.06 um2                |
+|                          | mux2_2, buf_2 and conb_1                   |                          |
++--------------------------+--------------------------------------------+--------------------------+
+| spare flip-flop          | sdfrtp_1 and conb_1                        | 35.03 um2                |
++--------------------------+--------------------------------------------+--------------------------+
+| spare flip-flops         | registers / 600 rounded up, at least 2,    | 20, 701 um2              |
+|                          | clk_sftx twice: 8 (clk_core), 4 (clk_spw), |                          |
+|                          | 4 (clk_sftx), 2 (clk_sfrx), 2 (hclk)       |                          |
++--------------------------+--------------------------------------------+--------------------------+
+| spare groups on the grid | round(2,898.0 / 400) x round(1,931.2 /     | 35, tiles of 414.0 x     |
+|                          | 400) tiles                                 | 386.2 um                 |
++--------------------------+--------------------------------------------+--------------------------+
+| spare groups at changed  | cells / 150 rounded, at least 1: 5         | 21                       |
+| units                    | (u_sf_tx), 4 (scheduler), 2 (lookup), 10   |                          |
+|                          | handshakes of 18 to 20 cells               |                          |
++--------------------------+--------------------------------------------+--------------------------+
+| spare area               | 56 x 60.06 + 20 x 35.03 um2                | 4,064 um2, 0.073% of the |
+|                          |                                            | core                     |
++--------------------------+--------------------------------------------+--------------------------+
 
 The plan had estimated 0.45 mm2 of cells, about 36,000 placed cells and a core of 5.93 mm2 (about
 2,980 um x 1,990 um). The outline is taken from the synthesized netlist instead, as the definition
@@ -1458,6 +1525,14 @@ SerDes, the fibre in both directions and the far end's input pipeline). Up to ab
 that time, frames are sent again only when a word is lost. Beyond it the time-out sends frames again
 whose ACK is still on its way, which costs lane time but no data. The retry window alone would allow
 about 330 cycles.
+
+The spares are planned at about 1% of the placed cell area, the flip-flops first. The register
+counts behind the flip-flop row are those of the synthesized netlist's domains: 4,477 in clk_core,
+1,882 in clk_spw, 1,071 in clk_sftx, 711 in clk_sfrx and 136 in hclk. The gate groups take the
+rest, about 3,300 um2, of which the grid holds about 60%. Starting utilization is measured on the
+floorplan, before the spares, so the 48% of section 9.1 stays, and the spares add 0.073% of the
+core. The 20 flip-flops lengthen each scan chain by 2 or 3 flops. The run record "Spare cells"
+(``runs/spare_cells.rst``) gives the measured counts and areas.
 
 
 11 Measured figures

@@ -124,7 +124,7 @@ proc free_spot {cx cy x1 y1 x2 y2} {
 }
 
 # ----------------------------------------------------------------------------
-# Sites of the gate groups
+# Spots of the gate groups
 # ----------------------------------------------------------------------------
 
 # Base grid over the core
@@ -134,8 +134,8 @@ set columns [expr {max(1, round(double($width) / [dbu $SPARE_GRID_PITCH]))}]
 set rows    [expr {max(1, round(double($height) / [dbu $SPARE_GRID_PITCH]))}]
 set tile_width  [expr {$width / $columns}]
 set tile_height [expr {$height / $rows}]
-set sites {}
-set grid_sites 0
+set spots {}
+set grid_spots 0
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set x1 [expr {[$core xMin] + $column * $tile_width}]
@@ -146,13 +146,13 @@ for {set column 0} {$column < $columns} {incr column} {
         set cy [expr {$y1 + ($tile_height - $row_height) / 2}]
         set spot [free_spot $cx $cy $x1 $y1 $x2 $y2]
         if {[llength $spot]} {
-            lappend sites [list {*}$spot grid]
-            incr grid_sites
+            lappend spots [list {*}$spot grid]
+            incr grid_spots
         }
     }
 }
 puts [format "spares: grid of %d x %d tiles of %.1f x %.1f um, %d with free rows" $columns $rows \
-    [microns $tile_width] [microns $tile_height] $grid_sites]
+    [microns $tile_width] [microns $tile_height] $grid_spots]
 
 # Changed units, each instance named by the first part of its cells' hierarchy that matches
 set units [dict create]
@@ -175,7 +175,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set unit_sites 0
+set unit_spots 0
 set search [expr {[dbu $SPARE_GRID_PITCH] / 4}]
 foreach unit [lsort [dict keys $units]] {
     set cells [dict get $units $unit]
@@ -186,11 +186,11 @@ foreach unit [lsort [dict keys $units]] {
         set spot [free_spot $cx $cy [expr {$cx - $search}] [expr {$cy - $search}] \
             [expr {$cx + $search}] [expr {$cy + $search}]]
         if {[llength $spot]} {
-            lappend sites [list {*}$spot $unit]
+            lappend spots [list {*}$spot $unit]
             incr placed
         }
     }
-    incr unit_sites $placed
+    incr unit_spots $placed
     puts [format "spares: unit %-56s %5d cells, %2d groups" $unit [llength $cells] $placed]
 }
 
@@ -217,11 +217,11 @@ proc place_cell {inst x y orient} {
     $inst setPlacementStatus PLACED
 }
 
-set digits [string length [llength $sites]]
+set digits [string length [llength $spots]]
 set index 0
-foreach site $sites {
+foreach spot $spots {
     incr index
-    lassign [snap {*}[lrange $site 0 1]] x y orient
+    lassign [snap {*}[lrange $spot 0 1]] x y orient
     set prefix [format "spare_g%0${digits}d" $index]
 
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
@@ -315,8 +315,8 @@ foreach inst $spare_cells {
 foreach net $tie_nets {
     set_dont_touch [get_nets [$net getName]]
 }
-puts [format "spares: %d groups (%d on the grid, %d at changed units), %d flops" [llength $sites] \
-    $grid_sites $unit_sites [llength $flops]]
+puts [format "spares: %d groups (%d on the grid, %d at changed units), %d flops" [llength $spots] \
+    $grid_spots $unit_spots [llength $flops]]
 
 # ----------------------------------------------------------------------------
 # Report, checks and checkpoint

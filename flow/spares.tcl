@@ -74,19 +74,31 @@ foreach {name cell} $SPARE_GROUP {
     incr group_width [[master $cell] getWidth]
 }
 
-# Macros, halos and channel keep-outs, widened by the margin
+# Macros, halos and channel keep-outs, widened by the margin. A keep-out that leaves a strip
+# narrower than SPARE_EDGE_STRIP to a core edge reaches that edge, because such a strip (50 um
+# between the retry buffer and the east pins) carries the wiring from the pins.
 set margin [dbu $SPARE_KEEPOUT_MARGIN]
-set keepouts {}
+set strip  [dbu $SPARE_EDGE_STRIP]
+set boxes {}
 foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lappend boxes [$blockage getBBox]
 }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend boxes [$inst getBBox]
+    }
+}
+set keepouts {}
+foreach box $boxes {
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    if {$x1 - [$core xMin] < $strip} { set x1 [$core xMin] }
+    if {$y1 - [$core yMin] < $strip} { set y1 [$core yMin] }
+    if {[$core xMax] - $x2 < $strip} { set x2 [$core xMax] }
+    if {[$core yMax] - $y2 < $strip} { set y2 [$core yMax] }
+    lappend keepouts [list $x1 $y1 $x2 $y2]
 }
 
 set inset [dbu $SPARE_INSET]

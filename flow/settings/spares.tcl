@@ -15,9 +15,11 @@ set SPARE_TIE_CELL       sky130_fd_sc_hd__conb_1
 
 # One group in every tile of the grid that has free rows. A tile whose centre lies under a macro,
 # its halo or a channel keep-out takes the nearest free spot inside the tile, searched in steps.
+# Strips narrower than SPARE_EDGE_STRIP between a keep-out and the core edge take no group.
 set SPARE_GRID_PITCH     400.0
 set SPARE_SEARCH_STEP    10.0
 set SPARE_KEEPOUT_MARGIN 5.0
+set SPARE_EDGE_STRIP     60.0
 set SPARE_INSET          20.0
 
 # Units that have changed, by the hierarchy of their cells, each instance with one more group for

@@ -1371,7 +1371,8 @@ tie                 conb_1             1
 
 One group stands in every tile of a grid of about 400 um over the core, at the centre of the tile
 or, where that lies under a macro, its halo or a channel keep-out, at the nearest free spot in the
-tile. The units that have changed, the transmitter (``u_sf_tx``), the scheduler, the lookup and
+tile. A strip narrower than 60 um between a keep-out and the core edge carries the wiring from the
+pins and takes no group, so the tile of the retry buffer has none. The units that have changed, the transmitter (``u_sf_tx``), the scheduler, the lookup and
 every handshake, are found by the placed cells of their hierarchy. Each gets one group more for
 every 150 of its cells, and at least one. These groups stand among the unit's cells: the cells are
 split into as many parts of equal count, each time across the longer side of their bounding box,
@@ -1480,14 +1481,14 @@ The main sizes follow from the requirements and the macro sizes as the table sho
 |                          | clk_sftx twice: 8 (clk_core), 4 (clk_spw), |                          |
 |                          | 4 (clk_sftx), 2 (clk_sfrx), 2 (hclk)       |                          |
 +--------------------------+--------------------------------------------+--------------------------+
-| spare groups on the grid | round(2,898.0 / 400) x round(1,931.2 /     | 35, tiles of 414.0 x     |
-|                          | 400) tiles                                 | 386.2 um                 |
+| spare groups on the grid | round(2,898.0 / 400) x round(1,931.2 /     | 34 of 35 tiles of 414.0  |
+|                          | 400) tiles, less the retry buffer's        | x 386.2 um               |
 +--------------------------+--------------------------------------------+--------------------------+
 | spare groups at changed  | cells / 150 rounded, at least 1: 5         | 21                       |
 | units                    | (u_sf_tx), 4 (scheduler), 2 (lookup), 10   |                          |
 |                          | handshakes of 18 to 20 cells               |                          |
 +--------------------------+--------------------------------------------+--------------------------+
-| spare area               | 56 x 60.06 + 20 x 35.03 um2                | 4,064 um2, 0.073% of the |
+| spare area               | 55 x 60.06 + 20 x 35.03 um2                | 4,004 um2, 0.072% of the |
 |                          |                                            | core                     |
 +--------------------------+--------------------------------------------+--------------------------+
 
@@ -1530,7 +1531,7 @@ The spares are planned at about 1% of the placed cell area, the flip-flops first
 counts behind the flip-flop row are those of the synthesized netlist's domains: 4,477 in clk_core,
 1,882 in clk_spw, 1,071 in clk_sftx, 711 in clk_sfrx and 136 in hclk. The gate groups take the
 rest, about 3,300 um2, of which the grid holds about 60%. Starting utilization is measured on the
-floorplan, before the spares, so the 48% of section 9.1 stays, and the spares add 0.073% of the
+floorplan, before the spares, so the 48% of section 9.1 stays, and the spares add 0.072% of the
 core. The 20 flip-flops lengthen each scan chain by 2 or 3 flops. The run record "Spare cells"
 (``runs/spare_cells.rst``) gives the measured counts and areas.
 

@@ -93,9 +93,9 @@ scan-check, placed, finished   ``SCAN SHIFT PASS 8 chains, 11 loads, 12456 cycle
 reset-check, RTL and netlists  ``RESET STATE PASS 11 control outputs known from 900 ns`` on
                                the RTL and on the placed and finished netlists. A spare Q reaches
                                only the next scan input of its chain, no control output.
-equivalence, placed netlist    EQUIVALENT (exit 0) at 4 threads, registers free, 1,109
-                               compare points, 8,531 and 8,641 stores. The spare flops are
-                               registers that reach no compared point.
+equivalence, placed netlist    Proved equal at 4 threads (exit 0), registers unpaired, 1,109
+                               compare points, 8,531 storage elements in the reference and
+                               8,641 in the netlist. The spare flops reach no compared point.
 early sign-off, placed DEF     5 passed (lock, constrained, exceptions, sdc, placement).
 clock-check at ss, tt, ff      PASS at every corner (section 4).
 sram-slew, gating-slack        PASS; gating-check PASS, 5,798 of 5,899 bits gated.

@@ -179,13 +179,10 @@ too, so it comes with the merged RTL and not with the spares.
 ========================================
 
 Global routing cleared its overflow in the first round, and detailed routing ended with 0
-violations. The tightest spot is the corner between the retry buffer and the east pins, which the
-router reports at 104 to 110 % of what detailed routing can fill in every build, with and without
-spares (108 % at first in the build without spares). This build's last report:
-
-.. code-block:: text
-
-   [INFO GRT-9011] Tightest area (2856.6, 731.4) (2884.2, 759.0) um: 104% of what detailed routing can fill
+violations. The tightest spot is the corner between the retry buffer and the east pins, the gcells
+from (2,856.6, 731.4) to (2,884.2, 759.0) um. The router puts its demand at 104 to 110 % of what
+detailed routing can fill in every build, with and without spares: 105 % and then 104 % in this
+build, 108 % and then 105 % in the build without spares.
 
 Two other builds show how near the limit that corner is. The first build of the stage had a group
 in the 50 um strip between the retry buffer and the east pins. Its repair left one track of
@@ -196,7 +193,7 @@ strip rule, failed with one track left at the same corner, where no spare cell s
 .. code-block:: text
 
    global route: overflow 1 after repair, spreading round 3
-   Error: grt.tcl, 133 global route: 1 tracks of overflow remain, see build/spb/reports/grt_congestion.rpt
+   global route: 1 tracks of overflow remain, see build/spb/reports/grt_congestion.rpt
 
 The flow's own report of shift-mode hold at the fast corner (``final_hold_shift_fast.rpt``) shows
 scan-mode output paths down to -0.01 ns:

@@ -180,9 +180,9 @@ too, so it comes with the merged RTL and not with the spares.
 
 Global routing cleared its overflow in the first round, and detailed routing ended with 0
 violations. The tightest spot is the corner between the retry buffer and the east pins, the gcells
-from (2,856.6, 731.4) to (2,884.2, 759.0) um. The router puts its demand at 104 to 110 % of what
-detailed routing can fill in every build, with and without spares: 105 % and then 104 % in this
-build, 108 % and then 105 % in the build without spares.
+from (2,856.6, 731.4) to (2,884.2, 759.0) um. The router puts its demand there at 104 to 110 % of
+what detailed routing can fill in both builds of the current RTL: 105 % and then 104 % in this
+build, 108 % and then 110 % in the build without spares. The build of release 1.2 read 92 %.
 
 Two other builds show how near the limit that corner is. The first build of the stage had a group
 in the 50 um strip between the retry buffer and the east pins. Its repair left one track of

@@ -196,7 +196,7 @@ strip rule, failed with one track left at the same corner, where no spare cell s
    global route: 1 tracks of overflow remain, see build/spb/reports/grt_congestion.rpt
 
 The flow's own report of shift-mode hold at the fast corner (``final_hold_shift_fast.rpt``) shows
-scan-mode output paths down to -0.01 ns:
+one output path at -0.01 ns:
 
 .. code-block:: text
 

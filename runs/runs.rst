@@ -40,6 +40,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 29   ``release_1_2.rst``              signoff  +2.99     0.00      +0.06      0               0        399,282
 30   ``clock_power.rst``              power    -         -         -          -               -        -
 31   ``survivors.rst``                mutants  -         -         -          -               -        -
+32   ``spare_cells.rst``              finish   +3.89     0.00      +0.08      0               0        405,035
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -61,4 +62,6 @@ and sign-off's mutant check on the RTL of ECO 1. Runs 28 and 29 are whole sign-o
 layout on release 1.1, read like run 24, and run 29 signed off release 1.1 in the same run with
 run 24's figures. Run 30 is the clock power report on release 1.1's layout from run 29, with its
 clock power and tree estimates in its record. Run 31 checks the clock-gate table of the
-Specification on the RTL and the placed netlist and tries miter proofs of two mutant survivors.
+Specification on the RTL and the placed netlist and tries miter proofs of two mutant survivors. Run 32 is read
+like run 23, by a partial sign-off run (equiv, rtl, structure and the timing group) on the layout
+with spare cells, and its area counts the spares.

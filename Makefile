@@ -166,8 +166,9 @@ rtl-files:
 # Every step runs, whatever failed before it, and the last line counts them.
 # The flow stops at detailed placement, and the scan and reset checks read its netlist. The
 # stages after it and their checks run in make signoff.
-CI_STEPS := rtl-files cases signoff-design gating-check dplace equivalence early floorcheck scan-check reset-check
-CI_VARS  := SCAN_NETLIST=$(BUILD)/dplace/spb.v RESET_NETLIST=$(BUILD)/dplace/spb.v
+CI_STEPS := rtl-files cases signoff-design gating-check dplace equivalence early floorcheck scan-check reset-check \
+            gate-table
+CI_VARS  := SCAN_NETLIST=$(BUILD)/dplace/spb.v RESET_NETLIST=$(BUILD)/dplace/spb.v GATE_NETLIST=$(BUILD)/dplace/spb.v
 
 ci:
 	@passed=0; failed=0; \
@@ -187,8 +188,8 @@ clean:
 FORCE:
 
 # ----------------------------------------------------------------------------
-# Whole sign-off: the level rebuilt to GDS and views, the views read back, the own checks, then
-# the command
+# Whole sign-off: the level rebuilt to GDS and views, the views read back, the own checks, the
+# command, then the clock power report
 # ----------------------------------------------------------------------------
 
 SIGNOFF_ARGS ?=
@@ -198,6 +199,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory views-readback || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
 	signoff run signoff/spb.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory clock-power || status=1; \
 	echo "sign-off: exit $$status"; \
 	exit $$status
 
@@ -207,10 +209,8 @@ signoff: gds views
 # Functional ECOs on a routed release layout
 -include flow/eco_change.mk
 
-<<<<<<< HEAD
 # Clock power by domain, a report
 -include flow/clock_power.mk
-=======
+
 # Clock-gate table and mutant proofs
 -include checks/survivors.mk
->>>>>>> wt-surv

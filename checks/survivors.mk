@@ -8,7 +8,7 @@
 # Gate states of the Specification, section 2.6, on the RTL and a netlist
 # ----------------------------------------------------------------------------
 
-GATE_NETLIST    ?= $(BUILD)/dplace/spb.v
+GATE_NETLIST    ?= $(BUILD)/finish/spb.v
 GATE_DIR        := $(BUILD)/checks/gates
 GATE_MODELS     := $(sort $(wildcard tb/models/*.v))
 GATE_JUDGE      := python3 checks/gate_table.py judge

@@ -38,6 +38,8 @@ def main():
     parser.add_argument("--threads", default="2")
     parser.add_argument("--start", help="every run from this random start of the whole design")
     parser.add_argument("--design", default="design.json", help="design description, as sign-off reads it")
+    parser.add_argument("--plusarg", action="append", default=[], help="added to every run, such as +stop_sweep")
+    parser.add_argument("--log", help="the whole output of every run, appended to this file")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -55,8 +57,11 @@ def main():
         command += ["-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-v", f"{CELL_MODELS}/primitives.v",
                     "-v", f"{CELL_MODELS}/sky130_fd_sc_hd.v"]
         command += start_options(run, design["top"], args.start)
-        command += sources + run.split() + [f"+period_ns={period}"]
+        command += sources + run.split() + args.plusarg + [f"+period_ns={period}"]
         result = subprocess.run(command, capture_output=True, text=True)
+        if args.log:
+            with open(args.log, "a") as log:
+                log.write(f"RUN {run} {' '.join(args.plusarg)}\n{result.stdout}{result.stderr}")
         lines = [line for line in result.stdout.splitlines() if line.strip()]
         last = lines[-1] if lines else ""
         ok = result.returncode == 0 and last.strip() == "BENCH PASS"

@@ -33,7 +33,7 @@ export SYNTH_DIR       := $(BUILD)/synth
 export SYNTH_NETLIST   := $(BUILD)/synth/spb.v
 export DESIGN_HOME     := $(CURDIR)
 
-.PHONY: signoff all synth floorplan scan place stitch dplace early floorcheck equivalence model cases bench ci rtl-files power-sources gating-check \
+.PHONY: signoff all synth floorplan scan place stitch dplace early floorcheck equivalence model cases bench stop-sweep ci rtl-files power-sources gating-check \
         signoff-design picture versions clean FORCE
 all: dplace
 
@@ -155,6 +155,15 @@ cases:
 
 bench:
 	$(BENCH_RUN)
+
+# Stops of clk_sftx at every lead against the link's events, outside CI
+STOP_SWEEP_LOG := $(BUILD)/logs/stop_sweep.log
+
+stop-sweep:
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(STOP_SWEEP_LOG)
+	$(BENCH_RUN) --run test=clock_stops --plusarg +stop_sweep --log $(STOP_SWEEP_LOG)
+	@grep "stop sweep" $(STOP_SWEEP_LOG)
 
 # design.json must list every RTL file.
 rtl-files:

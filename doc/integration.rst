@@ -57,7 +57,11 @@ clk_sftx therefore takes up to the time of the queued frames and one round trip 
 
 From the request until the acknowledge falls, each AHB transfer to the block gets an ERROR response.
 While clk_sftx is stopped, ``sf_tx_symbol`` holds its last IDLE symbol, and the lane must be ignored
-while ``pm_stop_ack[1]`` is 1. While clk_spw is stopped, ``spwN_ready`` is 0 and the codecs hold
+while ``pm_stop_ack[1]`` is 1. No frame is open on the lane when the acknowledge rises, also when a
+link reset meets the drain, because the frame is first cut by an LRST. A link reset, an sfrx reset
+or a loss of signal during the stop acts on the lane only after the restart. An sftx reset during
+the stop lowers the acknowledge while it is asserted, and the lane then carries IDLE words until
+the acknowledge rises again. While clk_spw is stopped, ``spwN_ready`` is 0 and the codecs hold
 their data. A packet that was in progress stays open across the stop, and its channel takes no
 packet from another port until the restart.
 

@@ -548,6 +548,13 @@ boundary instead. Unacknowledged frames stay in the retry buffer across the stop
 after the restart (SPB Design Review, R2-5). Once the drain condition holds, the transmitter plans
 no control word either, and changing ACK values cannot hold the drain off.
 
+A link reset can meet the drain, for example when the far end starts a new period. When the
+transmitter leaves UP with a frame on the lane, the drain also waits until the first LRST of RESET
+has been planned, because only that word cuts the frame (section 5.5). The symbol held during the
+stop is then the IDLE after that LRST. When no frame is open, RESET sends LRSTs only until the drain
+condition holds, and they resume after the restart. No frame is therefore open on the lane when
+``pm_stop_ack[1]`` rises.
+
 4.3 Events during a stop
 ------------------------
 
@@ -559,12 +566,15 @@ after the restart, even when clk_spw was also stopped at the pin. Each unit that
 then drops the remainder and counts it in CUT_PKT[p], and each packet that the reset cut on the lane
 is closed by a counted EEP, as section 3.4 gives.
 ACK values and return credit limits that change while clk_sftx is stopped are state, and the newest
-values are sent after the restart. While hclk is stopped the responder answers each AHB transfer
+values are sent after the restart. A new period or reset of the far end, an sfrx reset and a loss of
+signal during the stop reach the transmitter through the receiver state after the restart, so the
+lane holds its IDLE symbol until then. While hclk is stopped the responder answers each AHB transfer
 with ERROR. While clk_spw is stopped ``spwN_ready`` stays 0.
 
 The clock-stop controller is cleared by the reset of its domain. A reset of a stopped domain
 therefore opens the gate and lowers the acknowledge while it is asserted. After the release, a
-request that is still high drains the domain again, and the acknowledge rises again.
+request that is still high drains the domain again, and the acknowledge rises again. For clk_sftx
+the lane carries IDLE from the reset on, through the quiet time of section 5.5.
 
 4.4 Loss of signal
 ------------------
@@ -648,7 +658,9 @@ any byte. The table lists the three that the SPB uses.
 +-----------+------+----------------------------+
 
 The transmitter sends K characters only in the last data word of a frame, and control words only
-between frames. It sends IDLE inside a frame only when the retry buffer runs dry after a core reset.
+between frames. It sends IDLE inside a frame only when the retry buffer runs dry after a core reset,
+and once in the cycle in which it leaves UP with a frame open, just ahead of the LRST that cuts the
+frame.
 
 5.3 Frames and CRC-16
 ---------------------
@@ -782,12 +794,14 @@ starts data frames.
 In UP the transmitter returns to RESET with the opposite period when its receiver was reset or is in
 WAIT, when the fence count or the far end's period changes, or when the received echo is none. The
 decision is registered and acts one cycle after the sample that shows it, and a frame on the lane
-then is cut by the first LRST. In QUIET and RESET the transmitter takes and drops the words of the
-transmit FIFO. It sends LRSTs with the up bit set, between frames in the slot of an ACK and at most
-once per 64 cycles, while the far end still sends LRSTs with the up bit clear, because the far end
-is then still waiting for an echo that may have been lost. ACK, NACK and FCT values are taken only
-from receiver states whose fence count equals the one recorded at UP. LRST words are repeated, so a
-lost one is replaced by the next, and no timer other than the quiet time is involved.
+then is cut by the first LRST. A stop of clk_sftx waits for that LRST, and otherwise RESET sends no
+LRST while the drain condition of section 4.2 holds. In QUIET and RESET the transmitter takes and
+drops the words of the transmit FIFO. It sends LRSTs with the up bit set, between frames in the slot
+of an ACK and at most once per 64 cycles, while the far end still sends LRSTs with the up bit clear,
+because the far end is then still waiting for an echo that may have been lost. ACK, NACK and FCT
+values are taken only from receiver states whose fence count equals the one recorded at UP. LRST
+words are repeated, so a lost one is replaced by the next, and no timer other than the quiet time is
+involved.
 
 The core learns of every link reset, including one that the far end starts, from the transmit state
 (section 7.2), which carries a link-up flag, a link count that rises at each entry into RESET, and

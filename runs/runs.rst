@@ -38,6 +38,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 27   ``eco1_mutants.rst``             mutants  -         -         -          -               -        -
 28   ``eco1_layout.rst``              signoff  +2.99     0.00      +0.06      0               0        399,282
 29   ``release_1_2.rst``              signoff  +2.99     0.00      +0.06      0               0        399,282
+30   ``clock_stop_sweep.rst``         bench    -         -         -          -               -        -
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -57,4 +58,4 @@ clocks and the logic checks, and placement for the area) on the release netlist'
 designed clock trees; its record also gives two other netlists. Runs 25 to 27 ran the testbench
 and sign-off's mutant check on the RTL of ECO 1. Runs 28 and 29 are whole sign-off runs of the ECO
 layout on release 1.1, read like run 24, and run 29 signed off release 1.1 in the same run with
-run 24's figures.
+run 24's figures. Run 30 ran the testbench on the RTL only, with the clk_sftx stop sweep.

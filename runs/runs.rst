@@ -41,6 +41,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 30   ``clock_power.rst``              power    -         -         -          -               -        -
 31   ``survivors.rst``                mutants  -         -         -          -               -        -
 32   ``spare_cells.rst``              finish   +3.89     0.00      +0.08      0               0        405,035
+33   ``clock_stop_sweep.rst``         bench    -         -         -          -               -        -
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -64,4 +65,5 @@ run 24's figures. Run 30 is the clock power report on release 1.1's layout from 
 clock power and tree estimates in its record. Run 31 checks the clock-gate table of the
 Specification on the RTL and the placed netlist and tries miter proofs of two mutant survivors. Run 32 is read
 like run 23, by a partial sign-off run (equiv, rtl, structure and the timing group) on the layout
-with spare cells, and its area counts the spares.
+with spare cells, and its area counts the spares. Run 33 ran the testbench on the
+RTL only, with the clk_sftx stop sweep.

@@ -235,7 +235,7 @@ A bench run is named by its plusarg (``+test=NAME``).
 |       | between frames, while the |          | acknowledge is high, and | drained with a frame   |
 |       | integration notes tell    |          | when it rises checks     | open,                  |
 |       | the chip to ignore the    |          | that no frame is open    | ``+test=clock_stops``, |
-|       | lane while the clk_sftx   |          | and that the held word   | run 30                 |
+|       | lane while the clk_sftx   |          | and that the held word   | run 33                 |
 |       | acknowledge is high. A    |          | is IDLE. The trial adds  |                        |
 |       | model that dropped        |          | the three resets and     |                        |
 |       | repeats inside frames too |          | events inside the stop   |                        |
@@ -244,7 +244,7 @@ A bench run is named by its plusarg (``+test=NAME``).
 +-------+---------------------------+----------+--------------------------+------------------------+
 | DR-23 | The bench has twelve      | minor    | ``+test=clock_stops``    | bench run times of the |
 |       | runs, the command's       |          | keeps the traced event   | release run, and the   |
-|       | limit, and all runs       |          | at every lead and two or | recorded sweep, run 30 |
+|       | limit, and all runs       |          | at every lead and two or | recorded sweep, run 33 |
 |       | together should stay      |          | three leads of every     | and 34                 |
 |       | under 40 s, which mutants |          | other event. The whole   |                        |
 |       | and gate simulation       |          | sweep is a make target   |                        |

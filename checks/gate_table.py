@@ -71,9 +71,10 @@ def rtl_cells(files, listing):
 
 
 def netlist_cells(path):
-    """Names of the clock_gate cells kept in a flat netlist."""
+    """Names of the clock_gate cells kept in a flat netlist, at any drive that layout gave them."""
     text = pathlib.Path(path).read_text()
-    return sorted(set(re.findall(rf"^\s*{CELL}\s+\\(\S+\.u_cell)\s", text, re.M)))
+    family = CELL.rsplit("_", 1)[0]
+    return sorted(set(re.findall(rf"^\s*{family}_\d+\s+\\(\S+\.u_cell)\s", text, re.M)))
 
 
 def reference(cell, netlist):

@@ -20,25 +20,3 @@ spb,setup_slack_ns,3.8331
 spb,synth_cells,20649
 spb,timed_endpoints,31364
 spb,wire_length_um,1.96153e+06
-spb_eco1,bench_fct_grant_cycles,9
-spb_eco1,bench_frame_cycles,66
-spb_eco1,bench_los_detect_cycles,13
-spb_eco1,bench_stress_bad_packets,0
-spb_eco1,bench_stress_core_resets,21
-spb_eco1,bench_stress_cycles,33937
-spb_eco1,bench_stress_stops_min,21
-spb_eco1,bench_stress_uncounted_cuts,0
-spb_eco1,cell_area_um2,399282
-spb_eco1,core_area_um2,5.59662e+06
-spb_eco1,die_area_um2,5.69921e+06
-spb_eco1,eco_cells,1
-spb_eco1,excepted_endpoints,1336
-spb_eco1,exceptions,43
-spb_eco1,hold_slack_ns,0.064655
-spb_eco1,max_delays_ns,12.8
-spb_eco1,period_ns,12.8
-spb_eco1,power_mw,113.341
-spb_eco1,setup_slack_ns,2.98868
-spb_eco1,synth_cells,20539
-spb_eco1,timed_endpoints,31364
-spb_eco1,wire_length_um,1.96154e+06

@@ -206,10 +206,8 @@ signoff: gds views
 # Functional ECOs on a routed release layout
 -include flow/eco_change.mk
 
-<<<<<<< HEAD
 # Clock power by domain, a report
 -include flow/clock_power.mk
-=======
+
 # Clock-gate table and mutant proofs
 -include checks/survivors.mk
->>>>>>> wt-surv

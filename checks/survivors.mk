@@ -2,7 +2,7 @@
 # survivors.mk    clock-gate table check and mutant proofs
 # ============================================================================
 
-.PHONY: gate-table proofs
+.PHONY: gate-table proofs survivor-traces
 
 # ----------------------------------------------------------------------------
 # Gate states of the Specification, section 2.6, on the RTL and a netlist
@@ -36,23 +36,46 @@ gate-table: $(GATE_NETLIST)
 	test -z "$$failed" || { echo "gate-table failed on:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Miter proofs of the survivors with no port difference claimed
+# Miter proofs and output searches of the survivors
 # ----------------------------------------------------------------------------
 
 PROOF_DIR       := $(BUILD)/proofs
-PROOF_RUN        = python3 checks/survivor_proofs.py $(1) --out $(PROOF_DIR)/$(1) --depth $(2) --timeout 600
 
-# The unchanged copies must prove and a change that the ports see must not; each survivor must prove.
+# sf_tx leaves its quiet time of 512 cycles after 514, so its searches start from 520 idle cycles.
+SFTX_SEARCH     := --search --settle 520
+FCT_SEARCH      := --search --lockstep --hold wr_rst_n --hold rst_n --offer wr_valid:wr_ready \
+                   --outputs credit_limit,buffer_read,buffer_done,txf_valid,txf_data,ev_eep_closing
+
+# Each job is the result it must give, the mutant, the folder and the options.
+PROOF_JOBS      := "PASS sf_tx_same sf_tx_same --depth 8" \
+                   "PASS fifo_fct_same fifo_fct_same --depth 10" \
+                   "FAIL frame_waiting_q_1 frame_waiting_q_1 --depth 8" \
+                   "FAIL near_block_1 near_block_1 --depth 10" \
+                   "DIFFERENCE frame_waiting_q_1 frame_waiting_q_1_search $(SFTX_SEARCH) --depth 40" \
+                   "DIFFERENCE near_block_1 near_block_1_search --search --lockstep --depth 40" \
+                   "PASS frame_waiting_q_0 frame_waiting_q_0 --depth 8" \
+                   "PASS near_block_0 near_block_0 --depth 10"
+
+TRACE_JOBS      := "DIFFERENCE frame_waiting_q_0 frame_waiting_q_0_search $(SFTX_SEARCH) --depth 40 --tie los \
+                    --tie stop_pending --tie txf_flush --tie retry_read_data" \
+                   "DIFFERENCE near_block_0_path near_block_0_path_search $(FCT_SEARCH) --depth 60"
+
+PROOF_RUN        = mkdir -p $(PROOF_DIR); failed=""; \
+	for job in $(1); do \
+	    set -- $$job; expected=$$1; name=$$3; shift; \
+	    result=$$(python3 checks/survivor_proofs.py $$1 --out $(PROOF_DIR)/$$2 --timeout 600 $$(shift 2; echo "$$@") \
+	        | tail -1); \
+	    echo "$$result"; \
+	    case "$$result" in "PROOF $$expected "*|"SEARCH $$expected "*) ;; *) failed="$$failed $$name";; esac; \
+	done; \
+	test -z "$$failed" || { echo "$(2):$$failed"; exit 1; }
+
+# The unchanged copies must prove. A change that the ports see must not prove, and a search must
+# find its output difference. Each survivor must prove.
 proofs:
-	@mkdir -p $(PROOF_DIR); failed=""; \
-	for control in sf_tx_same:8 fifo_fct_same:10; do \
-	    $(call PROOF_RUN,$${control%:*},$${control#*:}) | tail -1 | grep -q "^PROOF PASS" || failed="$$failed $${control%:*}"; \
-	done; \
-	for control in frame_waiting_q_1:8 near_block_1:10; do \
-	    ! $(call PROOF_RUN,$${control%:*},$${control#*:}) > /dev/null || failed="$$failed $${control%:*}"; \
-	done; \
-	for survivor in frame_waiting_q_0:8 near_block_0:10; do \
-	    $(call PROOF_RUN,$${survivor%:*},$${survivor#*:}) | tail -1; \
-	    grep -q "DONE (PASS" $(PROOF_DIR)/$${survivor%:*}/sby.log || failed="$$failed $${survivor%:*}"; \
-	done; \
-	test -z "$$failed" || { echo "proofs failed:$$failed"; exit 1; }
+	@$(call PROOF_RUN,$(PROOF_JOBS),proofs failed)
+
+# Traces of an output difference of the survivors, with the inputs cycle by cycle. The sf_tx search
+# takes about 7 minutes.
+survivor-traces:
+	@$(call PROOF_RUN,$(TRACE_JOBS),no trace found for)

@@ -195,7 +195,7 @@ def settle(out, unit, cycles):
         sys.exit(f"survivor_proofs: settle failed\n{result.stderr[-3000:]}")
 
 
-def write_top(out, unit, ports, search, settled, lockstep, held, offers, tied):
+def write_top(out, unit, ports, search, settled, lockstep, held, offers, tied, synchronous):
     """Top with the comparison, and with both copies in reset at the start unless settled."""
     inputs, pairs = miter_ports(out)
     compared = sorted(name for name in pairs if name in ports or not search)
@@ -232,6 +232,14 @@ def write_top(out, unit, ports, search, settled, lockstep, held, offers, tied):
         lines += [f"  // {reset} is released after the first step", f"  reg {reset}_done;",
                   f"  always @($global_clock) {reset}_done <= 1'b1;",
                   f"  always @* if (!$initstate && {reset}_done) assume (in_{reset});", ""]
+    for pair in synchronous:
+        name, clock = pair.split(":")
+        lines += [f"  // {name} changes only at an edge of {clock}", f"  reg {name}_last;", f"  reg {name}_clock_last;",
+                  f"  always @($global_clock) begin", f"    {name}_last <= in_{name};",
+                  f"    {name}_clock_last <= in_{clock};", "  end",
+                  f"  always @* if (!$initstate && !(in_{clock} && !{name}_clock_last)) assume (in_{name} == {name}_last);",
+                  ""]
+
     # A writer that offers a word to one copy only would lose it there and keep it in the other.
     for offer in offers:
         valid, ready = offer.split(":")
@@ -302,7 +310,8 @@ def read_vcd(path):
 
 
 def write_trace(out, vcd, unit, compared):
-    """Cycle table of a counterexample: the steps with a clock edge, the inputs and the differing outputs."""
+    """Cycle table of a counterexample: each step with a clock edge, the inputs that the edge took
+    (those of the step before it) and the outputs that differ after it."""
     values, steps = read_vcd(vcd)
     inputs = sorted(name for name in values if name.startswith("in_"))
     clocks = [f"in_{clock}" for clock in unit["clocks"]]
@@ -315,7 +324,8 @@ def write_trace(out, vcd, unit, compared):
                      and values["gold_" + name][step] != values["gate_" + name][step]]
         if not edges and not differing and step > 0:
             continue
-        fields = [f"{name[3:]}={int(values[name][step] or '0', 2):x}" for name in inputs if name not in clocks]
+        taken = step - 1 if edges else step
+        fields = [f"{name[3:]}={int(values[name][taken] or '0', 2):x}" for name in inputs if name not in clocks]
         rows.append(f"step {step:3d}  edge {'+'.join(edges) or '-':8s} {' '.join(fields)}")
         if differing:
             rows.append("          original/changed: " + ", ".join(differing))
@@ -332,6 +342,8 @@ def main():
     parser.add_argument("--settle", type=int, default=0, help="cycles of idle inputs before the search")
     parser.add_argument("--lockstep", action="store_true", help="every clock toggles in every step")
     parser.add_argument("--hold", action="append", default=[], help="reset released after the first step")
+    parser.add_argument("--synchronous", action="append", default=[],
+                        help="INPUT:CLOCK, input that changes only at an edge of the clock")
     parser.add_argument("--tie", action="append", default=[], help="input held at 0 in the search")
     parser.add_argument("--offer", action="append", default=[],
                         help="VALID:READY, valid only while both copies are ready")
@@ -355,7 +367,7 @@ def main():
     if args.settle:
         settle(out, unit, args.settle)
     inputs, compared = write_top(out, unit, ports, args.search, args.settle > 0, args.lockstep, args.hold,
-                                args.offer, args.tie)
+                                args.offer, args.tie, args.synchronous)
     write_sby(out, args.depth, engine, args.search, args.settle > 0)
     try:
         result = subprocess.run(["sby", "-f", "-d", str(out / "sby"), str(out / "proof.sby")],

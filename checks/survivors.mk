@@ -43,7 +43,8 @@ PROOF_DIR       := $(BUILD)/proofs
 
 # sf_tx leaves its quiet time of 512 cycles after 514, so its searches start from 520 idle cycles.
 SFTX_SEARCH     := --search --settle 520
-FCT_SEARCH      := --search --lockstep --hold wr_rst_n --hold rst_n --offer wr_valid:wr_ready \
+FCT_SEARCH      := --search --lockstep --hold wr_rst_n --hold rst_n --synchronous link_rst_n:clk \
+                   --offer wr_valid:wr_ready \
                    --outputs credit_limit,buffer_read,buffer_done,txf_valid,txf_data,ev_eep_closing
 
 # Each job is the result it must give, the mutant, the folder and the options.

@@ -290,8 +290,10 @@ def read_vcd(path):
             scope.append(line.split()[2])
         elif line.startswith("$upscope"):
             scope.pop()
-        elif line.startswith("$var") and len(scope) == 1:
-            names.setdefault(line.split()[3], []).append(line.split()[4])
+        elif line.startswith("$var") and scope:
+            # hierarchical names of the top come as nested scopes, with brackets as <>
+            name = ".".join(scope[1:] + [line.split()[4]]).replace("<", "[").replace(">", "]")
+            names.setdefault(line.split()[3], []).append(name)
         elif line.startswith("#"):
             time = int(line[1:])
         elif line.startswith("b") and " " in line:

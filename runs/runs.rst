@@ -61,4 +61,5 @@ and sign-off's mutant check on the RTL of ECO 1. Runs 28 and 29 are whole sign-o
 layout on release 1.1, read like run 24, and run 29 signed off release 1.1 in the same run with
 run 24's figures. Run 30 is the clock power report on release 1.1's layout from run 29, with its
 clock power and tree estimates in its record. Run 31 checks the clock-gate table of the
-Specification on the RTL and the placed netlist and tries miter proofs of two mutant survivors.
+Specification on the RTL and the placed netlist, and traces two mutant survivors that do not prove
+to output differences at their units.

@@ -24,11 +24,12 @@ No.   Change                                      Covered by
       gate enable
 5     first stage of ``u_sync_far_answer`` never  trace only, first OKAY one hclk edge sooner
       reset                                       (``runs/mutants.rst``, section 2.4)
-32    ``u_sf_tx.frame_waiting_q`` stuck at 0      proof attempted, undecided (section 2.1)
+32    ``u_sf_tx.frame_waiting_q`` stuck at 0      no proof, traced to a lane difference that
+                                                  section 5.4 allows (section 2.1)
 108   ``u_core.u_lookup.request_issued`` after    trace only, more reads with 12 wait states
       ``read_steps[2]`` stuck at 0                (``runs/eco1_mutants.rst``, section 2.2)
-109   ``u_fifo_fct...u_dst_side.near_block``      proof attempted, fails (section 2.2)
-      stuck at 0
+109   ``u_fifo_fct...u_dst_side.near_block``      no proof, traced to a wrong credit limit after
+      stuck at 0                                  a link reset (section 2.2)
 ====  ==========================================  =================================================
 
 1 Clock-gate table
@@ -61,64 +62,144 @@ unknown gated clock, or a run that did not finish or whose stop was not acknowle
 The check is outside sign-off's bench, which cannot reach the gate pins, so mutant 1 still survives
 the mutant check. The 172 gates that synthesis infers (``clockgate$_N``) are not in the table.
 
-2 Proofs
-========
+2 Proofs and output searches
+============================
 
 ``checks/survivor_proofs.py`` builds a miter of the original unit and a copy with the change, with
-shared inputs, free clocks and resets, and a latch model of the gate cell. Both copies start in
-reset with equal registers, and every output and every register that both copies keep is compared
-in every step, so the proof is a k-induction over register correspondence (sby, smtbmc with yices,
-``multiclock on``). The RTL's own assertions are removed and undefined values are 0. Each proof has
-two controls: the unit against an unchanged copy, which must prove, and the same signal stuck at 1,
-which must not. ``make proofs`` took 65 s and failed:
+shared inputs and a latch model of the gate cell, and with scan enable held low. A proof compares
+every output and every register that both copies keep in every step, starting in reset with equal
+registers, and is a k-induction (sby, smtbmc with yices, ``multiclock on``). A search compares the
+outputs only and looks for a trace on which they differ (abc ``bmc3``), from reset or from the
+state that idle inputs reach after a number of cycles. The retry buffer of sf_tx is cut out. Its
+pins are outputs, with address and data compared only while their port is selected, and its read
+data is an input. The clock of sf_tx toggles in every step, so a depth of 8 steps is 4 cycles.
 
-==============================  =====  ==================================  ==========================
-Miter                           Depth  Result                              Expected
-==============================  =====  ==================================  ==========================
-u_fifo_fct, unchanged copy      10     PASS                                PASS
-u_fifo_fct, near_block at 1     10     UNKNOWN, induction fails            not PASS
-u_fifo_fct, near_block at 0     10     FAIL, base case at step 2           PASS if unobservable
-sf_tx, unchanged copy           8      UNKNOWN, induction fails            PASS
-sf_tx, frame_waiting_q at 1     8      UNKNOWN, induction fails            not PASS
-sf_tx, frame_waiting_q at 0     8      UNKNOWN, induction fails            PASS if unobservable
-==============================  =====  ==================================  ==========================
+The earlier harness failed on two unchanged sf_tx copies because of the 8b/10b encoders. The
+frontend turns their 5b/6b case table into a ROM, and the solver keeps a memory as state, so in the
+induction the table of each copy was free. Bit 35 of ``sf_tx_symbol`` is in the 5b/6b code of the
+fourth character, which is why it alone differed while every register was equal. Every memory is
+now mapped to logic and registers before the miter is built. With this change the unchanged copies
+prove at depth 8.
 
-Depth counts solver steps, two for each clock cycle.
+``make proofs`` ran the controls and the survivors' proofs in 69 s and failed, as it must while a
+survivor does not prove:
+
+.. code-block:: text
+
+   PROOF PASS sf_tx_same: PASS, depth 8, 10 shared inputs, 149 outputs and registers compared
+   PROOF PASS fifo_fct_same: PASS, depth 10, 8 shared inputs, 41 outputs and registers compared
+   PROOF FAIL frame_waiting_q_1: UNKNOWN, depth 8, 10 shared inputs, 148 outputs and registers compared
+   PROOF FAIL near_block_1: UNKNOWN, depth 10, 8 shared inputs, 40 outputs and registers compared
+   SEARCH DIFFERENCE frame_waiting_q_1: FAIL, depth 40 after 520 idle cycles, 10 shared inputs, 9 outputs compared
+   SEARCH DIFFERENCE near_block_1: FAIL, depth 40 from reset, 8 shared inputs, 6 outputs compared
+   PROOF FAIL frame_waiting_q_0: UNKNOWN, depth 8, 10 shared inputs, 148 outputs and registers compared
+   PROOF FAIL near_block_0: FAIL, depth 10, 8 shared inputs, 40 outputs and registers compared
+   proofs failed: frame_waiting_q_0 near_block_0
+
+``make survivor-traces`` then found an output difference for each survivor, in 341 s and 38 s of
+solver time. The table compares these runs with the first attempt.
+
+=======================================  =====  ======================  ===========================
+Miter                                    Depth  First attempt           Now
+=======================================  =====  ======================  ===========================
+sf_tx, unchanged copy                    8      UNKNOWN                 PASS (13 s)
+u_fifo_fct, unchanged copy               10     PASS                    PASS (1 s)
+sf_tx, ``frame_waiting_q`` at 1          8      UNKNOWN                 UNKNOWN, search finds
+                                                                        ``read_select_n`` at cycle 7
+u_fifo_fct, ``near_block`` at 1          10     UNKNOWN                 UNKNOWN, search finds
+                                                                        ``wr_flush`` at step 19
+sf_tx, ``frame_waiting_q`` at 0          8      UNKNOWN                 UNKNOWN, search finds
+                                                                        ``sf_tx_symbol`` at cycle 15
+u_fifo_fct, ``near_block`` at 0          10     FAIL, step 2            FAIL, step 2
+FCT FIFO and scheduler, ``near_block``   60     not run                 search finds
+at 0                                                                    ``credit_limit`` at step 35
+=======================================  =====  ======================  ===========================
+
+The sf_tx searches start from the state after 520 cycles of idle inputs from reset, past the 512
+cycles of quiet time, and count cycles from there. Each trace is written with its inputs cycle by
+cycle to ``trace.txt`` in the job's folder under ``build/spb/proofs``.
 
 2.1 frame_waiting_q stuck at 0
 ------------------------------
 
-The sf_tx miter cuts the retry buffer out. Its pins are compared and its read data is one input of
-both copies. Even two unchanged copies fail the induction: in the counterexample every compared
-register is equal up to the last step and ``sf_tx_symbol`` then differs in bit 35. The cause was
-not found, so this harness proves nothing yet and the survivor stays undecided. A deeper
-induction was not tried.
+The survivor's search held ``los``, ``stop_pending``, ``txf_flush`` and the retry buffer's read data
+at 0. The table gives the trace from the registers of both copies after each edge. The plan is the
+word that the plan stage took at that edge, and it reaches the lane four cycles later.
 
-A reading of the RTL also suggests that the mutant may not be invisible. The registered term blocks
-a second ACK, NACK, LRST with the up bit or FCT in the cycle after a frame stops waiting. A frame
-can stop waiting without being sent, for example when an acknowledgement of every frame arrives
-while a frame waits to be sent again and the go-back moves ``send_seq`` to ``new_seq``. If a second
-control word is then due, the mutant sends it one cycle earlier. This was not confirmed by a trace.
+=====  ========================================  ==================================  ==============
+Cycle  Inputs before the edge                    State after the edge                Plan
+=====  ========================================  ==================================  ==============
+1-3    receiver state valid with the echo, the   UP at cycle 3                       LRST
+       marker word at cycle 1, a one-word frame
+       at cycle 3
+4      \-                                        frame 0 stored                      LRST, up bit
+5      \-                                        \-                                  FCT
+6-8    lane restart toggle changed at cycle 6    go-back pending from cycle 7        SDF, DATA, EDF
+9      expected number 1                         go-back applied, frame 0 waits to   ACK
+                                                 be sent again
+10     \-                                        frame 0 acknowledged, no frame      FCT
+                                                 waits, an ACK due
+11     \-                                        \-                                  IDLE, copy ACK
+12     receiver state off its fence              link leaves UP                      IDLE
+15     \-                                        \-                                  lane differs
+=====  ========================================  ==================================  ==============
+
+At cycle 15 the lane carries IDLE (``0x5555555683``) from the original and the second ACK
+(``0xa68b92e4c3``) from the copy. A frame that waits to be sent again stops waiting without being sent when the far end acknowledges it, and in the next
+cycle the registered term still holds a second ACK back in the original. The copy sends it at once.
+With the link still up the original would send it one cycle later, and here the link left UP first.
+
+Section 5.4 of the Specification limits a gap to one ACK or NACK and one FCT while a frame waits,
+and lets control words go out one per cycle while no frame is ready. The copy's second ACK goes out
+in a cycle in which no frame waits, so the difference is allowed. Mutant 32 stays a survivor with a
+permitted port difference. The receiver state in the trace is free (the restart toggle, the
+expected number and the loss of the fence have no model of sf_rx behind them), so the trace is
+reachable for the unit from reset but was not shown reachable at the chip's ports.
 
 2.2 near_block stuck at 0
 -------------------------
 
-``handshake_side`` has no parameters. The miter is taken at the FIFO that holds it, ``async_fifo``
-as instanced for ``u_fifo_fct`` (WIDTH 15, DEPTH 8, REGISTERED 0), with the change in its
-``u_dst_side`` only and both clocks free. The base case fails at step 2, one step after the
-reset. ``near_block`` is a port of the side, so the writer's synchronizer of the far block already
-holds a different value, and run 27 saw the reader take up to 15 stale FCT words at the FIFO's read
-port. The change is therefore visible at the ports of both units. The argument that the scheduler
-drops these words (``runs/eco1_mutants.rst``, section 2.1) is about the whole link and was not
-proven here.
+The proof at ``u_fifo_fct`` still fails one step after reset, at the first stage of the writer's
+synchronizer of the far block (``u_handshake.u_src_side.u_sync_far.meta``), inside the FIFO. The
+words that the FIFO delivers go to ``u_scheduler`` on clk_core. It registers each word and loads the
+channel's ``limit``, ``limit_fence`` and ``limit_seen``, all cleared by ``link_rst_n``, and
+``credit_limit`` leaves the core as the CREDIT_LIMIT registers of the SPB Interface. ``checks/formal/fct_path.sv`` instances the FIFO as
+``spb`` does with the whole scheduler behind it. Its search compares ``credit_limit``, the grants
+(``buffer_read``, ``buffer_done``), the transmit FIFO words and ``ev_eep_closing``. Both clocks
+toggle in every step, the writer and core resets stay released after the start, the link reset
+changes only at clk_core edges, and a word is offered only while both copies can take it.
+
+=====  ===============  ======================================================================
+Step   Edge             Event
+=====  ===============  ======================================================================
+0-3    both             all resets, the link reset released at the clk_core edge of step 3
+23-24  clk_core         link reset for one clk_core cycle, alone (a reset of ``rst_sftx_n``)
+26     clk_sfrx         FCT word ``0x4408`` (fence 8, channel 4, limit 8) written in both
+28     clk_sfrx         the original's writer sees the block and clears its count, the word is
+                        dropped, the copy keeps it
+33     clk_core         the copy's reader, never blocked, pops the word
+35     clk_core         ``credit_limit`` of channel 4 is 0 in the original and 8 in the copy
+=====  ===============  ======================================================================
+
+The copy's CREDIT_LIMIT[4] reads 8 after the link reset, where the original reads its reset value of
+0 until the first FCT of the new period. The SPB Interface places the register in the link reset
+domain with a reset value of 0, and its table of cases counts only FCTs of the new period, written
+after the fence. The difference is therefore visible at the AHB port and is not allowed, so mutant
+109 is not equivalent. The grants were compared up to step 35 only, so the argument that the credit
+flag ignores such words (``runs/eco1_mutants.rst``, section 2.1) stays unproven. The trace is at
+the scheduler. It was not run at the chip's ports, and no bench check reads CREDIT_LIMIT after a
+reset of ``rst_sftx_n`` alone.
 
 3 Not covered
 =============
 
 - Mutants 5 and 108 have port differences (the first OKAY one hclk edge sooner, and more table reads
   with 12 wait states). They stay survivors with their traces in run 27 and ``runs/mutants.rst``.
-- No proof shows that mutant 32 or 109 leaves the chip's ports unchanged, and neither was traced at
-  the ports on this branch.
+- Neither trace of section 2 was run at the chip's ports. Mutant 32's trace rests on free receiver
+  state, and mutant 109's difference needs an AHB read of CREDIT_LIMIT in the window after a link
+  reset, which the bench does not make.
+- A search finds a difference only within its depth. The survivors' searches take over 6 minutes
+  together, so they are kept out of ``make proofs``.
 - The gate table is checked with the states entered once each, without traffic, and the unit gates
   in the running state are not judged.
 - The placed netlist was checked, not the routed one.

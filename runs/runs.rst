@@ -63,7 +63,8 @@ and sign-off's mutant check on the RTL of ECO 1. Runs 28 and 29 are whole sign-o
 layout on release 1.1, read like run 24, and run 29 signed off release 1.1 in the same run with
 run 24's figures. Run 30 is the clock power report on release 1.1's layout from run 29, with its
 clock power and tree estimates in its record. Run 31 checks the clock-gate table of the
-Specification on the RTL and the placed netlist and tries miter proofs of two mutant survivors. Run 32 is read
+Specification on the RTL and the placed netlist, and traces two mutant survivors that do not prove
+to output differences at their units. Run 32 is read
 like run 23, by a partial sign-off run (equiv, rtl, structure and the timing group) on the layout
 with spare cells, and its area counts the spares. Run 33 ran the testbench on the
 RTL only, with the clk_sftx stop sweep.

@@ -98,8 +98,14 @@ foreach clock $clocks {
                 dict set seen [$inst getName] $clock
                 set root [expr {[string match $ROOT_GATES [$inst getName]] ? "root" : "-"}]
                 lappend rows [join [list cell $clock [$inst getName] $master $driver $root] \t]
-                lappend nets [$output getNet]
                 incr cells
+                # A clock cell may drive nothing, such as a clock gate whose registers all
+                # went away; it is counted and its output is not followed.
+                if {[$output getNet] eq "NULL"} {
+                    puts "clock power: [$inst getName] ($master) drives no net"
+                    continue
+                }
+                lappend nets [$output getNet]
                 continue
             }
             set name "[$inst getName]/[[$iterm getMTerm] getName]"

@@ -28,8 +28,8 @@ No.   Change                                      Covered by
                                                   section 5.4 allows (section 2.1)
 108   ``u_core.u_lookup.request_issued`` after    trace only, more reads with 12 wait states
       ``read_steps[2]`` stuck at 0                (``runs/eco1_mutants.rst``, section 2.2)
-109   ``u_fifo_fct...u_dst_side.near_block``      no proof, traced to a wrong credit limit after
-      stuck at 0                                  a link reset (section 2.2)
+109   ``u_fifo_fct...u_dst_side.near_block``      killed by the reset_sftx run, which reads
+      stuck at 0                                  CREDIT_LIMIT after each link reset (section 3)
 ====  ==========================================  =================================================
 
 1 Clock-gate table
@@ -187,17 +187,67 @@ domain with a reset value of 0, and its table of cases counts only FCTs of the n
 after the fence. The difference is therefore visible at the AHB port and is not allowed, so mutant
 109 is not equivalent. The grants were compared up to step 35 only, so the argument that the credit
 flag ignores such words (``runs/eco1_mutants.rst``, section 2.1) stays unproven. The trace is at
-the scheduler. It was not run at the chip's ports, and no bench check reads CREDIT_LIMIT after a
-reset of ``rst_sftx_n`` alone.
+the scheduler. Section 3 shows the difference at the chip's ports.
 
-3 Not covered
+3 CREDIT_LIMIT after a link reset
+=================================
+
+A lane reset closes the receive side until clk_sfrx edge 267 after the pin rises (the SPB
+Interface, section 9.3), so no FCT of any period can reach CREDIT_LIMIT before then, and
+every channel must read its reset value of 0. The reset_sftx run now reads CREDIT_LIMIT of each
+channel in turn from the release of each transmit lane reset and fails on any read whose data
+phase ends before that edge with a value other than 0, or on fewer than six such reads. The check
+covers the two resets in traffic and four new one-cycle resets after the drain, each 1 to 4
+clk_sfrx cycles after the far end sends one FCT. It made 85 judged reads on the unmodified RTL.
+
+With the mutant the reader never blocks, so after each link reset it reads as stale words the
+write count modulo 16 of words still in the storage, and their limits stand in CREDIT_LIMIT. The
+hand-applied mutant was a renamed copy of ``handshake_side``, ``side_handshake`` and
+``async_fifo`` used only by ``u_fifo_fct``, with ``near_block`` held at 0 in its own logic as well,
+as in ``checks/survivor_proofs.py``. ``make bench``'s simulator on this copy
+(``build/mut_near_block``) passed 11 runs and failed reset_sftx:
+
+.. code-block:: text
+
+   ERROR 34795.4 ns: transmit lane reset 0: CREDIT_LIMIT[1] reads 5 at clk_sfrx edge 35 after the release, before any FCT can arrive
+   BENCH FAIL 53 errors, first: transmit lane reset 0: CREDIT_LIMIT[1] reads 5 at clk_sfrx edge 35 after the release, before any FCT can arrive
+
+The table gives the errors after each reset, counted in a copy of the bench that prints every
+error and every write and read of the FCT FIFO. At the lead of 2 cycles the FCT was written 6.4 ns before the link reset asserted, as in the
+trace of section 2.2. The original dropped it, and the mutant read it first. At the lead of 3
+cycles the write count was a multiple of 16, so the mutant read no stale word.
+
+=========================  ======
+Reset                      Errors
+=========================  ======
+in traffic, first          9
+in traffic, second         11
+FCT 1 cycle before         7
+FCT 2 cycles before        13
+FCT 3 cycles before        0
+FCT 4 cycles before        13
+=========================  ======
+
+``make bench`` passed 12 of 12 runs on the unmodified RTL in 28.4 s. The reset_sftx run grew from
+10,183 to 12,398 clk_core cycles (130.3 to 158.7 us) and from 1.8 to 2.0 s in that simulator.
+
+The stricter rule that CREDIT_LIMIT holds only limits of the new period fails on the unmodified
+RTL, so it is not judged. Once the FIFO opens, the scheduler takes FCTs that the far end sent
+before it saw the new period, and in a probe run CREDIT_LIMIT[4] read 6 at 5,250 ns after the
+release, about 1.4 us before the far end fenced. Section 9.2 of the SPB Interface excludes such FCTs
+from credit but does not say whether they may show in CREDIT_LIMIT. A trial with the four new
+resets in traffic, without the two earlier resets, failed on the unmodified RTL with ``far end: VC 5
+holds 256 bytes of a packet never ended``. This was not investigated, and the resets were moved
+after the drain.
+
+4 Not covered
 =============
 
 - Mutants 5 and 108 have port differences (the first OKAY one hclk edge sooner, and more table reads
   with 12 wait states). They stay survivors with their traces in run 27 and ``runs/mutants.rst``.
-- Neither trace of section 2 was run at the chip's ports. Mutant 32's trace rests on free receiver
-  state, and mutant 109's difference needs an AHB read of CREDIT_LIMIT in the window after a link
-  reset, which the bench does not make.
+- Mutant 32's trace was not run at the chip's ports, and it rests on free receiver state.
+- CREDIT_LIMIT is judged only while the receive side is closed. Whether FCTs of the old period may
+  show in it after the FIFO opens, and the open packet of the trial in traffic, are open (section 3).
 - A search finds a difference only within its depth. The survivors' searches take over 6 minutes
   together, so they are kept out of ``make proofs``.
 - The gate table is checked with the states entered once each, without traffic, and the unit gates

@@ -230,6 +230,9 @@ FCT 4 cycles before        13
 
 ``make bench`` passed 12 of 12 runs on the unmodified RTL in 28.4 s. The reset_sftx run grew from
 10,183 to 12,398 clk_core cycles (130.3 to 158.7 us) and from 1.8 to 2.0 s in that simulator.
+Sign-off's bench (``signoff run signoff/spb.toml --only bench --out build/so_bench``) passed 19 of
+19 items in 715 s including the build. Its twelve Verilator runs took 37.8 s of wall time in sum,
+against the limit of 40 s, and reset_sftx took 1.40 s for 170 us.
 
 The stricter rule that CREDIT_LIMIT holds only limits of the new period fails on the unmodified
 RTL, so it is not judged. Once the FIFO opens, the scheduler takes FCTs that the far end sent

@@ -1,5 +1,5 @@
 ===================================================
-Run 34: open packet after lane resets in traffic
+Run 35: open packet after lane resets in traffic
 ===================================================
 
 A trial of the reset_sftx run placed its four one-cycle transmit lane resets in traffic, with the

@@ -437,3 +437,29 @@ The table gives the latest result of the flow and sign-off checks that the findi
 | DR-19   | scan shift on the ECO netlist, recovery   | pass, 8 chains, recovery +7.221 ns,        |
 |         | and removal                               | removal +0.107 ns                          |
 +---------+-------------------------------------------+--------------------------------------------+
+| DR-20   | placement setup check, floorplan chain    | pass on the release 1.3 layout: 20 spare   |
+|         | check, scan shift, clock check at ss, tt  | flops in the chains (1,037 to 1,038 flops  |
+|         | and ff                                    | a chain), scan shift through 8 chains,     |
+|         |                                           | clk_sftx 2.419 and clk_sfrx 2.277 ns at ss |
+|         |                                           | (run 34)                                   |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-21   | clock-gate table on the RTL and the       | the table passes on both (644 of 644       |
+|         | netlist, survivor proofs and searches     | samples) and fails on the clk_sfrx gate-   |
+|         |                                           | enable mutant; no survivor proved, each    |
+|         |                                           | survivor's difference traced, the FIFO     |
+|         |                                           | reader block now caught by the bench (runs |
+|         |                                           | 31 and 34)                                 |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-22   | far end's judge at the clk_sftx           | the judge fails on a transmitter drained   |
+|         | acknowledge, clock_stops                  | with a frame open and passes on the RTL;   |
+|         |                                           | the traced trial passes at every lead (run |
+|         |                                           | 33)                                        |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-23   | bench run time, recorded sweep            | twelve runs 35.5 s in Verilator against 40 |
+|         |                                           | s (run 34); the sweep passed 480 clk_sftx  |
+|         |                                           | stops (run 33)                             |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-24   | README and ECO notes                      | both state base-layer changes only, the    |
+|         |                                           | last run at release 1.2, and no mapping    |
+|         |                                           | onto spares                                |
++---------+-------------------------------------------+--------------------------------------------+

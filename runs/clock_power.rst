@@ -3,8 +3,8 @@ Run 30: clock power by domain, release 1.1's layout
 =====================================================
 
 The clock power report ran on release 1.1's layout as rebuilt by the release 1.2 run
-(``runs/release_1_2.rst``), with the power and workload activity of that run's sign-off. It will
-be run again on release 1.3's layout and sign-off. The command was:
+(``runs/release_1_2.rst``), with the power and workload activity of that run's sign-off, and again
+on release 1.3's layout in that release's run (section 3). The first command was:
 
 .. code-block:: text
 
@@ -136,12 +136,50 @@ the Specification, section 2.3. With them the skew is 0.28 to 0.37 ns, and the l
 itself and has nothing to leave out. Its figures are those of both runs, without the
 shift-mode delay cell that the stage adds at the pin after the trees.
 
-3. Not covered
+3. Release 1.3
+==============
+
+``make signoff`` ran the report after sign-off on release 1.3's layout, with that run's workload
+(``runs/release_1_3.rst``). The table gives its power by class in mW, with counts in brackets.
+
+=============  ==============  ==============  ==============  ==============  ==============  ===============
+Class          clk_core        clk_sftx        clk_sfrx        clk_spw         hclk            All
+=============  ==============  ==============  ==============  ==============  ==============  ===============
+root gate      none            0.017 (1)       0.017 (1)       0.011 (1)       0.008 (1)       0.052 (4)
+tree cells     3.776 (350)     0.889 (71)      0.642 (42)      0.761 (57)      0.089 (19)      6.156 (539)
+balance cells  4.235 (839)     0.731 (139)     0.367 (68)      0.158 (44)      none            5.490 (1,090)
+gate copies    0.531 (222)     0.206 (72)      0.159 (46)      0.381 (230)     none            1.277 (570)
+clock gates    0.450 (201)     0.107 (43)      0.090 (35)      0.094 (52)      0.006 (5)       0.747 (336)
+clock pins     7.945 (4,486)   2.044 (1,076)   1.230 (714)     1.159 (1,887)   0.144 (138)     12.522 (8,301)
+other          none            none            none            none            0.006 (2)       0.006 (2)
+total          16.936          3.993           2.504           2.564           0.253           26.249
+=============  ==============  ==============  ==============  ==============  ==============  ===============
+
+The 2,541 clock cells sum to 16.555 mW, sign-off's ``clock_power_mw`` of that run, and the
+registers' clock-pin internal power adds 9.694 mW. hclk's other cells are the shift-mode delay
+cell at its pin and one inverter of the builder's tree that drives no net. The spare flops are
+among the clock pins. clk_core's balance cells rose from 687 to 839, with 0.68 mW more, because
+one leaf set a higher balance target in this build (``runs/spare_cells.rst``).
+
+The tree estimate on the same placement gave, at ss:
+
+=========  =======  ===============  ========  ===============  ========
+Domain     Balance  Latest without   Skew      Latest with      Skew
+           cells    (ns)             without   (ns)             with
+                                     (ns)                       (ns)
+=========  =======  ===============  ========  ===============  ========
+clk_core   839      2.875            1.039     2.919            0.285
+clk_sftx   139      2.403            1.482     2.485            0.275
+clk_sfrx   68       2.229            1.132     2.291            0.243
+clk_spw    44       2.121            1.035     2.212            0.316
+hclk       none     not applicable   -         1.245            0.055
+=========  =======  ===============  ========  ===============  ========
+
+4. Not covered
 ==============
 
 - The estimate stops before legalization, repair and routing. The routed skew of the release is
   in the clock tree check of ``runs/release_1_1.rst``.
 - The workload's activity comes from a simulation without cell delays, so glitch power is left
   out, as sign-off notes.
-- The report has run on this layout only. Release 1.3's run takes the defaults, ``build/spb`` and
-  ``build/signoff/spb``, once that sign-off has run.
+- The report judges nothing, and its split of clock-pin power rests on the Liberty tables at tt.

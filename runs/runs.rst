@@ -42,6 +42,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 31   ``survivors.rst``                mutants  -         -         -          -               -        -
 32   ``spare_cells.rst``              finish   +3.89     0.00      +0.08      0               0        405,035
 33   ``clock_stop_sweep.rst``         bench    -         -         -          -               -        -
+34   ``release_1_3.rst``              signoff  +3.89     0.00      +0.08      0               0        405,035
 35   ``lane_reset_probe.rst``         bench    -         -         -          -               -        -
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
@@ -68,5 +69,6 @@ Specification on the RTL and the placed netlist, and traces two mutant survivors
 to output differences at their units. Run 32 is read
 like run 23, by a partial sign-off run (equiv, rtl, structure and the timing group) on the layout
 with spare cells, and its area counts the spares. Run 33 ran the testbench on the
-RTL only, with the clk_sftx stop sweep. Run 35 ran the testbench on the RTL only, with a trial of
+RTL only, with the clk_sftx stop sweep. Run 34 is the whole sign-off run of release 1.3, read like
+run 24, and its area counts the spares. Run 35 ran the testbench on the RTL only, with a trial of
 four lane resets in traffic.

@@ -32,9 +32,9 @@ clear of the macros, their halos, the channel keep-outs and the strips beside th
 
 The ten handshakes (18 to 20 cells each) got one group each. The flops hang on each domain's tree
 net (behind the root gate for clk_sftx, clk_sfrx, clk_spw and hclk, on the pin's net for clk_core,
-which has no root gate) and stand at registers of their domain. The picture
-``runs/layout_spares.png`` (``make spare-picture``) marks every spare cell on the routed layout's
-met3 and met4. Where a tile's centre lies under a macro, its group stands at the macro's edge, and
+which has no root gate) and stand at registers of their domain. The picture ``runs/layout.png``
+(``make spare-picture`` on the release 1.3 layout, run 34) marks every spare cell on the routed
+layout's met3 and met4. Where a tile's centre lies under a macro, its group stands at the macro's edge, and
 the groups of the changed units cluster along the central channel.
 
 The stitch stage found the 20 flops in their own trees and chained them with the registers:

@@ -240,8 +240,8 @@ before it saw the new period, and in a probe run CREDIT_LIMIT[4] read 6 at 5,250
 release, about 1.4 us before the far end fenced. Section 9.2 of the SPB Interface excludes such FCTs
 from credit but does not say whether they may show in CREDIT_LIMIT. A trial with the four new
 resets in traffic, without the two earlier resets, failed on the unmodified RTL with ``far end: VC 5
-holds 256 bytes of a packet never ended``. This was not investigated, and the resets were moved
-after the drain.
+holds 256 bytes of a packet never ended``, and the resets were moved after the drain. Run 35
+traced it to the bench, which ended its run before the packet's last frame reached the far end.
 
 4 Not covered
 =============
@@ -250,9 +250,9 @@ after the drain.
   with 12 wait states). They stay survivors with their traces in run 27 and ``runs/mutants.rst``.
 - Mutant 32's trace was not run at the chip's ports, and it rests on free receiver state.
 - CREDIT_LIMIT is judged only while the receive side is closed. Whether FCTs of the old period may
-  show in it after the FIFO opens, and the open packet of the trial in traffic, are open (section 3).
+  show in it after the FIFO opens is open (section 3).
 - A search finds a difference only within its depth. The survivors' searches take over 6 minutes
-  together, so they are kept out of ``make proofs``.
+  together, so they are kept out of ``make proofs`` and run in ``make survivor-traces``.
 - The gate table is checked with the states entered once each, without traffic, and the unit gates
   in the running state are not judged.
 - The placed netlist was checked, not the routed one.

@@ -171,3 +171,13 @@ cells draw 5.5 mW; the registers' clock pins add 9.7 mW of internal power.
 - No metal-only change was tried on the spare cells.
 - The flow's own hold report of shift mode at ff shows -0.01 ns at ``sf_tx_symbol[27]``, where
   sign-off reads +0.218 ns on that path (run 32). It was not traced.
+
+8. Run on the recording commit
+==============================
+
+``make signoff`` ran once more, without ``--record``, on a clean clone of commit 912f850, which
+adds this record, ``runs/signoff.csv`` and the documentation to 1d534eb, with the bench's end-of-run
+wait of run 35. It took 53 minutes and gave ``SIGNOFF PASS spb: 30 passed`` (frozen, rebuilt, levels
+and faults not applicable), the record check passing 23 of 23 items. Every own check passed,
+``make signoff`` exited with 0, and the twelve bench runs took 34.9 s in Verilator. A clean clone of
+the same commit ran ``make ci`` beside it: 11 passed, 0 failed, in 19 minutes 41 seconds.

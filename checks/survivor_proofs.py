@@ -38,7 +38,7 @@ UNITS = {
         "top": "async_fifo",
         "files": ["rtl/clock_gate.sv", "rtl/sync_bit.sv"],
         "unit_file": "rtl/async_fifo.sv",
-        "helpers": ["rtl/handshake_side.sv", "rtl/side_handshake.sv"],
+        "submodules": ["rtl/handshake_side.sv", "rtl/side_handshake.sv"],
         "parameters": {"WIDTH": 15, "DEPTH": 8, "REGISTERED": 0},
         "cut": None,
         "clocks": ["wr_clk", "rd_clk"],
@@ -48,7 +48,7 @@ UNITS = {
         "top": "fct_path",
         "files": ["rtl/clock_gate.sv", "rtl/sync_bit.sv", "rtl/scheduler.sv"],
         "unit_file": "checks/formal/fct_path.sv",
-        "helpers": ["rtl/async_fifo.sv", "rtl/handshake_side.sv", "rtl/side_handshake.sv"],
+        "submodules": ["rtl/async_fifo.sv", "rtl/handshake_side.sv", "rtl/side_handshake.sv"],
         "parameters": {"NUM_VC": 6},
         "cut": None,
         "clocks": ["wr_clk", "clk"],
@@ -111,7 +111,7 @@ def write_copies(name, out):
     unit = UNITS[unit_name]
     top = unit["top"]
     source = pathlib.Path(unit["unit_file"]).read_text()
-    files = list(unit["files"]) + unit.get("helpers", [])
+    files = list(unit["files"]) + unit.get("submodules", [])
     gold = rename(source, top, f"{top}_gold")
     gate = rename(source, top, f"{top}_gate")
     if unit_name == "sf_tx" and old is not None:

@@ -9,7 +9,7 @@ set library  [dict get {ss SLOW_LIB tt TYPICAL_LIB ff FAST_LIB} $corner]
 set rules    [dict get {ss max tt nom ff min} $corner]
 
 # ----------------------------------------------------------------------------
-# Views of one corner, routed wires extracted, constraints with their derates
+# Views of one corner, constraints with their derates
 # ----------------------------------------------------------------------------
 
 read_liberty $::env($library)
@@ -20,10 +20,25 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-set spef [file rootname $report].spef
-write_spef $spef
-read_spef $spef
+# Routed databases are extracted with the corner's rules; others are estimated from placement.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    set spef [file rootname $report].spef
+    write_spef $spef
+    read_spef $spef
+    set parasitics "wires extracted ($rules RC)"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "wires estimated from placement"
+}
 
 # ----------------------------------------------------------------------------
 # Enable pins of every clock gate
@@ -36,7 +51,7 @@ if {[llength $pins] == 0} {
 }
 
 set file [open $report w]
-puts $file "clock gating checks at $corner, wires extracted ($rules RC), [llength $pins] gates"
+puts $file "clock gating checks at $corner, $parasitics, [llength $pins] gates"
 foreach {kind delay} {setup max hold min} {
     set paths [find_timing_paths -to $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
     if {[llength $paths] == 0} {

@@ -16,17 +16,21 @@
 # two, again and again, each time across the longer side of their bounding box and at the
 # median, so that both halves hold the same number of sinks. At the split depths that the
 # settings name, each group gets one inverter that drives the inverters of its sub-groups,
-# placed at the sink nearest the group's centre, which always lies in the rows. Below the last
-# level, each group's gates and its other sinks form leaf clusters of at most LEAF_SINKS sinks
-# and LEAF_SPAN across, each driven by one leaf inverter. The root stands beside the source: one
-# inverter, or two where the levels below would otherwise invert the clock.
+# placed at the sink nearest the group's centre, which always lies in the rows. At the last
+# level a group's gates and its other sinks get one inverter each, so that the sinks without a
+# gate, which come about one gate delay sooner, hang from a cell of their own. Below it, each
+# kind forms leaf clusters of at most LEAF_SINKS sinks and LEAF_SPAN across, each driven by a
+# leaf inverter sized by its load and span, and each macro clock pin gets a leaf of its own. The
+# level inverters are then sized to their load, the lowest level first. The root stands beside
+# the source: one inverter, or two where the levels below would otherwise invert the clock.
 #
-# Every sink thus passes the same cells up to its leaf. What differs below the leaf, a gate or
-# none, is balanced by measurement: with the wires estimated from placement, the latest register
-# arrival behind each leaf is read, and a leaf that comes earlier than the latest gets a chain of
-# balance cells in front of it, coarse ones first. The sinks that stand beside a root gate on
-# the pin's net get leaves of their own, in clusters as above, behind one buffer at the pin, and
-# are balanced the same way.
+# Every sink thus passes the same count of inverters, and every gate sees the true clock. What
+# the structure leaves uneven is balanced by measurement, on wires estimated from placement and
+# without the derates: chains of delay cells in front of level cells first, from the root down,
+# so that one chain serves every leaf below it, then in front of leaves. The gated tree is brought
+# to within BALANCE_SKEW of its latest register, and the sinks beside a root gate, which have
+# leaves of their own behind one buffer at the pin and launch resets into the gated tree, up to
+# the latest register itself.
 
 # Kind of a sink: gate for the clock input of a clock gate, else sink
 proc sink_kind {iterm} {
@@ -160,9 +164,16 @@ proc tree_cell {loads cell place name} {
 }
 
 # Leaf cell by the number of sinks it drives
-proc leaf_cell {count} {
-    foreach {limit cell} $::LEAF_CELLS {
-        if {$count <= $limit} {
+proc leaf_cell {sinks} {
+    # A macro clock pin loads a leaf as several register pins do.
+    set load 0
+    foreach sink $sinks {
+        set master [[[lindex $sink 0] getInst] getMaster]
+        incr load [expr {[$master getType] eq "BLOCK" ? $::LEAF_MACRO_LOAD : 1}]
+    }
+    set span [sink_span $sinks]
+    foreach {limit reach cell} $::LEAF_CELLS {
+        if {$load <= $limit && $span <= [dbu $reach]} {
             return $cell
         }
     }
@@ -181,9 +192,20 @@ proc build_levels {sinks depths depth prefix} {
                 }
             }
             set index 0
-            foreach cluster [leaf_clusters $members $::LEAF_SINKS $::LEAF_SPAN] {
+            # Each macro clock pin gets a leaf of its own, since its pin load and wire would
+            # slow the edge at the registers of a shared leaf.
+            set clusters {}
+            set plain {}
+            foreach sink $members {
+                if {[[[[lindex $sink 0] getInst] getMaster] getType] eq "BLOCK"} {
+                    lappend clusters [list $sink]
+                } else {
+                    lappend plain $sink
+                }
+            }
+            foreach cluster [concat $clusters [leaf_clusters $plain $::LEAF_SINKS $::LEAF_SPAN]] {
                 if {![llength $cluster]} continue
-                set input [tree_cell $cluster [leaf_cell [llength $cluster]] [group_place $cluster] \
+                set input [tree_cell $cluster [leaf_cell $cluster] [group_place $cluster] \
                     ${prefix}_${kind}_$index]
                 lappend ::tree_leaves [[lindex $input 0] getInst]
                 lappend inputs $input
@@ -195,8 +217,29 @@ proc build_levels {sinks depths depth prefix} {
     set next [lindex $depths 0]
     set index 0
     foreach group [split_groups $sinks [expr {$next - $depth}]] {
+        # At the last level the gates and the other sinks of a group get a level cell each, so
+        # that the sinks without a gate can be delayed by one chain in front of their own cell.
+        if {[llength $depths] == 1} {
+            foreach kind {gate sink} cell [list $::LEVEL_CELL $::PLAIN_LEVEL_CELL] suffix {"" _plain} {
+                set members {}
+                foreach sink $group {
+                    if {[lindex $sink 3] eq $kind} {
+                        lappend members $sink
+                    }
+                }
+                if {![llength $members]} continue
+                set below [build_levels $members {} $next ${prefix}_$index]
+                set input [tree_cell $below $cell [group_place $members] ${prefix}_$index$suffix]
+                dict lappend ::tree_levels $next [[lindex $input 0] getInst]
+                lappend inputs $input
+            }
+            incr index
+            continue
+        }
         set below [build_levels $group [lrange $depths 1 end] $next ${prefix}_$index]
-        lappend inputs [tree_cell $below $::LEVEL_CELL [group_place $group] ${prefix}_$index]
+        set input [tree_cell $below $::LEVEL_CELL [group_place $group] ${prefix}_$index]
+        dict lappend ::tree_levels $next [[lindex $input 0] getInst]
+        lappend inputs $input
         incr index
     }
     return $inputs
@@ -279,52 +322,156 @@ proc leaf_latest {leaf} {
     return $latest
 }
 
-# Balance cells in front of the leaves that come early, in rounds, with the wires estimated
-proc balance_leaves {clock leaves} {
-    set chains [dict create]
-    foreach leaf $leaves {
-        dict set chains $leaf {}
+# Worst slew (ns) at the loads of a tree cell, on wires estimated from placement
+proc output_slew {inst} {
+    set output [$inst findITerm Y]
+    set worst 0.0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
-    # The target is the latest leaf of the first round; later rounds only fill what is left.
-    for {set round 0} {$round < $::BALANCE_ROUNDS} {incr round} {
-        estimate_parasitics -placement
-        set latest [dict create]
-        set ends [dict create]
-        set round_latest 0.0
-        foreach leaf $leaves {
-            lassign [leaf_latest $leaf] value end
-            dict set latest $leaf $value
-            dict set ends $leaf $end
-            set round_latest [expr {max($round_latest, $value)}]
+    return $worst
+}
+
+# Level cells sized to their load: each takes the smallest of LEVEL_SIZES whose slew at its loads
+# stays within LEVEL_SLEW. The lowest level goes first, because a level's cells are the load of
+# the level above.
+proc size_levels {clock levels} {
+    set sizes $::LEVEL_SIZES
+    set slew $::LEVEL_SLEW
+    set last [expr {[llength $sizes] - 1}]
+    foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+        set cells [dict get $levels $depth]
+        set choice [dict create]
+        foreach inst $cells {
+            dict set choice $inst 0
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
         }
-        if {$round == 0} {
-            set target $round_latest
-        }
-        set added 0
-        foreach leaf $leaves {
-            set gap [expr {$target - [dict get $latest $leaf]}]
-            foreach cell_name [balance_chain $gap] {
-                set input [$leaf findITerm A]
-                # The chain's head is the cell in front of the leaf, or of the chain so far.
-                set first $input
-                set driver [lindex [dict get $chains $leaf] end]
-                if {$driver ne ""} {
-                    set first [$driver findITerm A]
+        for {set round 0} {$round < $last} {incr round} {
+            estimate_parasitics -placement
+            set grown 0
+            foreach inst $cells {
+                set size [dict get $choice $inst]
+                if {$size < $last && [output_slew $inst] > $slew} {
+                    dict set choice $inst [incr size]
+                    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+                    incr grown
                 }
-                lassign [$leaf getLocation] x y
-                set name [$leaf getName]_b[llength [dict get $chains $leaf]]
-                set cell [tree_cell [list [list $first $x $y sink]] $cell_name [list $x $y] $name]
-                dict lappend chains $leaf [[lindex $cell 0] getInst]
-                incr added
             }
+            if {!$grown} break
         }
-        set order [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap leaf $leaves {list $leaf [dict get $latest $leaf]}]]]
-        puts [format "designed tree %s: balance round %d, target %.3f ns, latest %.3f ns, %d cells added; latest leaves %s" \
-            $clock $round $target $round_latest $added \
-            [join [lmap {leaf value} [lrange $order 0 5] {format "%s %.3f at %s" [$leaf getName] $value [dict get $ends $leaf]}] ", "]]
+        set counts {}
+        foreach size [lsort -integer -unique [dict values $choice]] {
+            lappend counts "[llength [lsearch -all [dict values $choice] $size]] [lindex $sizes $size]"
+        }
+        puts "designed tree $clock: level $depth sized, [join $counts {, }]"
+    }
+}
+
+# Chain of balance cells in front of a tree cell's input, placed at the cell. Each cell is
+# named after the tree cell with _b and a running number.
+proc add_chain {inst cells} {
+    set head [$inst findITerm A]
+    lassign [$inst getLocation] x y
+    foreach cell_name $cells {
+        dict incr ::chain_counts [$inst getName]
+        set name [$inst getName]_b[expr {[dict get $::chain_counts [$inst getName]] - 1}]
+        set head [lindex [tree_cell [list [list $head $x $y sink]] $cell_name [list $x $y] $name] 0]
+    }
+    return [llength $cells]
+}
+
+# Take the outermost cell off a tree cell's chain: its loads go back to the net that fed it.
+proc remove_chain_cell {inst} {
+    set block [ord::get_db_block]
+    set count [dict get $::chain_counts [$inst getName]]
+    set cell [$block findInst [$inst getName]_b[expr {$count - 1}]]
+    set source [[$cell findITerm A] getNet]
+    set net [[$cell findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $source
+    }
+    set index [lsearch -exact $::tree_cells $cell]
+    set ::tree_cells [lreplace $::tree_cells $index $index]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    dict set ::chain_counts [$inst getName] [expr {$count - 1}]
+}
+
+# Latest register arrival behind every cell of a list, on wires estimated from placement
+proc cells_latest {insts} {
+    estimate_parasitics -placement
+    set latest [dict create]
+    foreach inst $insts {
+        dict set latest $inst [lindex [leaf_latest $inst] 0]
+    }
+    return $latest
+}
+
+# Balance cells in front of the tree cells whose sinks come early. The arrivals are read without
+# the constraints' derates. The target is the latest register of the unbalanced tree. The gated
+# tree is brought to within BALANCE_SKEW of it, a level at a time from the root down, so that a
+# chain in front of a level cell serves every leaf below it; the leaves then take what is left, in
+# rounds. The free-running sinks' leaves are brought up to the target itself, since they launch
+# resets and controls into the gated registers.
+proc balance_tree {clock levels leaves pin_leaves} {
+    foreach mode {shift func} {
+        set_mode $mode
+        set_timing_derate -early 1.0
+        set_timing_derate -late 1.0
+    }
+    set_mode func
+    set first [cells_latest [concat $leaves $pin_leaves]]
+    set target [tcl::mathfunc::max {*}[dict values $first]]
+    set aim [expr {$target - $::BALANCE_SKEW}]
+    set order [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap {inst value} $first {list $inst $value}]]]
+    puts [format "designed tree %s: target %.3f ns, latest leaves %s" $clock $target \
+        [join [lmap {inst value} [lrange $order 0 5] {format "%s %.3f" [$inst getName] $value}] ", "]]
+    set total 0
+    foreach depth [lsort -integer [dict keys $levels]] {
+        set cells [dict get $levels $depth]
+        set added 0
+        set grown {}
+        dict for {inst value} [cells_latest $cells] {
+            set count [add_chain $inst [balance_chain [expr {$aim - $value - $::LEVEL_RESERVE}] [expr {$target - $value - $::LEVEL_RESERVE}]]]
+            if {$count} {
+                lappend grown $inst
+            }
+            incr added $count
+        }
+        # A chain that drives a large level cell is slower than its cells' delay with one load, so a
+        # cell whose sinks now come after the target loses chain cells until they do not.
+        for {set trim 0} {$trim < 3 && [llength $grown]} {incr trim} {
+            set over {}
+            dict for {inst value} [cells_latest $grown] {
+                if {$value > $target && [dict get $::chain_counts [$inst getName]] > 0} {
+                    remove_chain_cell $inst
+                    incr added -1
+                    lappend over $inst
+                }
+            }
+            set grown $over
+        }
+        incr total $added
+        puts [format "designed tree %s: level %d, %d cells, %d balance cells added" $clock $depth [llength $cells] $added]
+    }
+    for {set round 0} {$round < $::BALANCE_ROUNDS} {incr round} {
+        set added 0
+        set latest [cells_latest [concat $leaves $pin_leaves]]
+        dict for {inst value} $latest {
+            set goal [expr {$inst in $pin_leaves ? $target : $aim}]
+            incr added [add_chain $inst [balance_chain [expr {$goal - $value}] [expr {$target - $value}]]]
+        }
+        incr total $added
+        set values [dict values $latest]
+        puts [format "designed tree %s: balance round %d, target %.3f ns, aim %.3f ns, leaves %.3f to %.3f ns, %d cells added" \
+            $clock $round $target $aim [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added]
         if {!$added} break
     }
-    return $chains
+    return $total
 }
 
 # Clock gates on a clock's tree net, the root gate first if there is one
@@ -368,20 +515,26 @@ proc prepare_designed_tree {clock} {
 }
 
 # Chain of balance cells for a gap (ns): coarse cells first, then fine ones
-proc balance_chain {gap} {
+proc balance_chain {gap {room ""}} {
+    if {$room eq ""} {
+        set room $gap
+    }
     set cells {}
     set last [expr {[llength $::BALANCE_CELLS] - 1}]
     set index 0
     foreach {cell step} [concat {*}$::BALANCE_CELLS] {
-        if {$index == $last} {
-            set count [expr {int(floor($gap / $step + 0.5 - $::BALANCE_BIAS))}]
-        } else {
+        if {$index < $last} {
             set count [expr {int(floor($gap / $step))}]
+        } elseif {ceil($gap / $step) * $step <= $room} {
+            set count [expr {int(ceil($gap / $step))}]
+        } else {
+            set count [expr {int(floor($gap / $step + 0.5 - $::BALANCE_BIAS))}]
         }
         for {set n 0} {$n < $count} {incr n} {
             lappend cells $cell
         }
         set gap [expr {$gap - max($count, 0) * $step}]
+        set room [expr {$room - max($count, 0) * $step}]
         incr index
     }
     return $cells
@@ -423,6 +576,8 @@ proc designed_tree {clock depths} {
     set core [$block getCoreArea]
     set ::tree_cells {}
     set ::tree_leaves {}
+    set ::tree_levels [dict create]
+    set ::chain_counts [dict create]
     set gate [root_gate $clock]
     set net [tree_net $clock]
     set pin_net [[$block findBTerm $clock] getNet]
@@ -472,8 +627,11 @@ proc designed_tree {clock depths} {
         incr index
     }
 
+    size_levels $clock $::tree_levels
+
     # Sinks beside the root gate on the pin's net get leaves of their own.
     set leaves $::tree_leaves
+    set pin_leaves {}
     if {$gate ne ""} {
         set beside {}
         foreach sink [tree_sinks $pin_net] {
@@ -486,7 +644,7 @@ proc designed_tree {clock depths} {
         foreach cluster [leaf_clusters $beside $::LEAF_SINKS $::LEAF_SPAN] {
             if {![llength $cluster]} continue
             set input [tree_cell $cluster $::PIN_LEAF_CELL [group_place $cluster] ${clock}_pin_leaf_$index]
-            lappend leaves [[lindex $input 0] getInst]
+            lappend pin_leaves [[lindex $input 0] getInst]
             lappend inputs $input
             incr index
         }
@@ -497,9 +655,11 @@ proc designed_tree {clock depths} {
     }
 
     set built [llength $::tree_cells]
-    balance_leaves $clock $leaves
+    if {$::BALANCE_ROUNDS} {
+        balance_tree $clock $::tree_levels $leaves $pin_leaves
+    }
     puts [format "designed tree %s: %d sinks (%d gates, %d of them copies), root beside %s, levels at splits %s, %d leaves, %d cells, %d of them balance" \
-        $clock [llength $sinks] [dict get $counts gate] $copies $source $depths [llength $leaves] \
+        $clock [llength $sinks] [dict get $counts gate] $copies $source $depths [expr {[llength $leaves] + [llength $pin_leaves]}] \
         [llength $::tree_cells] [expr {[llength $::tree_cells] - $built}]]
     return $::tree_cells
 }

@@ -19,18 +19,30 @@ set CONSTANT_PORTS       {scan_en test_mode}
 
 # Clocks whose trees are designed (flow/clock_top.tcl), each with the split depths of the sinks
 # at which a level of cells stands: at depths 1, 3 and 5 the root drives 2 cells, each of these
-# 4, and each of these 4 again, 32 groups in all.
+# 4, and each of these 4 again, 32 groups in all. Depths 1, 3 and 6 (64 groups) and 2, 4 and 7
+# (128) took 1.4 and 3.4 mW more clock power at the clock tree stage for no less skew (run 37).
 set DESIGNED_TREES       {clk_core {1 3 5} clk_sftx {1 3} clk_sfrx {1 3} clk_spw {1 3}}
 # Levels and leaves are inverters, which at ss take half the time of a clock buffer of the same
 # drive on a long wire. The root is one inverter, or a small one and a large one.
 set ROOT_CELL            sky130_fd_sc_hd__clkinv_16
 set ROOT_DRIVER_CELL     sky130_fd_sc_hd__clkinv_4
 set LEVEL_CELL           sky130_fd_sc_hd__clkinv_16
-# Leaf clusters of at most this many sinks and this half perimeter (um), and the leaf cell by
-# the count it drives
+# The last level's inverter of the sinks without a gate, before sizing
+set PLAIN_LEVEL_CELL     sky130_fd_sc_hd__clkinv_8
+# Level inverters take the smallest of these that keeps the slew at their loads within
+# LEVEL_SLEW (ns at ss). Cells too large for their load cost power and come early.
+set LEVEL_SIZES          {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set LEVEL_SLEW           0.30
+# Leaf clusters of at most this many sinks and this half perimeter (um). Wider clusters mean
+# fewer leaves on the level nets: 320 um took 0.5 mW less than 200 um and 150 um 0.8 mW more.
 set LEAF_SINKS           20
-set LEAF_SPAN            200.0
-set LEAF_CELLS           {6 sky130_fd_sc_hd__clkinv_4 20 sky130_fd_sc_hd__clkinv_8}
+set LEAF_SPAN            320.0
+# Leaf cell by the load it drives and the cluster's half perimeter (um): the first entry whose
+# load and span are not exceeded. A macro clock pin counts as LEAF_MACRO_LOAD registers. The
+# smaller cells keep the clock pins within sign-off's 150 ps at tt only on short wires.
+set LEAF_CELLS           {2 30 sky130_fd_sc_hd__clkinv_1 4 60 sky130_fd_sc_hd__clkinv_2 10 120 sky130_fd_sc_hd__clkinv_4
+                          20 1e6 sky130_fd_sc_hd__clkinv_8}
+set LEAF_MACRO_LOAD      8
 # Leaf cell of the sinks beside a root gate on the pin's net, and the buffer at the pin that
 # drives these leaves
 set PIN_LEAF_CELL        sky130_fd_sc_hd__clkbuf_8
@@ -39,15 +51,23 @@ set PIN_BUFFER_CELL      sky130_fd_sc_hd__clkbuf_8
 # GATE_FANOUT_LIMIT, or with registers wider apart than GATE_SPAN (um, half perimeter), is
 # split into copies, one for each cluster of its registers. Sign-off holds the clock pins to
 # 150 ps at tt, which an sdlclkp_4 keeps up to about 0.045 pF: ten registers and 120 um of wire.
+# An sdlclkp_2 for copies of five registers or fewer drew no less power (run 37).
 set GATE_CELL            sky130_fd_sc_hd__sdlclkp_4
 set GATE_FANOUT_LIMIT    10
 set GATE_SPAN            100.0
-# Balance cells in front of early leaves, coarse to fine, each with its delay at ss with one
-# load (ns); the share of the fine step left unfilled, so that a leaf rather comes early than
-# late; and the rounds of measurement
-set BALANCE_CELLS        {{sky130_fd_sc_hd__clkdlybuf4s15_2 0.40} {sky130_fd_sc_hd__clkbuf_2 0.16}}
+
+# Balance cells, coarse to fine, each with its delay at ss with one load (ns). The slow, weak
+# delay cells give the most delay for their power. The share of the fine step left unfilled
+# where a leaf would otherwise pass the target, and the rounds of measurement.
+set BALANCE_CELLS        {{sky130_fd_sc_hd__clkdlybuf4s50_1 0.90} {sky130_fd_sc_hd__clkdlybuf4s15_1 0.44}
+                          {sky130_fd_sc_hd__clkbuf_1 0.28}}
 set BALANCE_BIAS         0.30
 set BALANCE_ROUNDS       3
+# The gated tree is balanced to within this much of its latest register (ns, at the stage's
+# estimate), as derived in the Specification, section 2.3. A chain in front of a level cell is
+# set this much short, since its cells drive a large inverter; the leaves take up the rest.
+set BALANCE_SKEW         0.25
+set LEVEL_RESERVE        0.10
 # The root stands this far inside the rows from the core edge.
 set ROOT_INSET           12.0
 

@@ -81,6 +81,7 @@ gating-check: $(GATING_NETLIST)
 # Layout stages, each from the checkpoint of the one before
 # ----------------------------------------------------------------------------
 
+# $(call layout_stage,stage,checkpoint,inputs,commands): the commands run after the stage's own run.
 define layout_stage
 $(1): $(BUILD)/$(1)/spb.odb
 
@@ -90,6 +91,7 @@ $(STAMPS)/$(1): $(2) $(SRAM_VIEWS) FORCE
 $(BUILD)/$(1)/spb.odb: $(STAMPS)/$(1)
 	@mkdir -p $(BUILD)/$(1) $(BUILD)/logs
 	$$(call LAYOUT_RUN,$(BUILD)/logs/$(1).log,flow/$(1).tcl)
+	$(4)
 endef
 
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/spb.v,))

@@ -60,7 +60,26 @@ with_free_ports {
 }
 puts "finish: $electrical slew, load and fanout violations"
 
+# ----------------------------------------------------------------------------
+# Area and hold buffers
+# ----------------------------------------------------------------------------
+
+# The hold repair names the buffers that it inserts hold1, hold2 and so on.
+set hold_buffers 0
+set hold_area    0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        set master [$inst getMaster]
+        incr hold_buffers
+        set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
 report_design_area > $reports/final_area.rpt
+set handle [open $reports/final_area.rpt a]
+puts $handle [format "Hold buffers %d cells, %.1f um^2" $hold_buffers $hold_area]
+close $handle
+puts [format "finish: %d hold buffers, %.1f um2" $hold_buffers $hold_area]
+
 report_spares $reports/spares_finish.rpt $FILL_CELLS
 report_design_area
 report_worst_slack -max

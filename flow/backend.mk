@@ -11,7 +11,7 @@ CHECKS          := $(BUILD)/checks
 export FAST_LIB TYPICAL_LIB PDK_ROOT
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: cts grt route eco finish gds spare-picture views views-readback pin-table backend-checks clock-check clock-paths sram-slew gating-slack scan-check reset-check
+.PHONY: cts grt route eco finish gds spare-picture tree-picture views views-readback pin-table backend-checks clock-check clock-paths sram-slew gating-slack scan-check reset-check
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -50,6 +50,14 @@ $(BUILD)/finish/spb.gds: $(BUILD)/finish/spb.odb flow/gds.py
 spare-picture: $(BUILD)/finish/spb.gds flow/eco_picture.py
 	klayout -zz -r flow/eco_picture.py -rd gds=$(BUILD)/finish/spb.gds -rd def=$(BUILD)/finish/spb.def \
 	    -rd mark=spare_ -rd out=$(BUILD)/reports/layout_spares.png
+
+# The routed layout with the clk_core network drawn from the pin to its leaves and gates, and every
+# spare cell marked. The nets from the leaves and gates to the registers are left out, since they
+# reach about 4,500 registers and would cover the picture.
+tree-picture: $(BUILD)/finish/spb.gds flow/tree_picture.py
+	@mkdir -p $(BUILD)/reports
+	klayout -zz -r flow/tree_picture.py -rd gds=$(BUILD)/finish/spb.gds -rd def=$(BUILD)/finish/spb.def \
+	    -rd clock=clk_core -rd mark=spare_ -rd out=$(BUILD)/reports/layout_tree.png
 
 # ----------------------------------------------------------------------------
 # Hand-off views

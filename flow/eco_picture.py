@@ -16,6 +16,13 @@ WIDTH_PX = 1200
 SHOWN = {(70, 20), (71, 20)}      # met3 and met4
 
 
+# KLayout ends with status 0 on sys.exit with a message, so the message is printed and the
+# status given as a number.
+def fail(message):
+    print(f"eco_picture: {message}")
+    sys.exit(1)
+
+
 def marked_cells(def_path, prefix):
     cells = []
     pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -34,12 +41,12 @@ def main(gds, def_path, prefix, out):
     layout = view.cellview(0).layout()
     top = layout.cell("spb")
     if top is None:
-        sys.exit(f"eco_picture: no cell spb in {gds}")
+        fail(f"no cell spb in {gds}")
     view.select_cell(top.cell_index(), 0)
 
     cells = marked_cells(def_path, prefix)
     if not cells:
-        sys.exit(f"eco_picture: no cell named {prefix}* in {def_path}")
+        fail(f"no cell named {prefix}* in {def_path}")
     marks = layout.layer(pya.LayerInfo(1000, 0, "eco"))
     half = int(MARK_UM / 2 / layout.dbu)
     ring = int(15.0 / layout.dbu)

@@ -11,17 +11,26 @@ CHECKS          := $(BUILD)/checks
 export FAST_LIB TYPICAL_LIB PDK_ROOT
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: cts grt route eco finish gds spare-picture views views-readback pin-table backend-checks clock-check clock-paths sram-slew gating-slack scan-check reset-check
+.PHONY: cts grt route eco finish gds spare-picture tree-picture views views-readback pin-table backend-checks clock-check clock-paths sram-slew gating-slack scan-check reset-check
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
+# Hold at the fast corner is reported by a run of each mode after the finish stage, since a run
+# that holds both corners counts the port budgets from a register between them.
+HOLD_MODES      := func shift
+FINISH_HOLD      = @for mode in $(HOLD_MODES); do \
+                       HOLD_MODE=$$mode HOLD_CORNER=fast \
+                       $(call LAYOUT_RUN,$(BUILD)/logs/hold_$${mode}_fast.log,flow/hold_report.tcl); \
+                       grep "^hold_report:" $(BUILD)/logs/hold_$${mode}_fast.log || exit 1; \
+                   done
+
 $(eval $(call layout_stage,cts,$(BUILD)/dplace/spb.odb,flow/settings/floorplan.tcl flow/clock_top.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,grt,$(BUILD)/cts/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,route,$(BUILD)/grt/spb.odb,flow/settings/floorplan.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,eco,$(BUILD)/route/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
-$(eval $(call layout_stage,finish,$(BUILD)/eco/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
+$(eval $(call layout_stage,finish,$(BUILD)/eco/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON) flow/hold_report.tcl,$$(FINISH_HOLD)))
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -41,6 +50,14 @@ $(BUILD)/finish/spb.gds: $(BUILD)/finish/spb.odb flow/gds.py
 spare-picture: $(BUILD)/finish/spb.gds flow/eco_picture.py
 	klayout -zz -r flow/eco_picture.py -rd gds=$(BUILD)/finish/spb.gds -rd def=$(BUILD)/finish/spb.def \
 	    -rd mark=spare_ -rd out=$(BUILD)/reports/layout_spares.png
+
+# The routed layout with the clk_core network drawn from the pin to its leaves and gates, and every
+# spare cell marked. The nets from the leaves and gates to the registers are left out, since they
+# reach about 4,500 registers and would cover the picture.
+tree-picture: $(BUILD)/finish/spb.gds flow/tree_picture.py
+	@mkdir -p $(BUILD)/reports
+	klayout -zz -r flow/tree_picture.py -rd gds=$(BUILD)/finish/spb.gds -rd def=$(BUILD)/finish/spb.def \
+	    -rd clock=clk_core -rd mark=spare_ -rd out=$(BUILD)/reports/layout_tree.png
 
 # ----------------------------------------------------------------------------
 # Hand-off views

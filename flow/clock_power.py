@@ -13,7 +13,7 @@ from collections import defaultdict
 from pathlib import Path
 
 DOMAINS = ["clk_core", "clk_sftx", "clk_sfrx", "clk_spw", "hclk"]
-CLASSES = ["root gate", "tree cells", "balance cells", "gate copies", "clock gates", "clock pins", "other"]
+CLASSES = ["root gate", "tree cells", "balance cells", "gate copies", "gated stages", "clock gates", "clock pins", "other"]
 
 
 def fail(message):
@@ -165,8 +165,10 @@ def cell_class(cell):
         return "root gate"
     if re.fullmatch(rf"{domain}_gate_\d+", name):
         return "gate copies"
-    if re.fullmatch(rf"{domain}_(tree|pin_leaf)_.*_b\d+", name):
+    if re.fullmatch(rf"{domain}_(tree|pin_leaf|gated)_.*_b\d+", name):
         return "balance cells"
+    if re.fullmatch(rf"{domain}_gated_\d+(_\d+)?", name):
+        return "gated stages"
     if re.match(rf"{domain}_(root|tree|pin_leaf|pin_buffer)", name) or name.startswith("clkbuf_"):
         return "tree cells"
     if re.search(r"__(sdlclkp|dlclkp)_", master):

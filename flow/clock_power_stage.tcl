@@ -127,7 +127,7 @@ proc gated_rate {clock_rate enable_rate} {
 }
 
 set block [ord::get_db_block]
-set classes {root tree stage balance copy gate other}
+set classes {root tree gated balance copy gate other}
 set power [dict create]
 set counts [dict create]
 set carried 0
@@ -174,8 +174,8 @@ foreach clock $clocks {
                 set class root
             } elseif {[regexp {_b[0-9]+$} $name]} {
                 set class balance
-            } elseif {[regexp {_stage_[0-9]+$} $name]} {
-                set class stage
+            } elseif {[regexp {_gated_[0-9]+(_[0-9]+)?$} $name]} {
+                set class gated
             } elseif {[regexp {_gate_[0-9]+$} $name] && [is_clock_gate $master]} {
                 set class copy
             } elseif {[is_clock_gate $master]} {

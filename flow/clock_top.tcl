@@ -7,10 +7,11 @@
 # that net gets the gate cell of the settings, and the builder is told to leave these nets
 # alone.
 #
-# Each gate moves to the centre of its registers. A gate whose registers are more than
-# GATE_FANOUT_LIMIT or lie wider apart than GATE_SPAN is split: its registers form clusters, and
-# each cluster gets a copy of the gate, with the same enable and test enable, at its centre. Every
-# gate then drives its registers directly and adds about the same delay.
+# Each gate moves to the centre of its registers, and drives them through an inverter beside it
+# and an inverter at the centre of each cluster of them, so that its output drives one cell and
+# keeps an even count of inverting stages. A gate whose registers are more than GATE_GROUP or lie
+# wider apart than GATE_GROUP_SPAN is split first: each group of them gets a copy of the gate, with
+# the same enable and test enable. Every gated register thus passes a gate and two inverters.
 #
 # The sinks on the tree net (registers, latches, macro clock pins and clock gates) are split in
 # two, again and again, each time across the longer side of their bounding box and at the
@@ -417,7 +418,7 @@ proc cells_latest {insts} {
 # chain in front of a level cell serves every leaf below it; the leaves then take what is left, in
 # rounds. The free-running sinks' leaves are brought up to the target itself, since they launch
 # resets and controls into the gated registers.
-proc balance_tree {clock levels leaves pin_leaves} {
+proc balance_tree {clock levels leaves pin_leaves gated} {
     foreach mode {shift func} {
         set_mode $mode
         set_timing_derate -early 1.0
@@ -469,6 +470,18 @@ proc balance_tree {clock levels leaves pin_leaves} {
         set values [dict values $latest]
         puts [format "designed tree %s: balance round %d, target %.3f ns, aim %.3f ns, leaves %.3f to %.3f ns, %d cells added" \
             $clock $round $target $aim [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added]
+        if {!$added} break
+    }
+    # Behind the gates, the inverters of each cluster of registers that come early take chains
+    # too. They toggle only while their gate is open, so these cost little.
+    for {set round 0} {$round < $::BALANCE_ROUNDS} {incr round} {
+        set added 0
+        set latest [cells_latest $gated]
+        dict for {inst value} $latest {
+            incr added [add_chain $inst [balance_chain [expr {$aim - $value}] [expr {$target - $value}]]]
+        }
+        incr total $added
+        puts [format "designed tree %s: gated round %d, %d cells added" $clock $round $added]
         if {!$added} break
     }
     return $total
@@ -578,24 +591,41 @@ proc designed_tree {clock depths} {
     set ::tree_leaves {}
     set ::tree_levels [dict create]
     set ::chain_counts [dict create]
+    set ::gated_cells {}
     set gate [root_gate $clock]
     set net [tree_net $clock]
     set pin_net [[$block findBTerm $clock] getNet]
 
-    # Every gate moves to the centre of its sinks. A gate with more sinks than the limit, or
-    # with sinks spread wider than a leaf, is split: its sinks form leaf clusters, and each
-    # cluster gets a copy of the gate at its centre, with the gate's enable and test enable.
+    # Every gate drives its registers through two inverters, one beside the gate and one at the
+    # centre of each cluster of registers, which toggle only while the gate is open. A gate with
+    # more registers than GATE_GROUP, or with registers wider apart than GATE_GROUP_SPAN, is first
+    # copied once for each group of them, with the same enable and test enable.
     set counts [dict create gate 0 sink 0]
     set copies 0
+    set stages 0
+    set firsts {}
     foreach sink [tree_sinks $net] {
         if {[lindex $sink 3] ne "gate"} continue
         set split [[lindex $sink 0] getInst]
-        set below [tree_sinks [[$split findITerm GCLK] getNet]]
-        set clusters [leaf_clusters $below $::GATE_FANOUT_LIMIT $::GATE_SPAN]
-        lassign [group_place [lindex $clusters 0]] x y
+        set groups [leaf_clusters [tree_sinks [[$split findITerm GCLK] getNet]] $::GATE_GROUP $::GATE_GROUP_SPAN]
+        lassign [group_place [lindex $groups 0]] x y
         $split setLocation $x $y
-        foreach cluster [lrange $clusters 1 end] {
-            clone_gate $split $cluster ${clock}_gate_[incr copies]
+        set owners [list $split]
+        foreach group [lrange $groups 1 end] {
+            lappend owners [clone_gate $split $group ${clock}_gate_[incr copies]]
+        }
+        foreach owner $owners {
+            set inputs {}
+            set index 0
+            incr stages
+            foreach cluster [leaf_clusters [tree_sinks [[$owner findITerm GCLK] getNet]] $::GATE_STAGE_SINKS $::GATE_STAGE_SPAN] {
+                if {![llength $cluster]} continue
+                set input [tree_cell $cluster [leaf_cell $cluster] [group_place $cluster] ${clock}_gated_${stages}_[incr index]]
+                lappend ::gated_cells [[lindex $input 0] getInst]
+                lappend inputs $input
+            }
+            set first [tree_cell $inputs $::GATE_STAGE_CELL [lrange [$owner getLocation] 0 1] ${clock}_gated_$stages]
+            lappend firsts [[lindex $first 0] getInst]
         }
     }
     set sinks [tree_sinks $net]
@@ -627,6 +657,9 @@ proc designed_tree {clock depths} {
         incr index
     }
 
+    if {[llength $firsts]} {
+        size_levels $clock [dict create 0 $firsts]
+    }
     size_levels $clock $::tree_levels
 
     # Sinks beside the root gate on the pin's net get leaves of their own.
@@ -656,7 +689,7 @@ proc designed_tree {clock depths} {
 
     set built [llength $::tree_cells]
     if {$::BALANCE_ROUNDS} {
-        balance_tree $clock $::tree_levels $leaves $pin_leaves
+        balance_tree $clock $::tree_levels $leaves $pin_leaves $::gated_cells
     }
     puts [format "designed tree %s: %d sinks (%d gates, %d of them copies), root beside %s, levels at splits %s, %d leaves, %d cells, %d of them balance" \
         $clock [llength $sinks] [dict get $counts gate] $copies $source $depths [expr {[llength $leaves] + [llength $pin_leaves]}] \

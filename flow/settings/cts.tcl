@@ -47,14 +47,19 @@ set LEAF_MACRO_LOAD      8
 # drives these leaves
 set PIN_LEAF_CELL        sky130_fd_sc_hd__clkbuf_8
 set PIN_BUFFER_CELL      sky130_fd_sc_hd__clkbuf_8
-# Gate cell of every clock gate on a designed tree. A gate with more registers than
-# GATE_FANOUT_LIMIT, or with registers wider apart than GATE_SPAN (um, half perimeter), is
-# split into copies, one for each cluster of its registers. Sign-off holds the clock pins to
-# 150 ps at tt, which an sdlclkp_4 keeps up to about 0.045 pF: ten registers and 120 um of wire.
-# An sdlclkp_2 for copies of five registers or fewer drew no less power (run 37).
+# Gate cell of every clock gate on a designed tree. Each gate drives its registers through an
+# inverter beside it and an inverter for each cluster of at most GATE_STAGE_SINKS registers within
+# GATE_STAGE_SPAN (um, half perimeter), sized as leaves are. These inverters toggle only while the
+# gate is open, on 6.9 % of the clock edges in the workload, so a gate can serve GATE_GROUP
+# registers within GATE_GROUP_SPAN before it is copied. With the gate driving its registers
+# directly, the 150 ps that sign-off allows at a clock pin at tt held a gate to ten registers
+# within 100 um, and 570 copies on the full-rate clock drew 1.3 mW (run 37).
 set GATE_CELL            sky130_fd_sc_hd__sdlclkp_4
-set GATE_FANOUT_LIMIT    10
-set GATE_SPAN            100.0
+set GATE_GROUP           40
+set GATE_GROUP_SPAN      250.0
+set GATE_STAGE_SINKS     20
+set GATE_STAGE_SPAN      200.0
+set GATE_STAGE_CELL      sky130_fd_sc_hd__clkinv_4
 
 # Balance cells, coarse to fine, each with its delay at ss with one load (ns). The slow, weak
 # delay cells give the most delay for their power. The share of the fine step left unfilled

@@ -80,13 +80,15 @@ set ROOT_INSET           12.0
 # Shift-mode balance
 # ----------------------------------------------------------------------------
 
-# Clock whose tree is delayed at its pin toward the others, and the delay cell. With the designed
-# trees the other domains' latest registers come at 2.3 to 3.0 ns at ss and hclk's at about
-# 1.5 ns without the cell; the clkdlybuf4s50_2 of the builder's trees (1.16 ns) took hclk past
-# the mean, and shift-mode hold from the AHB pins failed by 0.28 ns. A clkdlybuf4s15_2 (about
-# 0.6 ns with its load) keeps hclk just ahead of the mean.
+# Clock whose tree is delayed at its pin toward the others, and the delay cell. hclk's registers
+# are held as far ahead of the mean arrival of all registers as in release 1.3, whose shift-mode
+# hold from and to the AHB pins and port skew passed sign-off: 0.88 ns at ss and 0.42 ns at ff at
+# the clock tree stage. The trees behind gated inverters came 0.34 ns later at ss than release
+# 1.3's, which put hclk 0.99 ns ahead with the earlier clkdlybuf4s15_2, at the port skew limit of
+# 1.0 ns; a clkdlybuf4s25_2 puts it 0.88 and 0.40 ns ahead (run 37). Too late a cell fails hold
+# from the AHB pins (a clkdlybuf4s50_2 once failed by 0.28 ns).
 set SHIFT_BALANCE_CLOCK  hclk
-set SHIFT_BALANCE_CELL   sky130_fd_sc_hd__clkdlybuf4s15_2
+set SHIFT_BALANCE_CELL   sky130_fd_sc_hd__clkdlybuf4s25_2
 
 # ----------------------------------------------------------------------------
 # Tree builder

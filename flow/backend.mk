@@ -18,7 +18,7 @@ export SHIFT_SDC_FILE := $(SHIFT_SDC)
 # ----------------------------------------------------------------------------
 
 $(eval $(call layout_stage,cts,$(BUILD)/dplace/spb.odb,flow/settings/floorplan.tcl flow/clock_top.tcl $(BACKEND_COMMON)))
-$(eval $(call layout_stage,grt,$(BUILD)/cts/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
+$(eval $(call layout_stage,grt,$(BUILD)/cts/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/congestion_map.py $(BACKEND_COMMON)))
 $(eval $(call layout_stage,route,$(BUILD)/grt/spb.odb,flow/settings/floorplan.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,eco,$(BUILD)/route/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,finish,$(BUILD)/eco/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))

@@ -135,6 +135,40 @@ if {$overflow > 0} {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Routing demand by gcell
+# ----------------------------------------------------------------------------
+
+# Capacity and usage of each gcell on each signal layer, in tracks, one line a layer and row
+proc write_gcells {path} {
+    global MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+    set block [ord::get_db_block]
+    set grid  [$block getGCellGrid]
+    set tech  [ord::get_db_tech]
+    set die   [$block getDieArea]
+    set low   [[$tech findLayer $MIN_ROUTING_LAYER] getRoutingLevel]
+    set high  [[$tech findLayer $MAX_ROUTING_LAYER] getRoutingLevel]
+    set xs    [$grid getGridX]
+    set ys    [$grid getGridY]
+    set handle [open $path w]
+    puts $handle "units [$block getDbUnitsPerMicron]"
+    puts $handle "x [join $xs] [$die xMax]"
+    puts $handle "y [join $ys] [$die yMax]"
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level < $low || $level > $high} continue
+        for {set y 0} {$y < [llength $ys]} {incr y} {
+            set values {}
+            for {set x 0} {$x < [llength $xs]} {incr x} {
+                lappend values [$grid getCapacity $layer $x $y] [$grid getUsage $layer $x $y]
+            }
+            puts $handle "[$layer getName] $y [join $values]"
+        }
+    }
+    close $handle
+}
+write_gcells $::env(RESULTS_DIR)/grt/gcells.txt
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -155,3 +189,28 @@ report_tns -max
 report_tns -min
 
 save_checkpoint grt
+
+# ----------------------------------------------------------------------------
+# East corner
+# ----------------------------------------------------------------------------
+
+# A route without nets leaves in each gcell only the tracks that blockages and the layer
+# adjustments take. It runs once the checkpoint is saved, since it drops the routes.
+with_output_to_variable empty_route { global_route -skip_large_fanout_nets 0 -allow_congestion }
+write_gcells $::env(RESULTS_DIR)/grt/gcells_empty.txt
+
+# The corner box reaches from the retry buffer's east edge to the die edge, and one channel
+# below and above the buffer's south edge. The map shows the east end beside the buffer.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [string match $RETRY_PATTERN [$inst getName]]} {
+        set box [$inst getBBox]
+    }
+}
+set die [$block getDieArea]
+set corner [list [microns [$box xMax]] [expr {[microns [$box yMin]] - $MACRO_CHANNEL}] \
+    [microns [$die xMax]] [expr {[microns [$box yMin]] + $MACRO_CHANNEL}]]
+set view [list [expr {[microns [$die xMax]] - $MAP_WIDTH}] [expr {[microns [$box yMin]] - $MAP_MARGIN}] \
+    [microns [$die xMax]] [expr {[microns [$box yMax]] + $MAP_MARGIN}]]
+puts [exec python3 flow/congestion_map.py --routed $::env(RESULTS_DIR)/grt/gcells.txt \
+    --empty $::env(RESULTS_DIR)/grt/gcells_empty.txt --share $FILL_SHARE --box {*}$corner --view {*}$view \
+    --report $reports/grt_corner.rpt --gcells $reports/grt_corner_gcells.rpt --picture $reports/grt_corner.png]

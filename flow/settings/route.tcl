@@ -33,3 +33,16 @@ set ROUTE_ITERATIONS     64
 set FILL_CELLS           {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
                           sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
                           sky130_fd_sc_hd__fill_1}
+
+# ----------------------------------------------------------------------------
+# Demand map
+# ----------------------------------------------------------------------------
+
+# Share of a gcell's free tracks that detailed routing fills. With it the map's worst area of
+# 4 x 4 gcells read the router's own figure for the corner (104 %) in the build before the corner
+# fix. The router names only its tightest area, and there the two figures differed by up to 10
+# points in later builds.
+set FILL_SHARE           0.72
+# East end in the map, from the die edge, and above and below the retry buffer (um)
+set MAP_WIDTH            450.0
+set MAP_MARGIN           150.0

@@ -1424,6 +1424,15 @@ the receiver takes the east strip beside the SerDes and return-frame pins. The A
 south band at the middle of the south edge. Read address and write registers sit at the macro corner
 that holds their pins.
 
+The corner below the retry buffer's east end, where the 50 um strip between its halo and the east
+pins opens into the central channel, is closed to the north and west by the buffer and its halo.
+Global placement keeps cells out of it under a density cap of 30 %, which reaches from 60 um west
+of the buffer's east edge to the core edge and from 60 um below to 60 um above its south edge, and
+which then stays as a soft keep-out. Global placement also makes room for routes wherever its estimate
+passes 80 % of capacity, and packs the cells that it swells to at most 0.60. Without these the
+receiver's gates filled the corner, and global routing put 104 to 110 % of what detailed routing
+can fill there (the run record "East corner").
+
 9.3 Pins
 --------
 
@@ -1467,8 +1476,8 @@ tie                 conb_1             1
 ==================  =================  =====
 
 One group stands in every tile of a grid of about 400 um over the core, at the centre of the tile
-or, where that lies under a macro, its halo or a channel keep-out, at the nearest free spot in the
-tile. A strip narrower than 60 um between a keep-out and the core edge carries the wiring from the
+or, where that lies under a macro, its halo, a channel keep-out or the east corner's keep-out
+(section 9.2), at the nearest free spot in the tile. A strip narrower than 60 um between a keep-out and the core edge carries the wiring from the
 pins and takes no group, so the tile of the retry buffer has none. The units that have changed, the transmitter (``u_sf_tx``), the scheduler, the lookup and
 every handshake, are found by the placed cells of their hierarchy. Each gets one group more for
 every 150 of its cells, and at least one. These groups stand among the unit's cells: the cells are

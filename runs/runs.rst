@@ -44,6 +44,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 33   ``clock_stop_sweep.rst``         bench    -         -         -          -               -        -
 34   ``release_1_3.rst``              signoff  +3.89     0.00      +0.08      0               0        405,035
 35   ``lane_reset_probe.rst``         bench    -         -         -          -               -        -
+36   ``east_corner.rst``              route    +3.83     0.00      +0.11      0               0        415,457
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -71,4 +72,5 @@ like run 23, by a partial sign-off run (equiv, rtl, structure and the timing gro
 with spare cells, and its area counts the spares. Run 33 ran the testbench on the
 RTL only, with the clk_sftx stop sweep. Run 34 is the whole sign-off run of release 1.3, read like
 run 24, and its area counts the spares. Run 35 ran the testbench on the RTL only, with a trial of
-four lane resets in traffic.
+four lane resets in traffic. Run 36 ends at detailed routing and is read at the grt stage, like run 3,
+and its area counts the spares.

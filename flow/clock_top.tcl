@@ -437,7 +437,14 @@ proc balance_tree {clock levels leaves pin_leaves gated} {
         set added 0
         set grown {}
         dict for {inst value} [cells_latest $cells] {
-            set count [add_chain $inst [balance_chain [expr {$aim - $value - $::LEVEL_RESERVE}] [expr {$target - $value - $::LEVEL_RESERVE}]]]
+            # The cell next to a level cell drives its large input, so it is a stronger one.
+            set gap [expr {$aim - $value - $::LEVEL_RESERVE - $::LEVEL_CHAIN_DELAY}]
+            set chain {}
+            if {$gap > -$::LEVEL_CHAIN_DELAY / 2} {
+                set chain [concat [list $::LEVEL_CHAIN_CELL] \
+                    [balance_chain $gap [expr {$target - $value - $::LEVEL_RESERVE - $::LEVEL_CHAIN_DELAY}]]]
+            }
+            set count [add_chain $inst $chain]
             if {$count} {
                 lappend grown $inst
             }

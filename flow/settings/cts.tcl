@@ -73,6 +73,10 @@ set BALANCE_ROUNDS       3
 # set this much short, since its cells drive a large inverter; the leaves take up the rest.
 set BALANCE_SKEW         0.25
 set LEVEL_RESERVE        0.10
+# The chain cell next to a level cell, and its delay at ss with that load (ns). A clkbuf_1 there
+# drove a clkinv_16's input to 0.80 ns of slew at ss against the limit of 0.75 ns.
+set LEVEL_CHAIN_CELL     sky130_fd_sc_hd__clkbuf_2
+set LEVEL_CHAIN_DELAY    0.20
 # The root stands this far inside the rows from the core edge.
 set ROOT_INSET           12.0
 
@@ -80,15 +84,17 @@ set ROOT_INSET           12.0
 # Shift-mode balance
 # ----------------------------------------------------------------------------
 
-# Clock whose tree is delayed at its pin toward the others, and the delay cell. hclk's registers
-# are held as far ahead of the mean arrival of all registers as in release 1.3, whose shift-mode
-# hold from and to the AHB pins and port skew passed sign-off: 0.88 ns at ss and 0.42 ns at ff at
-# the clock tree stage. The trees behind gated inverters came 0.34 ns later at ss than release
-# 1.3's, which put hclk 0.99 ns ahead with the earlier clkdlybuf4s15_2, at the port skew limit of
-# 1.0 ns; a clkdlybuf4s25_2 puts it 0.88 and 0.40 ns ahead (run 37). Too late a cell fails hold
-# from the AHB pins (a clkdlybuf4s50_2 once failed by 0.28 ns).
+# Clock whose tree is delayed at its pin toward the others, and the delay cell. In shift mode the
+# AHB pins' budgets count from the mean arrival of all registers, and the port registers must lie
+# within 1.0 ns of it. In release 1.3 hclk's registers stood 0.42 ns ahead of that mean at ff and
+# 0.88 ns at ss, and sign-off read +0.44 ns of hold from the AHB pins and +0.39 ns to them. With
+# the trees and placement of release 1.4 a clkdlybuf4s15_2 puts them 0.73 ns ahead at ss and 0.33
+# ns at ff, a clkdlybuf4s25_2 0.62 and 0.30 ns, and a clkbuf_4 about 0.95 ns at ss, at the port
+# limit (run 37). The clkdlybuf4s15_2 comes nearest the balance of input and output hold at ff and
+# leaves 0.27 ns of the port limit at ss. A much later cell fails hold from the AHB pins (a
+# clkdlybuf4s50_2 once failed by 0.28 ns).
 set SHIFT_BALANCE_CLOCK  hclk
-set SHIFT_BALANCE_CELL   sky130_fd_sc_hd__clkdlybuf4s25_2
+set SHIFT_BALANCE_CELL   sky130_fd_sc_hd__clkdlybuf4s15_2
 
 # ----------------------------------------------------------------------------
 # Tree builder

@@ -7,8 +7,9 @@ worked concrete cases through it in ordinary operation, at limits, errors and mo
 against its budgets, and reported each fault with its failing case. The findings of the design
 review are numbered DR-1 to DR-14. A second review of the plan found six more cases, numbered R2-1
 to R2-6. Every finding led to a change of the plan, and the SPB Specification states the rules that
-result. The review of the plan for ECO 1 on release 1.1 found DR-15 to DR-19, and the review of the plan
-for release 1.3 found DR-20 to DR-24.
+result. The review of the plan for ECO 1 on release 1.1 found DR-15 to DR-19, the review of the plan
+for release 1.3 found DR-20 to DR-24, and the review of the plan for release 1.4 found DR-25 to
+DR-29.
 
 1 Findings
 ==========
@@ -263,6 +264,62 @@ A bench run is named by its plusarg (``+test=NAME``).
 |       | cells, so calling them    |          | onto spare cells is not  |                        |
 |       | the flow of a metal-only  |          | written yet.             |                        |
 |       | change would mislead.     |          |                          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-25 | The sinks beside each     | serious  | These sinks keep leaves  | removal at ff in every |
+|       | root gate (reset          |          | of their own behind one  | plan of run 37 and in  |
+|       | synchronizers and pipes,  |          | buffer at the pin and    | the release run        |
+|       | stop controllers, the     |          | are balanced up to the   |                        |
+|       | loss-of-signal counter)   |          | latest register of the   |                        |
+|       | launch resets into the    |          | tree, not to the aim     |                        |
+|       | gated tree. Without their |          | below it.                |                        |
+|       | chains their launch moves |          |                          |                        |
+|       | about 1.35 ns earlier at  |          |                          |                        |
+|       | ss and 0.49 ns at ff,     |          |                          |                        |
+|       | against +0.108 ns of      |          |                          |                        |
+|       | removal at ff.            |          |                          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-26 | One inverting stage       | serious  | Every gate sees the true | equivalence and gating |
+|       | behind a gate makes its   |          | clock and drives two     | setup at ss in each    |
+|       | registers capture on the  |          | inverters, an even       | plan and in the        |
+|       | falling edge, and a gate  |          | count; gating setup at   | release run            |
+|       | moved onto the inverted   |          | ss is a target of the    |                        |
+|       | clock has half a cycle    |          | release (at least +1.0   |                        |
+|       | for its enable (6.4 ns at |          | ns).                     |                        |
+|       | clk_core against +4.618   |          |                          |                        |
+|       | ns of gating setup).      |          |                          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-27 | In shift mode one test    | serious  | The flow's hold reports  | the flow's and sign-   |
+|       | clock drives all five     |          | at ff come from a run of | off's worst 20 hold    |
+|       | roots, and the port       |          | each mode with the fast  | paths per mode (run    |
+|       | budgets count from the    |          | corner alone; each plan  | 36); shift hold at ff  |
+|       | mean arrival. Moving the  |          | is judged on each        | in the release run     |
+|       | designed trees against    |          | domain's mean against    |                        |
+|       | hclk's fixed delay cell   |          | the mean of all          |                        |
+|       | once failed shift hold    |          | registers; the hclk      |                        |
+|       | from the AHB pins by 0.28 |          | delay cell is derived    |                        |
+|       | ns, and the flow's shift  |          | again for the new trees. |                        |
+|       | hold report disagreed     |          |                          |                        |
+|       | with sign-off by 0.228    |          |                          |                        |
+|       | ns.                       |          |                          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-28 | A clock power target of   | minor    | The plans of run 37 give | the table of run 37    |
+|       | 12.5 mW needs most of the |          | each change's saving and | and sign-off's         |
+|       | balance cells gone with   |          | cost at the clock tree   | clock_power_mw in the  |
+|       | nothing added, while the  |          | stage, and the           | release run            |
+|       | free-running sinks keep   |          | Specification, section   |                        |
+|       | their chains and hold     |          | 2.3, derives the target  |                        |
+|       | repair grows with skew.   |          | from them before         |                        |
+|       |                           |          | detailed routing; 13.5   |                        |
+|       |                           |          | mW is the ceiling.       |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-29 | The tree plans were to be | minor    | The corner is fixed      | the congestion map     |
+|       | judged on release 1.3's   |          | first, with the pins     | before and after (run  |
+|       | placement, while the east |          | where release 1.3 put    | 38), the plans on the  |
+|       | corner's fix moves cells  |          | them, and the plans are  | new placement (run 37) |
+|       | about 100 um from the     |          | judged again on the new  | and the release run    |
+|       | clk_sftx and clk_sfrx     |          | placement with the       |                        |
+|       | roots and pin leaves.     |          | corner's global-route    |                        |
+|       |                           |          | figure.                  |                        |
 +-------+---------------------------+----------+--------------------------+------------------------+
 | R2-1  | A reset of one lane       | serious  | After a reset of either  | ``+test=reset_sftx``,  |
 |       | direction alone left the  |          | lane direction both ends | ``+test=reset_sfrx``,  |

@@ -182,76 +182,62 @@ transmit FIFO's registered valid among them, and each test enable is ``scan_en``
 ---------------
 
 Each tree has at most 0.6 ns of skew, root gate included. The insertion delay limit is 3.0 ns on
-clk_sftx and clk_sfrx, as the PHY budget assumes, and 3.5 ns elsewhere.
+clk_sftx and clk_sfrx, as the PHY budget assumes, and 3.5 ns elsewhere. The clock cells' power in
+the workload is held to the target derived at the end of this section.
 
-A tree that the builder balances from a single tap takes as many levels as its clusters need, and
-each level costs 0.25 to 0.45 ns at ss. In release 1.0 the clk_core path to the latest register
-passed ten cells (two trunk buffers, the builder's root 386 um from the tap, six builder levels and
-a clock gate), and twelve builds of small netlist changes gave 3.02 to 3.82 ns, a level more or
-less at a time.
-
-clk_core, clk_sftx, clk_sfrx and clk_spw therefore have designed trees, with the same cells on
-every path to a register:
+clk_core, clk_sftx, clk_sfrx and clk_spw have designed trees, in which every path to a register
+passes the same count of inverters and every clock gate sees the true clock:
 
 - **Root.** At the clk_core pin, a clkinv_4 and a clkinv_16. In the other three, one clkinv_16
   after the root gate, which stands at the pin (section 2.2).
 - **Levels.** The sinks on the root's net, which are registers, macro clock pins and clock gates,
   are split into halves of equal count across the longer side of their bounding box, again and
-  again. An inverter (clkinv_16) stands at split depths 1, 3 and 5 for clk_core, so the root
-  drives 2, each of these 4 and each of those 4 again (32 groups), and at depths 1 and 3 for the
-  other three (8 groups). Each stands at the sink nearest its group's centre.
-- **Leaves.** Below the last level, the gates and the other sinks of each group form leaf clusters
-  of at most 20 sinks within 200 um (half perimeter), each driven by a clkinv_4 or clkinv_8. The
-  count of inverters on every path is even.
-- **Gates.** Each clock gate on a designed tree is an sdlclkp_4 at the centre of its registers and
-  drives them directly. A gate whose registers number more than 10, or lie wider apart than 100
-  um, is copied once for each cluster of them, with the same enable and test enable, so that its
-  output edge stays within the 150 ps that sign-off allows at a clock pin at tt.
-- **Balance.** A leaf without gates comes about one gate delay before a leaf with gates. With the
-  wires estimated from placement, the latest register behind each leaf is timed, and a leaf that
-  comes earlier than the latest gets a chain of delay cells (clkdlybuf4s15_2, about 0.40 ns, then
-  clkbuf_2, about 0.16 ns) in front of it. The free-running sinks beside a root gate get leaves of
-  their own behind one clkbuf_8 at the pin, balanced the same way.
+  again. An inverter stands at split depths 1, 3 and 5 for clk_core (2, then 8, then 32 groups)
+  and at depths 1 and 3 for the other three, at the sink nearest its group's centre. At the last
+  level each group has two inverters, one for its clock gates and one for its other sinks.
+- **Sizes.** Every level inverter is the smallest of clkinv_4, clkinv_8 and clkinv_16 that keeps
+  the slew at its loads within 0.30 ns at ss, the lowest level first.
+- **Leaves.** Below the last level, each kind forms leaf clusters of at most 20 sinks within 320
+  um (half perimeter). The leaf inverter is clkinv_1 up to 2 sinks within 30 um, clkinv_2 up to 4
+  within 60 um, clkinv_4 up to 10 within 120 um, and clkinv_8 beyond, so that every clock pin
+  stays within the 150 ps that sign-off allows at tt. A macro clock pin has a leaf of its own.
+- **Gates.** Each clock gate is an sdlclkp_4 at the centre of its registers. It drives one
+  clkinv_4 beside it, which drives a leaf inverter for each cluster of at most 20 of its registers
+  within 200 um, so that a gated register passes a gate and two inverters and keeps its edge. A
+  gate with more than 40 registers, or with registers wider apart than 250 um, is copied once for
+  each group of them, with the same enable and test enable.
+- **Balance.** With the wires estimated from placement and no derate, the latest register of the
+  tree is the target. Chains of delay cells (clkdlybuf4s50_1, about 0.90 ns; clkdlybuf4s15_1,
+  0.44 ns; clkbuf_1, 0.28 ns) are put in front of level cells whose registers all come more than
+  0.25 ns before the target, from the root down, so that one chain serves every leaf below it,
+  then in front of early leaves, and last in front of early inverters behind a gate. The sinks
+  beside a root gate (reset synchronizers and pipes, the stop controllers, the loss-of-signal
+  counter) get leaves of their own behind one clkbuf_8 at the pin, balanced up to the target
+  itself, since they launch resets and controls into the gated registers.
 
 hclk, with 136 registers near its pin, keeps the builder's tree behind its root gate, and a delay
-cell at its pin (clkdlybuf4s15_2, about 0.6 ns at ss) keeps it near the other domains while one
-test clock drives them all (section 2.5).
+cell at its pin keeps it near the other domains while one test clock drives them all (section 2.5).
 
-The stage delays at ss of the clk_core paths, from the clock paths report of the routed layout of
-commit 2ef94fd (wires extracted with maximum RC, no derate), and the arrivals they add up to:
+The inverters behind a gate toggle only while it is open, on 6.9 % of the clock edges in the
+workload on average. A gate can therefore serve 40 registers, where a gate that drove its
+registers directly served ten within 100 um, because its own pin slew bound it, and each of its
+copies was clocked at the full rate.
 
-==============================================  ============  ============
-Stage                                           Delay (ns)    Arrival (ns)
-==============================================  ============  ============
-pin and wire to the root                        0.06          0.06
-root, clkinv_4 and clkinv_16 (1.77 mm of wire)  0.49          0.55
-level 1, clkinv_16, fanout 4 (1.3 mm)           0.46          1.01
-level 2, clkinv_16, fanout 4 (0.6 to 1.1 mm)    0.39 to 0.43  1.40 to 1.43
-level 3, clkinv_16, fanout 10 to 22             0.25 to 0.49  1.66 to 1.93
-leaf, clkinv_4 or clkinv_8                      0.09 to 0.24  1.8 to 2.2
-clock gate, sdlclkp_4, up to 10 registers       0.30 to 0.45  2.1 to 2.6
-balance chains, to the latest leaf                            2.77
-==============================================  ============  ============
+The balance aim of 0.25 ns comes from the skew limit. A tree routed and extracted came up to 0.13
+ns wider than the stage's estimate (release 1.3's clk_core, 0.299 to 0.430 ns at ss), and the
+registers behind one leaf spread by up to 0.12 ns at the estimate. With 0.05 ns kept in reserve,
+that leaves 0.25 ns of the 0.55 ns that the release holds at ss. Removal from the free-running
+sinks does not depend on the aim, since these are balanced to the target. The wider skew costs
+hold buffers at ff, and the gating checks keep their setup slack, since each gate's clock comes
+before its registers.
 
-So the latest clk_core register comes at about 2.8 ns at ss, with five cells before its leaf
-whatever the netlist. The trees with two levels and a root gate (0.43 ns) come at about 2.3 to
-2.5 ns. The skew is what the balance leaves: the chains are set on wires estimated from
-placement, and the extracted arrivals lie up to 0.4 ns apart. Three netlists built with this flow,
-the release netlist and the RTL of commits f5bb5bd and 7c317f4, gave at ss:
-
-==========  ==========  =================  =================  =================
-Domain      Limit (ns)  release netlist    f5bb5bd            7c317f4
-==========  ==========  =================  =================  =================
-clk_core    3.5         2.774, skew 0.380  2.861, skew 0.383  2.962, skew 0.355
-clk_sftx    3.0         2.429, skew 0.332  2.500, skew 0.297  2.423, skew 0.287
-clk_sfrx    3.0         2.296, skew 0.273  2.231, skew 0.281  2.296, skew 0.257
-clk_spw     3.5         2.267, skew 0.365  2.227, skew 0.373  2.238, skew 0.358
-hclk        3.5         2.063, skew 0.121  2.274, skew 0.051  2.174, skew 0.090
-==========  ==========  =================  =================  =================
-
-The latest arrival moved by at most 0.21 ns between netlists (hclk, on the builder's tree), against
-0.8 ns for the builder's clk_core tree of release 1.0, and every domain keeps at least 0.5 ns below
-its limit.
+The clock power target is derived from the plans of the clock tree stage on one placement (run 37
+of the run records). The chosen trees' clock cells drew 12.61 mW at the stage, estimated at tt on
+the workload's toggle rates, against 17.37 mW for release 1.3's trees on the same placement, whose
+sign-off figure was 16.56 mW. A stage figure came out 4 % lower routed and extracted, and that 2 %
+lower again in sign-off, so the chosen trees should give about 11.9 mW. Two plans that differ in
+one setting only differed by up to 0.56 mW, which sets the target at 12.5 mW, within the release's
+ceiling of 13.5 mW.
 
 2.4 Paths between domains
 -------------------------
@@ -271,6 +257,14 @@ pins, and ``test_mode`` and ``scan_en`` are 1. All resets inside the block are h
 ``scan_en``. The flip-flops form eight scan chains of about equal length, stitched by location after
 global placement. A lockup latch is placed wherever a chain passes from one clock tree to another,
 and no chain ends on the first flip-flop of a synchronizer.
+
+Because one clock drives every root, the port budgets of shift mode count from the mean arrival of
+all registers, and the registers at the ports must lie within 1.0 ns (2 % of the period) of it.
+The hclk tree is the shortest, so a clkdlybuf4s15_2 at its pin holds hclk's registers about 0.73
+ns ahead of that mean at ss and 0.33 ns at ff at the clock tree stage. In release 1.3 they stood
+0.42 ns ahead at ff, and sign-off read +0.44 ns of hold from the AHB pins and +0.39 ns to them, so
+this offset lies near the balance of the two. A later cell takes margin from hold from the AHB
+pins, and an earlier one brings hclk's registers to the 1.0 ns limit.
 
 2.6 Gate states
 ---------------

@@ -231,13 +231,13 @@ sinks does not depend on the aim, since these are balanced to the target. The wi
 hold buffers at ff, and the gating checks keep their setup slack, since each gate's clock comes
 before its registers.
 
-The clock power target is derived from the plans of the clock tree stage on one placement (run 37
-of the run records). The chosen trees' clock cells drew 12.61 mW at the stage, estimated at tt on
-the workload's toggle rates, against 17.37 mW for release 1.3's trees on the same placement, whose
-sign-off figure was 16.56 mW. A stage figure came out 4 % lower routed and extracted, and that 2 %
-lower again in sign-off, so the chosen trees should give about 11.9 mW. Two plans that differ in
-one setting only differed by up to 0.56 mW, which sets the target at 12.5 mW, within the release's
-ceiling of 13.5 mW.
+The clock power target is derived from the plans of the clock tree stage (run 37 of the run
+records). On the placement of this release the chosen trees' clock cells drew 12.38 mW at the
+stage, estimated at tt on the workload's toggle rates, against 17.71 mW for release 1.3's trees,
+whose own layout gave 17.37 mW at the stage and 16.56 mW in sign-off. A stage figure came out 4 %
+lower routed and extracted, and that 2 % lower again in sign-off, so the chosen trees should give
+about 11.7 mW. Two plans that differ in one setting only differed by up to 0.56 mW, which sets the
+target at 12.5 mW, within the release's ceiling of 13.5 mW.
 
 2.4 Paths between domains
 -------------------------

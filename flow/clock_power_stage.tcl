@@ -30,6 +30,7 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
+file mkdir [file dirname $report]
 if {$routed} {
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
     set spef [file rootname $report].spef

@@ -19,35 +19,64 @@ set CONSTANT_PORTS       {scan_en test_mode}
 
 # Clocks whose trees are designed (flow/clock_top.tcl), each with the split depths of the sinks
 # at which a level of cells stands: at depths 1, 3 and 5 the root drives 2 cells, each of these
-# 4, and each of these 4 again, 32 groups in all.
+# 4, and each of these 4 again, 32 groups in all. Depths 1, 3 and 6 (64 groups) and 2, 4 and 7
+# (128) took 1.4 and 3.4 mW more clock power at the clock tree stage for no less skew (run 37).
 set DESIGNED_TREES       {clk_core {1 3 5} clk_sftx {1 3} clk_sfrx {1 3} clk_spw {1 3}}
 # Levels and leaves are inverters, which at ss take half the time of a clock buffer of the same
 # drive on a long wire. The root is one inverter, or a small one and a large one.
 set ROOT_CELL            sky130_fd_sc_hd__clkinv_16
 set ROOT_DRIVER_CELL     sky130_fd_sc_hd__clkinv_4
 set LEVEL_CELL           sky130_fd_sc_hd__clkinv_16
-# Leaf clusters of at most this many sinks and this half perimeter (um), and the leaf cell by
-# the count it drives
+# The last level's inverter of the sinks without a gate, before sizing
+set PLAIN_LEVEL_CELL     sky130_fd_sc_hd__clkinv_8
+# Level inverters take the smallest of these that keeps the slew at their loads within
+# LEVEL_SLEW (ns at ss). Cells too large for their load cost power and come early.
+set LEVEL_SIZES          {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set LEVEL_SLEW           0.30
+# Leaf clusters of at most this many sinks and this half perimeter (um). Wider clusters mean
+# fewer leaves on the level nets: 320 um took 0.5 mW less than 200 um and 150 um 0.8 mW more.
 set LEAF_SINKS           20
-set LEAF_SPAN            200.0
-set LEAF_CELLS           {6 sky130_fd_sc_hd__clkinv_4 20 sky130_fd_sc_hd__clkinv_8}
+set LEAF_SPAN            320.0
+# Leaf cell by the load it drives and the cluster's half perimeter (um): the first entry whose
+# load and span are not exceeded. A macro clock pin counts as LEAF_MACRO_LOAD registers. The
+# smaller cells keep the clock pins within sign-off's 150 ps at tt only on short wires.
+set LEAF_CELLS           {2 30 sky130_fd_sc_hd__clkinv_1 4 60 sky130_fd_sc_hd__clkinv_2 10 120 sky130_fd_sc_hd__clkinv_4
+                          20 1e6 sky130_fd_sc_hd__clkinv_8}
+set LEAF_MACRO_LOAD      8
 # Leaf cell of the sinks beside a root gate on the pin's net, and the buffer at the pin that
 # drives these leaves
 set PIN_LEAF_CELL        sky130_fd_sc_hd__clkbuf_8
 set PIN_BUFFER_CELL      sky130_fd_sc_hd__clkbuf_8
-# Gate cell of every clock gate on a designed tree. A gate with more registers than
-# GATE_FANOUT_LIMIT, or with registers wider apart than GATE_SPAN (um, half perimeter), is
-# split into copies, one for each cluster of its registers. Sign-off holds the clock pins to
-# 150 ps at tt, which an sdlclkp_4 keeps up to about 0.045 pF: ten registers and 120 um of wire.
+# Gate cell of every clock gate on a designed tree. Each gate drives its registers through an
+# inverter beside it and an inverter for each cluster of at most GATE_STAGE_SINKS registers within
+# GATE_STAGE_SPAN (um, half perimeter), sized as leaves are. These inverters toggle only while the
+# gate is open, on 6.9 % of the clock edges in the workload, so a gate can serve GATE_GROUP
+# registers within GATE_GROUP_SPAN before it is copied. With the gate driving its registers
+# directly, the 150 ps that sign-off allows at a clock pin at tt held a gate to ten registers
+# within 100 um, and 570 copies on the full-rate clock drew 1.3 mW (run 37).
 set GATE_CELL            sky130_fd_sc_hd__sdlclkp_4
-set GATE_FANOUT_LIMIT    10
-set GATE_SPAN            100.0
-# Balance cells in front of early leaves, coarse to fine, each with its delay at ss with one
-# load (ns); the share of the fine step left unfilled, so that a leaf rather comes early than
-# late; and the rounds of measurement
-set BALANCE_CELLS        {{sky130_fd_sc_hd__clkdlybuf4s15_2 0.40} {sky130_fd_sc_hd__clkbuf_2 0.16}}
+set GATE_GROUP           40
+set GATE_GROUP_SPAN      250.0
+set GATE_STAGE_SINKS     20
+set GATE_STAGE_SPAN      200.0
+set GATE_STAGE_CELL      sky130_fd_sc_hd__clkinv_4
+
+# Balance cells, coarse to fine, each with its delay at ss with one load (ns). The slow, weak
+# delay cells give the most delay for their power. The share of the fine step left unfilled
+# where a leaf would otherwise pass the target, and the rounds of measurement.
+set BALANCE_CELLS        {{sky130_fd_sc_hd__clkdlybuf4s50_1 0.90} {sky130_fd_sc_hd__clkdlybuf4s15_1 0.44}
+                          {sky130_fd_sc_hd__clkbuf_1 0.28}}
 set BALANCE_BIAS         0.30
 set BALANCE_ROUNDS       3
+# The gated tree is balanced to within this much of its latest register (ns, at the stage's
+# estimate), as derived in the Specification, section 2.3. A chain in front of a level cell is
+# set this much short, since its cells drive a large inverter; the leaves take up the rest.
+set BALANCE_SKEW         0.25
+set LEVEL_RESERVE        0.10
+# The chain cell next to a level cell, and its delay at ss with that load (ns). A clkbuf_1 there
+# drove a clkinv_16's input to 0.80 ns of slew at ss against the limit of 0.75 ns.
+set LEVEL_CHAIN_CELL     sky130_fd_sc_hd__clkbuf_2
+set LEVEL_CHAIN_DELAY    0.20
 # The root stands this far inside the rows from the core edge.
 set ROOT_INSET           12.0
 
@@ -55,11 +84,15 @@ set ROOT_INSET           12.0
 # Shift-mode balance
 # ----------------------------------------------------------------------------
 
-# Clock whose tree is delayed at its pin toward the others, and the delay cell. With the designed
-# trees the other domains' latest registers come at 2.3 to 3.0 ns at ss and hclk's at about
-# 1.5 ns without the cell; the clkdlybuf4s50_2 of the builder's trees (1.16 ns) took hclk past
-# the mean, and shift-mode hold from the AHB pins failed by 0.28 ns. A clkdlybuf4s15_2 (about
-# 0.6 ns with its load) keeps hclk just ahead of the mean.
+# Clock whose tree is delayed at its pin toward the others, and the delay cell. In shift mode the
+# AHB pins' budgets count from the mean arrival of all registers, and the port registers must lie
+# within 1.0 ns of it. In release 1.3 hclk's registers stood 0.42 ns ahead of that mean at ff and
+# 0.88 ns at ss, and sign-off read +0.44 ns of hold from the AHB pins and +0.39 ns to them. With
+# the trees and placement of release 1.4 a clkdlybuf4s15_2 puts them 0.73 ns ahead at ss and 0.33
+# ns at ff, a clkdlybuf4s25_2 0.62 and 0.30 ns, and a clkbuf_4 about 0.95 ns at ss, at the port
+# limit (run 37). The clkdlybuf4s15_2 comes nearest the balance of input and output hold at ff and
+# leaves 0.27 ns of the port limit at ss. A much later cell fails hold from the AHB pins (a
+# clkdlybuf4s50_2 once failed by 0.28 ns).
 set SHIFT_BALANCE_CLOCK  hclk
 set SHIFT_BALANCE_CELL   sky130_fd_sc_hd__clkdlybuf4s15_2
 

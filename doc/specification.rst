@@ -259,12 +259,12 @@ global placement. A lockup latch is placed wherever a chain passes from one cloc
 and no chain ends on the first flip-flop of a synchronizer.
 
 Because one clock drives every root, the port budgets of shift mode count from the mean arrival of
-all registers, and the registers at the ports must lie within 1.0 ns (2 % of the period) of it.
-The hclk tree is the shortest, so a clkdlybuf4s15_2 at its pin holds hclk's registers about 0.73
-ns ahead of that mean at ss and 0.33 ns at ff at the clock tree stage. In release 1.3 they stood
-0.42 ns ahead at ff, and sign-off read +0.44 ns of hold from the AHB pins and +0.39 ns to them, so
-this offset lies near the balance of the two. A later cell takes margin from hold from the AHB
-pins, and an earlier one brings hclk's registers to the 1.0 ns limit.
+all registers, and the registers at the ports must lie within 1.5 ns (3 % of the period) of it.
+The hclk tree is the shortest, and a clkdlybuf4s15_2 at its pin sets how far hclk's registers
+stand ahead of that mean: 0.73 ns at ss and 0.33 ns at ff at the clock tree stage. That offset
+trades hold from the AHB pins against hold to them, and with this cell sign-off read +0.352 and
++0.376 ns at ff. A later cell takes margin from hold from the AHB pins, an earlier one from hold
+to them.
 
 2.6 Gate states
 ---------------

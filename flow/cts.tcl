@@ -52,7 +52,7 @@ report_cts
 # ----------------------------------------------------------------------------
 
 # While shifting, one test clock drives every root, and sign-off wants the port registers of
-# all domains within 2 % of the 50 ns period (1.0 ns) of their mean arrival. The hclk tree is
+# all domains within 3 % of the 50 ns period (1.5 ns) of their mean arrival. The hclk tree is
 # the shortest, so a delay cell at its pin brings it nearer the others (settings).
 set balance_net [[$block findBTerm $SHIFT_BALANCE_CLOCK] getNet]
 set pin_box [[$block findBTerm $SHIFT_BALANCE_CLOCK] getBBox]

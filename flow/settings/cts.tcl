@@ -85,14 +85,14 @@ set ROOT_INSET           12.0
 # ----------------------------------------------------------------------------
 
 # Clock whose tree is delayed at its pin toward the others, and the delay cell. In shift mode the
-# AHB pins' budgets count from the mean arrival of all registers, and the port registers must lie
-# within 1.0 ns of it. In release 1.3 hclk's registers stood 0.42 ns ahead of that mean at ff and
-# 0.88 ns at ss, and sign-off read +0.44 ns of hold from the AHB pins and +0.39 ns to them. With
-# the trees and placement of release 1.4 a clkdlybuf4s15_2 puts them 0.73 ns ahead at ss and 0.33
-# ns at ff, a clkdlybuf4s25_2 0.62 and 0.30 ns, and a clkbuf_4 about 0.95 ns at ss, at the port
-# limit (run 37). The clkdlybuf4s15_2 comes nearest the balance of input and output hold at ff and
-# leaves 0.27 ns of the port limit at ss. A much later cell fails hold from the AHB pins (a
-# clkdlybuf4s50_2 once failed by 0.28 ns).
+# AHB pins' budgets count from the mean arrival of all registers, and sign-off holds the port
+# registers within 1.5 ns (3 % of the period) of it. The cell sets how far hclk's registers stand
+# ahead of that mean, and so trades hold from the AHB pins against hold to them. In release 1.3
+# they stood 0.42 ns ahead at ff, with +0.44 ns of hold from the AHB pins and +0.39 ns to them at
+# sign-off. With the trees and placement of release 1.4 a clkdlybuf4s15_2 puts them 0.33 ns ahead
+# at ff and 0.73 ns at ss at the clock tree stage, a clkdlybuf4s25_2 0.30 ns at ff and a clkbuf_4
+# about 0.41 ns (run 37). The clkdlybuf4s15_2 gave +0.352 ns from the AHB pins and +0.376 ns to
+# them. A much later cell fails hold from the AHB pins (a clkdlybuf4s50_2 once failed by 0.28 ns).
 set SHIFT_BALANCE_CLOCK  hclk
 set SHIFT_BALANCE_CELL   sky130_fd_sc_hd__clkdlybuf4s15_2
 

@@ -520,3 +520,25 @@ The table gives the latest result of the flow and sign-off checks that the findi
 |         |                                           | last run at release 1.2, and no mapping    |
 |         |                                           | onto spares                                |
 +---------+-------------------------------------------+--------------------------------------------+
+| DR-25   | removal at ff in each plan and the        | +0.12 ns after the stage's repair in every |
+|         | release run                               | plan; +0.116 ns at ff in the release run   |
+|         |                                           | (runs 37 and 39)                           |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-26   | equivalence and gating setup at ss        | equiv passed with two inverters behind     |
+|         |                                           | every gate; gating setup +5.016 ns at ss   |
+|         |                                           | (run 39)                                   |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-27   | the flow's and sign-off's worst 20 hold   | within 18.3 and 9.1 ps (run 36); shift     |
+|         | paths, shift hold at ff                   | hold at ff +0.107 ns, AHB pins +0.352 ns   |
+|         |                                           | in and +0.376 ns out; hclk's cell derived  |
+|         |                                           | again (runs 37 and 39)                     |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-28   | power table of the plans, clock_power_mw  | target 12.5 mW derived in the              |
+|         |                                           | Specification, section 2.3, before         |
+|         |                                           | routing; 11.5 mW in the release run (runs  |
+|         |                                           | 37 and 39)                                 |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-29   | congestion map before and after, plans on | corner 104 to 105 % before, 59 % after;    |
+|         | the new placement                         | the plans judged again on the new          |
+|         |                                           | placement (runs 37 and 38)                 |
++---------+-------------------------------------------+--------------------------------------------+

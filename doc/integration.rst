@@ -196,26 +196,29 @@ registers meets the budgets with the margins that the block's own slack gives.
 -------------------------
 
 The chip must balance its clock to each domain against the block's insertion delay, which is at
-most 3.5 ns at ss, or 3.0 ns for clk_sftx and clk_sfrx as the PHY budget assumes.
+most 3.5 ns at ss, or 3.0 ns for clk_sftx and clk_sfrx as the PHY budget assumes. Release 1.4
+holds 3.45 and 2.95 ns as its own margins.
 
 The table gives the measured insertion delay from the clock pin to the earliest and latest
 register of each domain, root gate included, from the project's clock tree check in the release
-run of the README (release 1.1, commit 7593ec1), with wires extracted at each corner. clk_core,
-clk_sftx, clk_sfrx and clk_spw have designed trees (SPB Specification, section 2.3), and on three
-netlists built with the same flow their latest arrival at ss moved by at most 0.19 ns. The hclk
-figures include a clock delay cell at the pin, which keeps hclk near the other domains while one
-test clock drives them all.
+run of the README (release 1.4, commit 145fb5c), with wires extracted at each corner. clk_core,
+clk_sftx, clk_sfrx and clk_spw have designed trees (SPB Specification, section 2.3), in which a
+gated register passes its gate and two inverters behind it. The hclk figures include a clock delay
+cell at the pin, which keeps hclk near the other domains while one test clock drives them all.
 
 ==========  ====================  ====================  ====================
 Domain      ss_100C_1v60 (ns)     tt_025C_1v80 (ns)     ff_n40C_1v95 (ns)
 ==========  ====================  ====================  ====================
-clk_core    2.394 to 2.774        1.335 to 1.546        0.904 to 1.043
-clk_sftx    2.097 to 2.429        1.129 to 1.315        0.751 to 0.883
-clk_sfrx    2.023 to 2.296        1.083 to 1.246        0.719 to 0.830
-clk_spw     1.902 to 2.267        1.037 to 1.229        0.686 to 0.825
-hclk        1.942 to 2.063        1.018 to 1.119        0.659 to 0.733
+clk_core    2.485 to 2.932        1.390 to 1.620        0.943 to 1.091
+clk_sftx    2.347 to 2.621        1.278 to 1.407        0.845 to 0.927
+clk_sfrx    2.070 to 2.387        1.112 to 1.260        0.731 to 0.829
+clk_spw     2.264 to 2.619        1.214 to 1.395        0.809 to 0.922
+hclk        1.936 to 1.980        1.018 to 1.083        0.668 to 0.721
 ==========  ====================  ====================  ====================
 
+clk_sftx and clk_sfrx keep 0.38 and 0.61 ns of the PHY budget's 3.0 ns at ss. Against release
+1.3 (2.419 and 2.277 ns) they come 0.20 and 0.11 ns later, because their gated registers now pass
+two inverters behind the gate.
 
 4 Placement and supplies
 ========================

@@ -7,16 +7,16 @@ spb,bench_stress_core_resets,21
 spb,bench_stress_cycles,33937
 spb,bench_stress_stops_min,21
 spb,bench_stress_uncounted_cuts,0
-spb,cell_area_um2,405035
+spb,cell_area_um2,397659
 spb,core_area_um2,5.59662e+06
 spb,die_area_um2,5.69921e+06
 spb,excepted_endpoints,1336
 spb,exceptions,43
-spb,hold_slack_ns,0.076884
+spb,hold_slack_ns,0.10181
 spb,max_delays_ns,12.8
 spb,period_ns,12.8
-spb,power_mw,114.358
-spb,setup_slack_ns,3.89465
+spb,power_mw,109.205
+spb,setup_slack_ns,3.98142
 spb,synth_cells,20539
-spb,timed_endpoints,31322
-spb,wire_length_um,1.94524e+06
+spb,timed_endpoints,30334
+spb,wire_length_um,1.90362e+06

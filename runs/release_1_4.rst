@@ -210,3 +210,14 @@ east corner in global route                 below 95 %          59 %, met
 - No survivor was proven equivalent, and ``frame_waiting_q`` stuck at 0 was judged allowed only at
   its unit.
 - No metal-only change was tried on the spare cells.
+
+9. Run on the recording commit
+==============================
+
+``make signoff`` ran once more, without ``--record``, on a clean clone of commit b3c7200, which
+adds this record, ``runs/signoff.csv``, the documentation and the corrected comments to 145fb5c.
+It took 48 minutes and gave ``SIGNOFF PASS spb: 30 passed`` (frozen, rebuilt, levels and faults not
+applicable), the record check passing 23 of 23 items, with the same clock power (11.511 mW), power
+(109.2 mW) and slack as the release run. Every own check passed, ``make signoff`` exited with 0,
+and the twelve bench runs took 24.5 s in Verilator.
+

@@ -205,12 +205,18 @@ FORCE:
 
 SIGNOFF_ARGS ?=
 
+# The release's ECO on its own layout, rebuilt and signed off after the release itself
+SIGNOFF_ECO  ?= eco2
+
 signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory views-readback || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
 	signoff run signoff/spb.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-power || status=1; \
+	if test -n "$(SIGNOFF_ECO)"; then \
+	    $(MAKE) --no-print-directory eco-signoff ECO_NAME=$(SIGNOFF_ECO) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	fi; \
 	echo "sign-off: exit $$status"; \
 	exit $$status
 

@@ -16,7 +16,8 @@ ECO_SRC         := $(ECO_BUILD)/src
 ECO_PATCHES     := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_RTL         := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SOURCES     := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v))
-ECO_RUN         := RESULTS_DIR=$(ECO_BUILD) ECO_PREFIX=$(ECO_PREFIX_NAME)
+ECO_METAL_ONLY  := $(if $(wildcard $(ECO_DIR)/rectify.txt),1,0)
+ECO_RUN         := RESULTS_DIR=$(ECO_BUILD) ECO_PREFIX=$(ECO_PREFIX_NAME) ECO_METAL_ONLY=$(ECO_METAL_ONLY)
 
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 ifeq ($(ECO_NAME),)
@@ -88,14 +89,31 @@ $(ECO_BUILD)/synth/spb.v: $(ECO_STAMPS)/synth
 
 eco-cones: $(ECO_BUILD)/cones/edit.tcl
 
-$(ECO_STAMPS)/cones: $(ECO_BUILD)/start/spb.odb $(ECO_BUILD)/synth/spb.v FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/start/spb.v $(ECO_BUILD)/synth/spb.v flow/eco_cones.py
+# An ECO whose folder holds rectify.txt changes metal only: the cone stage finds the changed
+# endpoints, and the rectification is mapped onto spare cells. Otherwise the new cones are
+# copied in as new cells.
+ECO_RECTIFY     := $(wildcard $(ECO_DIR)/rectify.txt)
+ECO_REACH       ?= 400
 
+$(ECO_STAMPS)/cones: $(ECO_BUILD)/start/spb.odb $(ECO_BUILD)/synth/spb.v FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/start/spb.v $(ECO_BUILD)/synth/spb.v flow/eco_cones.py flow/eco_spares.py \
+	    $(ECO_RECTIFY) REACH=$(ECO_REACH)
+
+ifeq ($(ECO_RECTIFY),)
 $(ECO_BUILD)/cones/edit.tcl: $(ECO_STAMPS)/cones
 	@mkdir -p $(@D)
 	python3 flow/eco_cones.py --routed $(ECO_BUILD)/start/spb.v --routed-def $(ECO_BUILD)/start/spb.def \
 	    --new $(ECO_BUILD)/synth/spb.v --lib $(SLOW_LIB) --edit $@ --report $(@D)/cones.json \
 	    --rewired $(@D)/rewired_nets.txt --prefix $(ECO_PREFIX_NAME)
+else
+$(ECO_BUILD)/cones/edit.tcl: $(ECO_STAMPS)/cones
+	@mkdir -p $(@D)
+	python3 flow/eco_cones.py --changed-only --routed $(ECO_BUILD)/start/spb.v --routed-def $(ECO_BUILD)/start/spb.def \
+	    --new $(ECO_BUILD)/synth/spb.v --lib $(SLOW_LIB) --edit $@ --report $(@D)/cones.json --prefix $(ECO_PREFIX_NAME)
+	python3 flow/eco_spares.py --routed $(ECO_BUILD)/start/spb.v --routed-def $(ECO_BUILD)/start/spb.def \
+	    --rectification $(ECO_RECTIFY) --lib $(SLOW_LIB) --reach $(ECO_REACH) --prefix $(ECO_PREFIX_NAME) \
+	    --edit $@ --report $(@D)/spares.json --touched $(@D)/rewired_nets.txt
+endif
 
 # ----------------------------------------------------------------------------
 # Layout stages, each from the database of the one before
@@ -207,6 +225,8 @@ eco-checks: $(ECO_BUILD)/finish/chains.txt $(ECO_SRC)/applied
 	$(call SIM_RUN,reset_state_tb,$(SRAM_MODELS) $(ECO_NETLIST) $(ECO_CHECKS)/reset/reset_state_tb.sv,$(ECO_CHECKS)/reset/netlist.log); \
 	    status=$$?; echo "netlist $(ECO_NETLIST):"; grep -E "RESET STATE|rror" $(ECO_CHECKS)/reset/netlist.log | head -12; \
 	    test $$status -eq 0 && grep -q "^RESET STATE PASS" $(ECO_CHECKS)/reset/netlist.log || failed="$$failed reset-check:netlist"; \
+	$(MAKE) --no-print-directory gate-table GATE_NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL)" \
+	    GATE_DIR=$(ECO_CHECKS)/gates || failed="$$failed gate-table"; \
 	if test -z "$$failed"; then echo "eco-checks: every check passed"; else echo "eco-checks: failed:$$failed"; exit 1; fi
 
 # The ECO's views read back at every corner, as the release's are

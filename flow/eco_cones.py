@@ -417,8 +417,9 @@ def endpoints(new, old):
                 continue
             pairs.append(((name, pin), bits[0]))
 
+    # Lockup latches and spare flops are the layout's own and have no register in synthesis.
     for name in old_registers:
-        if name not in new_registers and not name.startswith("scan_lockup"):
+        if name not in new_registers and not name.startswith(("scan_lockup", "spare_")):
             problems.append(f"register {name} is gone")
 
     # Clock gates, paired through the registers that they clock
@@ -890,6 +891,8 @@ def main():
                         help="only compare, and fail if any endpoint differs (an edited netlist against the new one)")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--prefix", required=True, help="start of the names of new cells and nets")
+    parser.add_argument("--changed-only", action="store_true",
+                        help="write the changed endpoints to the report and stop, for an edit made elsewhere")
     parser.add_argument("--inserted-ports", nargs="*", default=["scan_out"],
                         help="outputs that the layout flow drives, left out of the comparison")
     args = parser.parse_args()
@@ -943,6 +946,14 @@ def main():
         print(f"eco_cones: every one of {len(compared)} endpoints is proven equal to the new netlist")
         return
     wrong_before = len(changed)
+    if args.changed_only:
+        for instance, pin, _, _ in changed:
+            print(f"eco_cones: changed {instance}/{pin}")
+        with open(args.report, "w") as handle:
+            json.dump({"endpoints_compared": len(compared),
+                       "endpoints_changed": [f"{instance}/{pin}" for instance, pin, _, _ in changed]}, handle, indent=1)
+        print(f"eco_cones: {len(compared)} endpoints compared, {wrong_before} changed")
+        return
 
     for instance, pin, _, _ in changed:
         print(f"eco_cones: changed {instance}/{pin}")
@@ -954,6 +965,7 @@ def main():
             sys.exit(f"eco_cones: output port {pin} changes, which needs a rewired port driver")
         target = patch.build(new_net)
         patch.rewired.append((instance, pin, old_net, target))
+    print(f"eco_cones: {len(substitutions)} substitutions and {len(changed)} copied cones need {len(patch.cells)} new cells")
 
     # Gates of the routed netlist that drive nothing once the endpoints are rewired
     loads = {net: list(items) for net, items in old.loads.items()}

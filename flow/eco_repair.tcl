@@ -54,6 +54,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
         break
     }
+
+    # A metal-only ECO keeps the base layers, so a repair that needs a cell stops the ECO here.
+    if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)} {
+        error [format "eco repair: setup %.3f ns, hold %.3f ns, %d electrical violations; the base layers are kept, so no cell is added" \
+            $setup $hold $electrical]
+    }
     if {$round == $rounds} {
         puts "eco repair: violations are left after $rounds rounds"
         break

@@ -21,6 +21,10 @@ import sys
 # Fill, decap and tap cells and the macros are not counted as placed cells.
 UNCOUNTED = re.compile(r"sky130_fd_sc_hd__(decap|fill|tapvpwrvgnd)_\d+$|sky130_sram_")
 
+# Clock network: the tree's buffers, inverters and delay cells, the clock gates, and the wire of
+# the clock nets
+CLOCK_CELL = re.compile(r"sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|sdlclkp|dlclkp)_\d+$")
+
 
 NOTED = ("layout_tool", "threads")
 
@@ -29,9 +33,11 @@ def read_def(path):
     digest = hashlib.sha256()
     version = ""
     placed = components = 0
-    wire_dbu = 0
+    wire_dbu = clock_dbu = clock_cells = 0
+    clock_net = False
     section = None
     units = 1000
+    pending_dbu = []
     with open(path) as handle:
         for line in handle:
             if line.startswith("#"):
@@ -53,14 +59,28 @@ def read_def(path):
                 components += 1
                 if not UNCOUNTED.match(words[2]):
                     placed += 1
+                if CLOCK_CELL.match(words[2]):
+                    clock_cells += 1
             elif section == "NETS":
-                wire_dbu += segment_length(words)
+                if words[0] == "-":
+                    clock_net = False
+                if "USE" in words and words[words.index("USE") + 1:words.index("USE") + 2] == ["CLOCK"]:
+                    clock_net = True
+                length = segment_length(words)
+                wire_dbu += length
+                pending_dbu.append(length)
+                if words[-1] == ";" or line.rstrip().endswith(";"):
+                    if clock_net:
+                        clock_dbu += sum(pending_dbu)
+                    pending_dbu.clear()
     return {
         "def_digest": digest.hexdigest(),
         "layout_tool": version,
         "components": components,
         "placed_cells": placed,
         "wire_length_um": round(wire_dbu / units, 1),
+        "clock_cells": clock_cells,
+        "clock_wire_um": round(clock_dbu / units, 1),
     }
 
 

@@ -4,5 +4,7 @@
  "components": 294054,
  "placed_cells": 31622,
  "wire_length_um": 1903618.4,
+ "clock_cells": 3336,
+ "clock_wire_um": 184329.1,
  "threads": "8"
 }

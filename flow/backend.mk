@@ -163,15 +163,17 @@ sram-slew: $(SRAM_SLEW_DB)
 	done; test -z "$$failed"
 
 # ----------------------------------------------------------------------------
-# Clock gating slack, reported at the slow and fast corners
+# Clock gating slack at the slow and fast corners, each at least the limit
 # ----------------------------------------------------------------------------
 
-GATING_SLACK_DB ?= $(BUILD)/finish/spb.odb
+GATING_SLACK_DB    ?= $(BUILD)/finish/spb.odb
+GATING_SLACK_LIMIT ?= 0.000
 
 gating-slack: $(GATING_SLACK_DB)
 	@mkdir -p $(CHECKS) $(BUILD)/logs
 	@failed=""; for corner in ss ff; do \
-	    GATING_SLACK_CORNER=$$corner GATING_SLACK_DB=$(GATING_SLACK_DB) \
+	    rm -f $(CHECKS)/gating_slack_$$corner.rpt; \
+	    GATING_SLACK_CORNER=$$corner GATING_SLACK_DB=$(GATING_SLACK_DB) GATING_SLACK_LIMIT=$(GATING_SLACK_LIMIT) \
 	    GATING_SLACK_REPORT=$(CHECKS)/gating_slack_$$corner.rpt \
 	        $(call CHECK_SESSION,$(BUILD)/logs/gating_slack_$$corner.log,checks/gating_slack.tcl) || failed="$$failed $$corner"; \
 	    cat $(CHECKS)/gating_slack_$$corner.rpt 2>/dev/null || echo "GATING SLACK: no report at $$corner, see $(BUILD)/logs/gating_slack_$$corner.log"; \

@@ -39,7 +39,7 @@ clock-power:
 # clock check at ss, tt and ff and the gating slack on wires estimated from placement, each
 # domain's mean arrival against the mean of all registers and the clock pin slew, and the clock
 # cells' power at tt with the workload's toggle rates of an earlier sign-off run carried onto the
-# new clock nets. It judges nothing; the clock check itself fails on its limits.
+# new clock nets. It judges nothing itself; the clock check and the gating slack fail on their limits.
 CLOCK_STAGE_DB       ?= $(BUILD)/cts/spb.odb
 CLOCK_STAGE_ACTIVITY ?= $(CLOCK_POWER_ACTIVITY)
 CLOCK_STAGE_DIR      ?= $(BUILD)/reports/clock_stage

@@ -47,7 +47,7 @@ Target           Script                   Step
 ``eco-place``    ``flow/eco_place.tcl``   New cells into gaps of the fill, fill refilled
 ``eco-route``    ``flow/eco_route.tcl``   Touched nets routed again, the rest kept
 ``eco-repair``   ``flow/eco_repair.tcl``  Timing and slew at both corners, repairs by added cells
-``eco-finish``   ``flow/eco_finish.tcl``  Checks, extraction and reports
+``eco-finish``   ``flow/eco_finish.tcl``  Checks, extraction and reports, as in the finish stage
 ``eco-all``      GDS merge, views         GDS and hand-off views in ``views_out``
 ===============  =======================  =======================================================
 

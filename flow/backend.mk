@@ -18,19 +18,20 @@ export SHIFT_SDC_FILE := $(SHIFT_SDC)
 # ----------------------------------------------------------------------------
 
 # Hold at the fast corner is reported by a run of each mode after the finish stage, since a run
-# that holds both corners counts the port budgets from a register between them.
+# that holds both corners counts the port budgets from a register between them. The ECO's finish
+# stage runs the same, on its own folder: $(call FINISH_HOLD,folder).
 HOLD_MODES      := func shift
 FINISH_HOLD      = @for mode in $(HOLD_MODES); do \
-                       HOLD_MODE=$$mode HOLD_CORNER=fast \
-                       $(call LAYOUT_RUN,$(BUILD)/logs/hold_$${mode}_fast.log,flow/hold_report.tcl); \
-                       grep "^hold_report:" $(BUILD)/logs/hold_$${mode}_fast.log || exit 1; \
+                       RESULTS_DIR=$(1) HOLD_MODE=$$mode HOLD_CORNER=fast \
+                       $(call LAYOUT_RUN,$(1)/logs/hold_$${mode}_fast.log,flow/hold_report.tcl); \
+                       grep "^hold_report:" $(1)/logs/hold_$${mode}_fast.log || exit 1; \
                    done
 
 $(eval $(call layout_stage,cts,$(BUILD)/dplace/spb.odb,flow/settings/floorplan.tcl flow/clock_top.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,grt,$(BUILD)/cts/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/congestion_map.py $(BACKEND_COMMON)))
 $(eval $(call layout_stage,route,$(BUILD)/grt/spb.odb,flow/settings/floorplan.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,eco,$(BUILD)/route/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
-$(eval $(call layout_stage,finish,$(BUILD)/eco/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON) flow/hold_report.tcl,$$(FINISH_HOLD)))
+$(eval $(call layout_stage,finish,$(BUILD)/eco/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON) flow/hold_report.tcl,$$(call FINISH_HOLD,$(BUILD))))
 
 # ----------------------------------------------------------------------------
 # GDS

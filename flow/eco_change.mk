@@ -110,6 +110,7 @@ $(ECO_STAMPS)/$(1): $(2) $(SRAM_VIEWS) FORCE
 $(ECO_BUILD)/$(1)/spb.odb: $(ECO_STAMPS)/$(1)
 	@mkdir -p $(ECO_BUILD)/$(1) $(ECO_BUILD)/logs
 	$(ECO_RUN) $(4) $$(call LAYOUT_RUN,$(ECO_BUILD)/logs/$(1).log,flow/eco_$(1).tcl)
+	$(5)
 endef
 
 $(eval $(call eco_stage,edit,$(ECO_BUILD)/start/spb.odb $(ECO_BUILD)/cones/edit.tcl,,ECO_EDIT=$(ECO_BUILD)/cones/edit.tcl))
@@ -126,7 +127,7 @@ $(ECO_BUILD)/edit/proven: $(ECO_BUILD)/edit/spb.odb
 $(eval $(call eco_stage,place,$(ECO_BUILD)/edit/spb.odb $(ECO_BUILD)/edit/proven,flow/eco_common.tcl flow/settings/route.tcl,))
 $(eval $(call eco_stage,route,$(ECO_BUILD)/place/spb.odb $(ECO_BUILD)/cones/rewired_nets.txt,flow/settings/floorplan.tcl flow/settings/route.tcl $(BACKEND_COMMON),ECO_REWIRED=$(ECO_BUILD)/cones/rewired_nets.txt))
 $(eval $(call eco_stage,repair,$(ECO_BUILD)/route/spb.odb,flow/eco_common.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON),))
-$(eval $(call eco_stage,finish,$(ECO_BUILD)/repair/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl $(BACKEND_COMMON),))
+$(eval $(call eco_stage,finish,$(ECO_BUILD)/repair/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl $(BACKEND_COMMON) flow/hold_report.tcl,,$$(call FINISH_HOLD,$(ECO_BUILD))))
 
 # ----------------------------------------------------------------------------
 # GDS and hand-off views of the ECO layout

@@ -39,13 +39,19 @@ puts "finish: $markers rule markers, $antennas antenna violations"
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
+# As in the finish stage, the constraints are read again on the extracted wires, and hold at the
+# fast corner is reported after this script by a run of each mode with that corner alone.
 extract_scenes $folder
+read_constraints
 foreach scene {func_slow func_fast shift_slow shift_fast} {
     report_checks -scenes $scene -path_delay max -group_path_count 1 -format end > $reports/${prefix}_final_setup_$scene.rpt
+}
+foreach scene {func_slow shift_slow} {
     report_checks -scenes $scene -path_delay min -group_path_count 1 -format end > $reports/${prefix}_final_hold_$scene.rpt
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/${prefix}_final_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/${prefix}_final_hold_paths.rpt
+report_checks -scenes {func_slow shift_slow} -path_delay min -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > $reports/${prefix}_final_hold_paths.rpt
 with_free_ports {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${prefix}_final_electrical.rpt
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \

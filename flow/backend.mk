@@ -11,7 +11,7 @@ CHECKS          := $(BUILD)/checks
 export FAST_LIB TYPICAL_LIB PDK_ROOT
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: cts grt route eco finish gds spare-picture tree-picture views views-readback pin-table backend-checks clock-check clock-paths sram-slew gating-slack scan-check reset-check
+.PHONY: cts grt route eco finish gds spare-picture tree-picture views views-readback port-reference pin-table backend-checks clock-check clock-paths sram-slew gating-slack scan-check reset-check
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -86,6 +86,17 @@ $(VIEW_DIR)/spb_func.sdc: $(VIEW_DIR)/spb.lef flow/views_sdc.tcl $(SDC_FILES)
 
 $(VIEW_DIR)/README: $(VIEW_DIR)/spb_func.sdc flow/views_readme.py
 	python3 flow/views_readme.py $(VIEW_DIR)
+
+# Each clock's reference register in the plain SDC against the one that a run of one corner takes,
+# and their arrivals at that corner, a report that judges nothing
+port-reference: $(VIEW_DIR)/spb_func.sdc flow/port_reference.tcl
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@for mode in func shift; do for corner in ss tt ff; do \
+	    REFERENCE_MODE=$$mode REFERENCE_CORNER=$$corner REFERENCE_REPORT=$(BUILD)/reports/port_reference_$${mode}_$$corner.rpt \
+	        $(call CHECK_SESSION,$(BUILD)/logs/port_reference_$${mode}_$$corner.log,flow/port_reference.tcl) || \
+	        { tail -20 $(BUILD)/logs/port_reference_$${mode}_$$corner.log; exit 1; }; \
+	    cat $(BUILD)/reports/port_reference_$${mode}_$$corner.rpt; \
+	done; done
 
 # Pin table of the integration notes, renewed from the routed DEF
 pin-table: $(BUILD)/finish/spb.odb flow/pin_table.py

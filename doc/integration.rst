@@ -126,7 +126,7 @@ The views are written from the routed design by ``make views``, which also runs 
 The SDC files are written from the project's constraints, which remain their source, with every
 port, pin, cell and clock named in full. They need no procedure or file outside the views. Their
 port delays name a register clock pin (``-reference_pin``), the one nearest the mean clock arrival
-at the ss, tt and ff corners. The header of each file gives what ``check_setup`` reports on it: in
+at the ss, tt and ff corners (section 3.4). The header of each file gives what ``check_setup`` reports on it: in
 functional mode, the stop acknowledges and scan outputs have a delay bound instead of an output
 delay, and the unread AHB inputs end at no register.
 
@@ -219,6 +219,62 @@ hclk        1.936 to 1.980        1.018 to 1.083        0.668 to 0.721
 clk_sftx and clk_sfrx keep 0.38 and 0.61 ns of the PHY budget's 3.0 ns at ss. Against release
 1.3 (2.419 and 2.277 ns) they come 0.20 and 0.11 ns later, because their gated registers now pass
 two inverters behind the gate.
+
+3.4 Reference registers of the SDC
+----------------------------------
+
+Each port delay of the SDC counts from the clock arrival at the CLK pin of one register of its
+clock. The constraints pick that register while they are read on the routed design, as the one
+whose arrival, midway between early and late, lies nearest the mean arrival of the clock's
+registers. The SDC is written in one session that holds the ss, tt and ff corners, so its register
+is the one whose largest distance from the mean over the three corners is the smallest. Sign-off
+reads the constraints at one corner at a time and takes each corner's own register. The figures of
+this section come from ``make port-reference`` on the finished layout of release 1.4 (run record
+"Timing reports of the release 1.4 review", section 3).
+
+The first table names the register of each clock in the SDC.
+
+==========  =====  ============================================================
+Clock       Mode   Register in the SDC
+==========  =====  ============================================================
+clk_core    func   ``u_core.g_channel[1].u_chan_buffer.entry_index[0]$_DFF_P_``
+clk_sftx    func   ``u_sf_tx.plan_second_q[0]$_DFF_P_``
+clk_sfrx    func   ``u_state_rx.src_hold[15]$_DFF_P_``
+clk_spw     func   ``g_port[2].u_ingress.tail_char[8]$_DFF_PP0_``
+hclk        func   ``u_state_ctrl.src_hold[3]$_DFF_P_``
+test_clock  shift  ``u_core.g_channel[3].u_chan_buffer.descriptor[2][4]$_DFFE_PP_``
+==========  =====  ============================================================
+
+The second table gives the register that each corner takes alone, and how much later the SDC's
+register arrives than that one at the same corner. Every input and output delay of the clock is
+moved later by that amount in the SDC against sign-off, and a negative figure moves it earlier.
+
+==========  ======  ======================================================================  ==========
+Clock       Corner  Register of the corner alone                                            SDC later
+                                                                                            (ps)
+==========  ======  ======================================================================  ==========
+clk_core    ss      ``u_fifo_transmit.mem[304]$_DFF_P_``                                    +3.9
+clk_core    tt      ``u_fifo_transmit.mem[436]$_DFF_P_``                                    -0.1
+clk_core    ff      ``u_fifo_transmit.mem[25]$_DFF_P_``                                     -4.4
+clk_sftx    ss      ``u_sf_tx.ack_target_q[5]$_DFF_PP0_``                                   -1.1
+clk_sftx    tt      ``u_sf_tx.word_k[2]$_DFF_PP0_``                                         +3.6
+clk_sftx    ff      ``u_sf_tx.ack_base[2]$_DFF_PP0_``                                       +0.3
+clk_sfrx    ss      ``u_los_monitor.los_gray[0]$_DFF_PP0_``                                 +8.5
+clk_sfrx    tt      ``u_sf_rx.symbol_q[17]$_DFF_P_``                                        +7.8
+clk_sfrx    ff      ``u_sf_rx.symbol_q[37]$_DFF_P_``                                        +3.9
+clk_spw     ss      ``g_port[2].u_ingress.tail_char[4]$_DFF_PP0_``                          +0.6
+clk_spw     tt      ``g_port[0].u_fifo_ingress.u_handshake.u_src_side.clearing$_DFF_PP0_``  -0.6
+clk_spw     ff      the SDC's register                                                      0.0
+hclk        ss      ``u_state_ctrl.src_hold[1]$_DFF_P_``                                    0.0
+hclk        tt      ``u_ahb_slave.rdata_q[20]$_DFFE_PP0P_``                                 +6.3
+hclk        ff      ``u_ahb_slave.rdata_q[31]$_DFFE_PP0P_``                                 +1.0
+test_clock  ss      ``u_core.g_channel[0].u_chan_buffer.descriptor[15][6]$_DFFE_PP_``       -1.0
+test_clock  tt      ``u_stop_sftx.stop_ack$_DFF_PP0_``                                      +1.8
+test_clock  ff      ``u_core.g_channel[3].u_chan_buffer.write_din[0]$_DFF_P_``              +0.4
+==========  ======  ======================================================================  ==========
+
+The largest move is 8.5 ps, for clk_sfrx at ss, and test_clock moves by 1.8 ps or less. Both are
+small against the 0.05 ns hold uncertainty of the constraints.
 
 4 Placement and supplies
 ========================

@@ -48,6 +48,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 37   ``clock_tree_plans.rst``         cts      +3.90     0.00      +0.35      0               not run  442,851
 38   ``east_corner.rst``              route    +3.83     0.00      +0.11      0               0        415,457
 39   ``release_1_4.rst``              signoff  +3.98     0.00      +0.10      0               0        397,659
+43   ``review_items_1_4.rst``         finish   +3.81     0.00      +0.10      -               0        -
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -77,7 +78,9 @@ RTL only, with the clk_sftx stop sweep. Run 34 is the whole sign-off run of rele
 run 24, and its area counts the spares. Run 35 ran the testbench on the RTL only, with a trial of
 four lane resets in traffic. Run 36 ran the finish stage again on the release 1.3 layout and is
 read by the flow's own reports, with hold at ff from the new runs of one corner for each mode.
-Run 37 is the clock tree stage of the chosen tree plan on run 38's placement, read like run 2,
-with the overflow of its global route; its record gives the other plans. Run 38 ends at detailed
-routing and is read at the grt stage, like run 3, and its area counts the spares. Run 39 is the
-whole sign-off run of release 1.4, read like run 34.
+Run 37 is the clock tree stage of the chosen tree plan on run 38's placement, read like run 2, with
+the overflow of its global route; its record gives the other plans. Run 38 ends at detailed routing
+and is read at the grt stage, like run 3, and its area counts the spares. Run 39 is the whole
+sign-off run of release 1.4, read like run 34. Run 43 reads release 1.4's finished layout with the
+flow's own sessions only, the ECO finish script among them, and no layout stage ran. Its slacks are
+the finish stage's, and its area was not read.

@@ -226,7 +226,7 @@ two inverters behind the gate.
 Each port delay of the SDC counts from the clock arrival at the CLK pin of one register of its
 clock. The constraints pick that register while they are read on the routed design, as the one
 whose arrival, midway between early and late, lies nearest the mean arrival of the clock's
-registers. The SDC is written in one session that holds the ss, tt and ff corners, so its register
+registers. The SDC is written in one run that holds the ss, tt and ff corners, so its register
 is the one whose largest distance from the mean over the three corners is the smallest. Sign-off
 reads the constraints at one corner at a time and takes each corner's own register. The figures of
 this section come from ``make port-reference`` on the finished layout of release 1.4 (run record

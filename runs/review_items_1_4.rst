@@ -2,26 +2,25 @@
 Run 43: timing reports of the release 1.4 review
 ==================================================
 
-Three reports of the flow counted the port budgets from a reference register that sign-off does
-not take: the clock gating slack check, the finish script of the functional ECO flow and the plain
-SDC of the hand-off views. The constraints pick each clock's register, nearest the mean clock
-arrival, while they are read, and sign-off reads them on the routed wires with one corner alone
-(Run 36: hold at the fast corner against sign-off, section 1). This run fixed the first two and
-measured the third on release 1.4's finished layout, the finish checkpoint and views of release
-1.4 rebuilt in this build (run 39). No layout stage ran again. Every figure below comes from
-sessions of the layout tool at 4 threads that read that checkpoint, and the sign-off command was
-not run.
+Three reports of the flow counted the port budgets from a reference register that sign-off does not
+take: the clock gating slack check, the finish script of the functional ECO flow and the plain SDC
+of the hand-off views. The constraints pick each clock's register, nearest the mean clock arrival,
+while they are read, and sign-off reads them on the routed wires with one corner alone (Run 36:
+hold at the fast corner against sign-off, section 1). This run fixed the first two and measured the
+third on release 1.4's finished layout, the finish checkpoint and views of release 1.4 rebuilt in
+this build (run 39). No layout stage ran again. Every figure below comes from runs of the layout
+tool at 4 threads that read that checkpoint, and the sign-off command was not run.
 
 1. Clock gating slack
 =====================
 
-``checks/gating_slack.tcl`` read the constraints when the database opened, before it extracted
-the wires, so every input delay counted from a register measured on cell delays alone. The check
-now reads the liberty, the database and the corner's wires first and the constraints last, as the
+``checks/gating_slack.tcl`` read the constraints when the database opened, before it extracted the
+wires, so every input delay counted from a register measured on cell delays alone. The check now
+reads the liberty, the database and the corner's wires first and the constraints last, as the
 finish stage's hold reports do. It also had no limit: it wrote its two slacks and passed whatever
 they were, unless no gate or no path was found. Every slack must now be at least
-``GATING_SLACK_LIMIT`` (0 ns), and a miss writes a FAIL line into the report and ends the session
-with an error.
+``GATING_SLACK_LIMIT`` (0 ns), and a miss writes a FAIL line into the report and ends the run with
+an error.
 
 ``make gating-slack`` ran before and after the change. The table gives the worst slacks in ns.
 The old order reproduced the release run's report exactly.
@@ -43,8 +42,8 @@ clk_spw reference now arrives at 0.8973 ns instead of 0.8710 ns. On release 1.3 
 moved the other way, from +0.322 to +0.334 ns (Run 36, section 6).
 
 The check was then run with a limit above the hold slack at ff, ``make gating-slack
-GATING_SLACK_LIMIT=0.500``. It passed at ss and failed at ff, where the session ended with an
-error and make exited with status 2:
+GATING_SLACK_LIMIT=0.500``. It passed at ss and failed at ff, where the run ended with an error and
+make exited with status 2:
 
 .. code-block:: text
 
@@ -98,12 +97,12 @@ line. The run found 0 rule markers, 0 antenna violations and 0 slew, load and fa
 3. Reference registers of the hand-off SDC
 ==========================================
 
-``flow/views_sdc.tcl`` writes the plain SDC in one session of the ss, tt and ff corners, so each
+``flow/views_sdc.tcl`` writes the plain SDC in one run of the ss, tt and ff corners, so each
 clock's register is the one whose largest distance from the mean over the three corners is the
-smallest. It was not changed. ``make port-reference`` runs one session for each mode and corner on
-the views' own wires, reads the source constraints with that corner alone, and compares the
-register that they pick with the one named in the SDC. Arrivals are midway between early and
-late. The head of the func report at ss reads:
+smallest. It was not changed. ``make port-reference`` runs the layout tool for each mode and corner
+on the views' own wires, reads the source constraints with that corner alone, and compares the
+register that they pick with the one named in the SDC. Arrivals are midway between early and late.
+The head of the func report at ss reads:
 
 .. code-block:: text
 

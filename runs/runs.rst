@@ -82,5 +82,5 @@ Run 37 is the clock tree stage of the chosen tree plan on run 38's placement, re
 the overflow of its global route; its record gives the other plans. Run 38 ends at detailed routing
 and is read at the grt stage, like run 3, and its area counts the spares. Run 39 is the whole
 sign-off run of release 1.4, read like run 34. Run 43 reads release 1.4's finished layout with the
-flow's own sessions only, the ECO finish script among them, and no layout stage ran. Its slacks are
+flow's own reports only, the ECO finish script among them, and no layout stage ran. Its slacks are
 the finish stage's, and its area was not read.

@@ -11,26 +11,27 @@ CHECKS          := $(BUILD)/checks
 export FAST_LIB TYPICAL_LIB PDK_ROOT
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: cts grt route eco finish gds spare-picture tree-picture views views-readback pin-table backend-checks clock-check clock-paths sram-slew gating-slack scan-check reset-check
+.PHONY: cts grt route eco finish gds spare-picture tree-picture views views-readback port-reference pin-table backend-checks clock-check clock-paths sram-slew gating-slack scan-check reset-check
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
 # Hold at the fast corner is reported by a run of each mode after the finish stage, since a run
-# that holds both corners counts the port budgets from a register between them.
+# that holds both corners counts the port budgets from a register between them. The ECO's finish
+# stage runs the same, on its own folder: $(call FINISH_HOLD,folder).
 HOLD_MODES      := func shift
 FINISH_HOLD      = @for mode in $(HOLD_MODES); do \
-                       HOLD_MODE=$$mode HOLD_CORNER=fast \
-                       $(call LAYOUT_RUN,$(BUILD)/logs/hold_$${mode}_fast.log,flow/hold_report.tcl); \
-                       grep "^hold_report:" $(BUILD)/logs/hold_$${mode}_fast.log || exit 1; \
+                       RESULTS_DIR=$(1) HOLD_MODE=$$mode HOLD_CORNER=fast \
+                       $(call LAYOUT_RUN,$(1)/logs/hold_$${mode}_fast.log,flow/hold_report.tcl); \
+                       grep "^hold_report:" $(1)/logs/hold_$${mode}_fast.log || exit 1; \
                    done
 
 $(eval $(call layout_stage,cts,$(BUILD)/dplace/spb.odb,flow/settings/floorplan.tcl flow/clock_top.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,grt,$(BUILD)/cts/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/congestion_map.py $(BACKEND_COMMON)))
 $(eval $(call layout_stage,route,$(BUILD)/grt/spb.odb,flow/settings/floorplan.tcl $(BACKEND_COMMON)))
 $(eval $(call layout_stage,eco,$(BUILD)/route/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
-$(eval $(call layout_stage,finish,$(BUILD)/eco/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON) flow/hold_report.tcl,$$(FINISH_HOLD)))
+$(eval $(call layout_stage,finish,$(BUILD)/eco/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON) flow/hold_report.tcl,$$(call FINISH_HOLD,$(BUILD))))
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -85,6 +86,17 @@ $(VIEW_DIR)/spb_func.sdc: $(VIEW_DIR)/spb.lef flow/views_sdc.tcl $(SDC_FILES)
 
 $(VIEW_DIR)/README: $(VIEW_DIR)/spb_func.sdc flow/views_readme.py
 	python3 flow/views_readme.py $(VIEW_DIR)
+
+# Each clock's reference register in the plain SDC against the one that a run of one corner takes,
+# and their arrivals at that corner, a report that judges nothing
+port-reference: $(VIEW_DIR)/spb_func.sdc flow/port_reference.tcl
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@for mode in func shift; do for corner in ss tt ff; do \
+	    REFERENCE_MODE=$$mode REFERENCE_CORNER=$$corner REFERENCE_REPORT=$(BUILD)/reports/port_reference_$${mode}_$$corner.rpt \
+	        $(call CHECK_SESSION,$(BUILD)/logs/port_reference_$${mode}_$$corner.log,flow/port_reference.tcl) || \
+	        { tail -20 $(BUILD)/logs/port_reference_$${mode}_$$corner.log; exit 1; }; \
+	    cat $(BUILD)/reports/port_reference_$${mode}_$$corner.rpt; \
+	done; done
 
 # Pin table of the integration notes, renewed from the routed DEF
 pin-table: $(BUILD)/finish/spb.odb flow/pin_table.py
@@ -163,15 +175,17 @@ sram-slew: $(SRAM_SLEW_DB)
 	done; test -z "$$failed"
 
 # ----------------------------------------------------------------------------
-# Clock gating slack, reported at the slow and fast corners
+# Clock gating slack at the slow and fast corners, each at least the limit
 # ----------------------------------------------------------------------------
 
-GATING_SLACK_DB ?= $(BUILD)/finish/spb.odb
+GATING_SLACK_DB    ?= $(BUILD)/finish/spb.odb
+GATING_SLACK_LIMIT ?= 0.000
 
 gating-slack: $(GATING_SLACK_DB)
 	@mkdir -p $(CHECKS) $(BUILD)/logs
 	@failed=""; for corner in ss ff; do \
-	    GATING_SLACK_CORNER=$$corner GATING_SLACK_DB=$(GATING_SLACK_DB) \
+	    rm -f $(CHECKS)/gating_slack_$$corner.rpt; \
+	    GATING_SLACK_CORNER=$$corner GATING_SLACK_DB=$(GATING_SLACK_DB) GATING_SLACK_LIMIT=$(GATING_SLACK_LIMIT) \
 	    GATING_SLACK_REPORT=$(CHECKS)/gating_slack_$$corner.rpt \
 	        $(call CHECK_SESSION,$(BUILD)/logs/gating_slack_$$corner.log,checks/gating_slack.tcl) || failed="$$failed $$corner"; \
 	    cat $(CHECKS)/gating_slack_$$corner.rpt 2>/dev/null || echo "GATING SLACK: no report at $$corner, see $(BUILD)/logs/gating_slack_$$corner.log"; \

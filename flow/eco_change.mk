@@ -129,6 +129,31 @@ $(eval $(call eco_stage,repair,$(ECO_BUILD)/route/spb.odb,flow/eco_common.tcl fl
 $(eval $(call eco_stage,finish,$(ECO_BUILD)/repair/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl $(BACKEND_COMMON),))
 
 # ----------------------------------------------------------------------------
+# Metal-only route: touched nets on ECO_LAYERS, every other wire held
+# ----------------------------------------------------------------------------
+
+# The untouched nets are made special in a scratch DEF, the touched ones are routed there, and
+# their wiring goes into the edited database. The route reads the edit's own list of touched
+# nets, and a net that changed pins without being listed stops it.
+ECO_LAYERS      ?= met1-met4
+ECO_TOUCHED     ?= $(ECO_BUILD)/edit/touched_nets.txt
+ECO_METAL       := $(ECO_BUILD)/route
+
+.PHONY: eco-route-metal
+eco-route-metal:
+	@test -f $(ECO_BUILD)/edit/spb.odb -a -f $(ECO_TOUCHED) || { echo "eco-route-metal: no edit in $(ECO_BUILD)/edit"; exit 1; }
+	@mkdir -p $(ECO_METAL) $(ECO_BUILD)/logs
+	python3 flow/def_hold.py --start $(ECO_BUILD)/start/spb.def --edit $(ECO_BUILD)/edit/spb.def \
+	    --touched $(ECO_TOUCHED) --lef $(TECH_LEF) --out $(ECO_METAL)/held.def --list $(ECO_METAL)/touched_nets.txt
+	$(ECO_RUN) ECO_LAYERS=$(ECO_LAYERS) $(call LAYOUT_RUN,$(ECO_BUILD)/logs/route_metal.log,flow/eco_route_metal.tcl)
+	python3 flow/def_splice.py --edit $(ECO_BUILD)/edit/spb.def --routed $(ECO_METAL)/scratch.def \
+	    --touched $(ECO_METAL)/touched_nets.txt --lef $(TECH_LEF) --layers $(ECO_LAYERS) \
+	    --out $(ECO_METAL)/spliced.def --wires $(ECO_METAL)/wires.txt
+	$(ECO_RUN) $(call LAYOUT_RUN,$(ECO_BUILD)/logs/route_wires.log,flow/eco_route_wires.tcl)
+	python3 flow/def_compare.py --start $(ECO_BUILD)/start/spb.def --result $(ECO_METAL)/spb.def \
+	    --touched $(ECO_METAL)/touched_nets.txt --spliced $(ECO_METAL)/spliced.def
+
+# ----------------------------------------------------------------------------
 # GDS and hand-off views of the ECO layout
 # ----------------------------------------------------------------------------
 

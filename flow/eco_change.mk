@@ -153,6 +153,14 @@ eco-route-metal:
 	python3 flow/def_compare.py --start $(ECO_BUILD)/start/spb.def --result $(ECO_METAL)/spb.def \
 	    --touched $(ECO_METAL)/touched_nets.txt --spliced $(ECO_METAL)/spliced.def
 
+# The routed DEF streamed as eco-gds does, and each GDS layer compared with the release's
+.PHONY: eco-route-metal-xor
+eco-route-metal-xor:
+	klayout -zz -r flow/gds.py -rd design=$(ECO_METAL)/spb.def -rd out=$(ECO_METAL)/spb.gds -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(CELL_GDS) $(SRAM_GDS)"
+	klayout -zz -r flow/gds_xor.py -rd first=$(BUILD)/finish/spb.gds -rd second=$(ECO_METAL)/spb.gds -rd top=$(DESIGN_NAME) \
+	    -rd lyp=$(PLATFORM_DIR)/sky130hd.lyp -rd report=$(ECO_METAL)/xor.rpt
+
 # ----------------------------------------------------------------------------
 # GDS and hand-off views of the ECO layout
 # ----------------------------------------------------------------------------

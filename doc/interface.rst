@@ -320,9 +320,9 @@ gets an OKAY response. An access to an address that the table does not list gets
 +-------------+-----------------+--------+--------+-------------+----------------------------------+
 | 0x0148      | RX_FRAMES       | RO     | sfrx   | 0           | [15:0] return frames taken       |
 +-------------+-----------------+--------+--------+-------------+----------------------------------+
-| 0x0180 + 4v | CREDIT_LIMIT[v] | RO     | link   | 0           | [7:0] last credit limit received |
-|             |                 |        |        |             | for channel v, v below           |
-|             |                 |        |        |             | ``NUM_VC``                       |
+| 0x0180 + 4v | CREDIT_LIMIT[v] | RO     | link   | 0           | [7:0] credit limit of channel v  |
+|             |                 |        |        |             | in the current link period, v    |
+|             |                 |        |        |             | below ``NUM_VC`` (section 7.4)   |
 +-------------+-----------------+--------+--------+-------------+----------------------------------+
 | 0x8000 + 4a | APID[a]         | RW     | core,  | none        | [7:0] entry of APID a, a from 0  |
 |             |                 |        | SRAM   |             | to 2047 (section 7.3)            |
@@ -376,6 +376,36 @@ its fields.
 
 The table is held in SRAM and is not cleared by any reset. Software must write each entry that
 packets can reach before it enables a port in CTRL.
+
+7.4 CREDIT_LIMIT
+----------------
+
+CREDIT_LIMIT[v] shows the limit that the credit check of channel v uses, so it follows the link
+periods of the Specification, section 5.5. A period starts at every way into a new link: a
+transmit lane reset, a receive reset, a loss of signal and a reset of the far end. The table gives
+what the register reads in each part of a period.
+
++-----------------------------------------------------+-------------------------------------------+
+| Part of the link period                             | CREDIT_LIMIT[v] reads                     |
++=====================================================+===========================================+
+| from the start of the period until the transmitter  | 0                                         |
+| is UP in it and an FCT of the period for channel v  |                                           |
+| is stored                                           |                                           |
++-----------------------------------------------------+-------------------------------------------+
+| after that                                          | the limit of the last FCT of the period   |
+|                                                     | stored for channel v                      |
++-----------------------------------------------------+-------------------------------------------+
+
+The register follows the transmit state as clk_core samples it, so a period starts for the
+register at the first sample that shows the link down, a few clk_core cycles after the event. An
+FCT of an earlier period never shows. An FCT of the current period that arrives before the
+transmitter is UP is kept and shows from the sample that brings UP. A core reset leaves the
+register as it is. Like the credit check, the register tells the periods apart by the 4-bit fence
+count, so a channel that gets no FCT in 16 successive periods can show an old limit again.
+
+Release 1.4 and earlier show the last limit stored for channel v since the last lane reset, which
+can be one that the far end sent before it saw the new period. Release 1.5 holds the rule of the
+table.
 
 
 8 Word formats
@@ -527,8 +557,8 @@ The table gives the outcome wherever two other requests meet on one resource.
 |                                 | FCT that waits for FIFO room is replaced by a newer one of its |
 |                                 | channel                                                        |
 +---------------------------------+----------------------------------------------------------------+
-| an FCT during a link reset, or  | gives no credit, and the limits count only FCTs of the new     |
-| one of the old link period      | period, written after the fence                                |
+| an FCT during a link reset, or  | gives no credit and never shows in CREDIT_LIMIT, since the     |
+| one of the old link period      | limits count only FCTs of the new period (section 7.4)         |
 +---------------------------------+----------------------------------------------------------------+
 | a NACK during a retransmission  | the transmitter finishes the frame on the lane and goes back   |
 |                                 | to the number that the NACK carries                            |
@@ -594,7 +624,7 @@ nominal clock frequencies. Another phase between the clocks can move a figure by
 |       |                                          | frame was open                                |
 +-------+------------------------------------------+-----------------------------------------------+
 | link  | CREDIT_LIMIT[v] and the sftx and sfrx    | 0 until the first FCT or sample of the new    |
-|       | counters                                 | link                                          |
+|       | counters                                 | link, and CREDIT_LIMIT[v] as in section 7.4   |
 +-------+------------------------------------------+-----------------------------------------------+
 
 The port enables in clk_core read 0 for a while after a core reset, but no packet meets them. A new

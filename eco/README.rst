@@ -7,12 +7,13 @@ route. The release's RTL, bench, constraints and flow stay as they are, so ``mak
 the release in ``build/spb``. The change is a set of patches to a copy of ``rtl/`` and ``tb/``, and
 the ECO is built in a folder of its own, ``build/spb_NAME``.
 
-The flow makes base-layer changes only. New cells go into gaps of the fill, which is then refilled
-around them, so the placement of the release's cells is kept but the base layers are not. Mapping a
-fix onto the spare cells of the layout, which a metal-only change needs, is not written yet. The
-stages last ran at release 1.2 (commit 6f48c26), whose ECO 1 added one OR gate to release 1.1's
-layout (``runs/eco1_layout.rst``). ECO 1 was merged into the sources for release 1.3, and no ECO is
-open now.
+The flow makes either of two kinds of change. A base-layer ECO copies the new cones in as new
+cells, which go into gaps of the fill, so the placement of the release's cells is kept but the
+base layers are not. A metal-only ECO uses the spare cells that every layout carries
+(Specification, section 9.5) and changes only wires and vias, so every cell, fill cell and base
+layer of the release stays. ECO 1 (release 1.2, ``runs/eco1_layout.rst``) was a base-layer ECO
+that added one OR gate to release 1.1's layout, and was merged into the sources for release 1.3.
+ECO 2 (release 1.5) is the first metal-only ECO, on release 1.4's layout.
 
 1. Inputs
 =========
@@ -29,6 +30,8 @@ File                              Contents
                                   ``flow/eco_start.py --write``
 ``signoff/spb_NAME.toml``         Sign-off configuration: the same limits, a ``[frozen]`` table
                                   and the ECO's own targets
+``eco/NAME/rectify.txt``          Metal-only ECO: the rectification of the routed netlist
+``eco/NAME/eco.mk``               Settings of the ECO, such as ``ECO_ROUTING_LAYERS``
 ================================  ==============================================================
 
 2. Stages
@@ -51,7 +54,39 @@ Target           Script                   Step
 ``eco-all``      GDS merge, views         GDS and hand-off views in ``views_out``
 ===============  =======================  =======================================================
 
+A metal-only ECO has no placement stage, and its route stage follows the proven edit. Its
+repair stage times the layout at both corners and stops with a message, rather than add a cell,
+when a path or a slew fails.
+
 ``make eco-signoff ECO_NAME=NAME`` reads the views back, runs the own checks on the ECO layout with
 the ECO's RTL, netlists and chain list, and runs the ECO's sign-off configuration. ``make eco-bench``
 runs the patched design's bench. The cone stage stops on a fix that adds a register, because
 stitching an added register into the chains is not written.
+
+3. Spare mapping
+================
+
+A metal-only ECO is written as a rectification of the routed netlist in ``rectify.txt``. Each
+line moves pins to routed nets or to new logic over routed nets:
+
+======================================  =======================================================
+Line                                    Pins moved
+======================================  =======================================================
+``next-state REGS cone ENDPOINTS``      each load pin of a register's output inside the fan-in
+                                        of the endpoints' D pins, to the register's D net
+``pin INST/PIN = EXPRESSION``           one pin, to the expression
+``loads NET = EXPRESSION``              every load pin of the net, to the expression
+======================================  =======================================================
+
+The cone stage still finds the changed endpoints of the new synthesis, and the edit check proves
+the edited netlist equal to it at every endpoint before the layout goes on, so the rectification
+is judged by proof and not by its author. ``flow/eco_spares.py`` covers each expression gate by
+gate with the spare groups' functions (AND, OR, NAND and NOR of two inputs, and the inverter), in
+the form in which it is written, and Yosys proves the gates equal to the expressions. The gates of
+one expression then take free spares of their kinds together: the set with the least wire among
+the eight nearest candidates of each gate, with every spare within ``ECO_REACH`` (400 um, one tile
+of the spare grid) of each pin that it joins. A used spare's inputs leave the group's tie net, and
+its unused inputs stay tied. Where no set is within reach, the stage stops with a message that
+names the gate and the nearest spare. ``spares.json`` in the cone stage's folder lists every spare
+used, with its place and its farthest pin.
+

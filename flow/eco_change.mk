@@ -17,7 +17,12 @@ ECO_PATCHES     := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_RTL         := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SOURCES     := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v))
 ECO_METAL_ONLY  := $(if $(wildcard $(ECO_DIR)/rectify.txt),1,0)
-ECO_RUN         := RESULTS_DIR=$(ECO_BUILD) ECO_PREFIX=$(ECO_PREFIX_NAME) ECO_METAL_ONLY=$(ECO_METAL_ONLY)
+
+# An ECO's own settings, such as its routing layers
+-include $(ECO_DIR)/eco.mk
+ECO_LAYERS      ?= met1-met4
+ECO_RUN         := RESULTS_DIR=$(ECO_BUILD) ECO_PREFIX=$(ECO_PREFIX_NAME) ECO_METAL_ONLY=$(ECO_METAL_ONLY) \
+                   ECO_LAYERS=$(ECO_LAYERS)
 
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 ifeq ($(ECO_NAME),)
@@ -143,42 +148,39 @@ $(ECO_BUILD)/edit/proven: $(ECO_BUILD)/edit/spb.odb
 	    --prefix $(ECO_PREFIX_NAME)
 	touch $@
 $(eval $(call eco_stage,place,$(ECO_BUILD)/edit/spb.odb $(ECO_BUILD)/edit/proven,flow/eco_common.tcl flow/settings/route.tcl,))
-$(eval $(call eco_stage,route,$(ECO_BUILD)/place/spb.odb $(ECO_BUILD)/cones/rewired_nets.txt,flow/settings/floorplan.tcl flow/settings/route.tcl $(BACKEND_COMMON),ECO_REWIRED=$(ECO_BUILD)/cones/rewired_nets.txt))
-$(eval $(call eco_stage,repair,$(ECO_BUILD)/route/spb.odb,flow/eco_common.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON),))
-$(eval $(call eco_stage,finish,$(ECO_BUILD)/repair/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl $(BACKEND_COMMON) flow/hold_report.tcl,,$$(call FINISH_HOLD,$(ECO_BUILD))))
+ifeq ($(ECO_METAL_ONLY),1)
+# A metal-only ECO routes the touched nets on ECO_LAYERS in a scratch DEF in which every other
+# net is special and held, splices their wiring into the edited database, and checks that every
+# other net's wiring is the start's. The mapped paths' hold is timed on estimated wires first.
+ECO_ROUTE       := $(ECO_BUILD)/route
+ECO_ROUTE_FILES := flow/eco_paths_estimate.tcl flow/eco_paths.tcl flow/def_hold.py flow/def_nets.py \
+                   flow/eco_route_metal.tcl flow/def_splice.py flow/eco_route_wires.tcl flow/def_compare.py
 
-# ----------------------------------------------------------------------------
-# Metal-only route: touched nets on ECO_LAYERS, every other wire held
-# ----------------------------------------------------------------------------
+eco-route: $(ECO_ROUTE)/spb.odb
 
-# The untouched nets are made special in a scratch DEF, the touched ones are routed there, and
-# their wiring goes into the edited database. The route reads the edit's own list of touched
-# nets, and a net that changed pins without being listed stops it.
-ECO_LAYERS      ?= met1-met4
-ECO_TOUCHED     ?= $(ECO_BUILD)/edit/touched_nets.txt
-ECO_METAL       := $(ECO_BUILD)/route
+$(ECO_STAMPS)/route: $(ECO_BUILD)/edit/spb.odb $(ECO_BUILD)/edit/proven $(ECO_BUILD)/cones/rewired_nets.txt $(SRAM_VIEWS) FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/edit/spb.odb $(ECO_BUILD)/cones/rewired_nets.txt $(ECO_ROUTE_FILES) flow/settings/route.tcl \
+	    $(FLOW_COMMON) $(SDC_FILES) $(SRAM_VIEWS) LAYERS=$(ECO_LAYERS)
 
-.PHONY: eco-route-metal
-eco-route-metal:
-	@test -f $(ECO_BUILD)/edit/spb.odb -a -f $(ECO_TOUCHED) || { echo "eco-route-metal: no edit in $(ECO_BUILD)/edit"; exit 1; }
-	@mkdir -p $(ECO_METAL) $(ECO_BUILD)/logs
+$(ECO_ROUTE)/spb.odb: $(ECO_STAMPS)/route
+	@mkdir -p $(ECO_ROUTE) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(ECO_RUN) $(call LAYOUT_RUN,$(ECO_BUILD)/logs/paths_estimate.log,flow/eco_paths_estimate.tcl)
+	@grep "^eco paths:" $(ECO_BUILD)/logs/paths_estimate.log
 	python3 flow/def_hold.py --start $(ECO_BUILD)/start/spb.def --edit $(ECO_BUILD)/edit/spb.def \
-	    --touched $(ECO_TOUCHED) --lef $(TECH_LEF) --out $(ECO_METAL)/held.def --list $(ECO_METAL)/touched_nets.txt
-	$(ECO_RUN) ECO_LAYERS=$(ECO_LAYERS) $(call LAYOUT_RUN,$(ECO_BUILD)/logs/route_metal.log,flow/eco_route_metal.tcl)
-	python3 flow/def_splice.py --edit $(ECO_BUILD)/edit/spb.def --routed $(ECO_METAL)/scratch.def \
-	    --touched $(ECO_METAL)/touched_nets.txt --lef $(TECH_LEF) --layers $(ECO_LAYERS) \
-	    --out $(ECO_METAL)/spliced.def --wires $(ECO_METAL)/wires.txt
-	$(ECO_RUN) $(call LAYOUT_RUN,$(ECO_BUILD)/logs/route_wires.log,flow/eco_route_wires.tcl)
-	python3 flow/def_compare.py --start $(ECO_BUILD)/start/spb.def --result $(ECO_METAL)/spb.def \
-	    --touched $(ECO_METAL)/touched_nets.txt --spliced $(ECO_METAL)/spliced.def
-
-# The routed DEF streamed as eco-gds does, and each GDS layer compared with the release's
-.PHONY: eco-route-metal-xor
-eco-route-metal-xor:
-	klayout -zz -r flow/gds.py -rd design=$(ECO_METAL)/spb.def -rd out=$(ECO_METAL)/spb.gds -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt \
-	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(CELL_GDS) $(SRAM_GDS)"
-	klayout -zz -r flow/gds_xor.py -rd first=$(BUILD)/finish/spb.gds -rd second=$(ECO_METAL)/spb.gds -rd top=$(DESIGN_NAME) \
-	    -rd lyp=$(PLATFORM_DIR)/sky130hd.lyp -rd report=$(ECO_METAL)/xor.rpt
+	    --touched $(ECO_BUILD)/cones/rewired_nets.txt --lef $(TECH_LEF) --out $(ECO_ROUTE)/held.def --list $(ECO_ROUTE)/touched_nets.txt
+	$(ECO_RUN) $(call LAYOUT_RUN,$(ECO_BUILD)/logs/route_metal.log,flow/eco_route_metal.tcl)
+	@grep "^eco route:" $(ECO_BUILD)/logs/route_metal.log
+	python3 flow/def_splice.py --edit $(ECO_BUILD)/edit/spb.def --routed $(ECO_ROUTE)/scratch.def \
+	    --touched $(ECO_ROUTE)/touched_nets.txt --lef $(TECH_LEF) --layers $(ECO_LAYERS) \
+	    --out $(ECO_ROUTE)/spliced.def --wires $(ECO_ROUTE)/wires.txt
+	$(ECO_RUN) $(call LAYOUT_RUN,$(ECO_BUILD)/logs/route.log,flow/eco_route_wires.tcl)
+	python3 flow/def_compare.py --start $(ECO_BUILD)/start/spb.def --result $(ECO_ROUTE)/spb.def \
+	    --touched $(ECO_ROUTE)/touched_nets.txt --spliced $(ECO_ROUTE)/spliced.def
+else
+$(eval $(call eco_stage,route,$(ECO_BUILD)/place/spb.odb $(ECO_BUILD)/cones/rewired_nets.txt,flow/settings/floorplan.tcl flow/settings/route.tcl $(BACKEND_COMMON),ECO_REWIRED=$(ECO_BUILD)/cones/rewired_nets.txt))
+endif
+$(eval $(call eco_stage,repair,$(ECO_BUILD)/route/spb.odb,flow/eco_common.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(BACKEND_COMMON),))
+$(eval $(call eco_stage,finish,$(ECO_BUILD)/repair/spb.odb,flow/settings/floorplan.tcl flow/settings/cts.tcl $(BACKEND_COMMON) flow/hold_report.tcl flow/eco_paths.tcl,,$$(call FINISH_HOLD,$(ECO_BUILD))))
 
 # ----------------------------------------------------------------------------
 # GDS and hand-off views of the ECO layout

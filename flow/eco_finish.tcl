@@ -43,6 +43,10 @@ puts "finish: $markers rule markers, $antennas antenna violations"
 # fast corner is reported after this script by a run of each mode with that corner alone.
 extract_scenes $folder
 read_constraints
+if {$::env(ECO_METAL_ONLY)} {
+    source flow/eco_paths.tcl
+    report_eco_paths $reports/${prefix}_final_eco_paths.rpt
+}
 foreach scene {func_slow func_fast shift_slow shift_fast} {
     report_checks -scenes $scene -path_delay max -group_path_count 1 -format end > $reports/${prefix}_final_setup_$scene.rpt
 }

@@ -3,6 +3,7 @@
 # ============================================================================
 #
 # klayout -zz -r flow/eco_picture.py -rd gds=GDS -rd def=DEF -rd mark=PREFIX -rd out=PNG
+#     [-rd cells=FILE] [-rd nets=FILE]     cells by name and nets whose wires are drawn, one a line
 
 import re
 import sys
@@ -23,18 +24,50 @@ def fail(message):
     sys.exit(1)
 
 
-def marked_cells(def_path, prefix):
+def marked_cells(def_path, prefix, names=()):
     cells = []
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     with open(def_path) as handle:
         for line in handle:
             match = pattern.match(line)
-            if match and match.group(1).startswith(prefix):
+            if match and (match.group(1).startswith(prefix) or match.group(1) in names):
                 cells.append((int(match.group(2)), int(match.group(3))))
     return cells
 
 
-def main(gds, def_path, prefix, out):
+def listed(path):
+    return {line.strip() for line in open(path) if line.strip()} if path else set()
+
+
+# Wires of the listed nets as DEF points of their segments
+def net_wires(def_path, nets):
+    wires, inside, current = [], False, None
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            words = line.split()
+            if words and words[0] == "-":
+                current = words[1] if words[1] in nets else None
+            if current is None:
+                continue
+            points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", line)
+            previous = None
+            for x, y in points:
+                point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)) if previous \
+                    else (int(x), int(y))
+                if previous is not None and point != previous:
+                    wires.append((previous, point))
+                previous = point
+    return wires
+
+
+def main(gds, def_path, prefix, out, names=(), nets=()):
     view = pya.LayoutView()
     view.load_layout(gds, True)
     view.max_hier()
@@ -44,9 +77,9 @@ def main(gds, def_path, prefix, out):
         fail(f"no cell spb in {gds}")
     view.select_cell(top.cell_index(), 0)
 
-    cells = marked_cells(def_path, prefix)
+    cells = marked_cells(def_path, prefix, names)
     if not cells:
-        fail(f"no cell named {prefix}* in {def_path}")
+        fail(f"no cell named {prefix}* or listed in {def_path}")
     marks = layout.layer(pya.LayerInfo(1000, 0, "eco"))
     half = int(MARK_UM / 2 / layout.dbu)
     ring = int(15.0 / layout.dbu)
@@ -54,6 +87,11 @@ def main(gds, def_path, prefix, out):
         outer = pya.Region(pya.Box(x - half, y - half, x + half, y + half))
         inner = pya.Region(pya.Box(x - half + ring, y - half + ring, x + half - ring, y + half - ring))
         top.shapes(marks).insert(outer - inner)
+    wire = int(4.0 / layout.dbu)
+    scale = layout.dbu * 1000.0
+    for (x1, y1), (x2, y2) in net_wires(def_path, nets):
+        path = pya.Path([pya.Point(int(x1 / scale), int(y1 / scale)), pya.Point(int(x2 / scale), int(y2 / scale))], wire)
+        top.shapes(marks).insert(path)
 
     # Only the upper signal layers are drawn, so that the cells' own layers do not cover the marks.
     layers = view.begin_layers()
@@ -75,4 +113,5 @@ def main(gds, def_path, prefix, out):
     print(f"eco_picture: {len(cells)} cells marked in {out}")
 
 
-main(gds, def_path=globals()["def"], prefix=mark, out=out)
+main(gds, def_path=globals()["def"], prefix=mark, out=out, names=listed(globals().get("cells")),
+     nets=listed(globals().get("nets")))

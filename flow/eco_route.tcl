@@ -50,6 +50,23 @@ puts "eco route: [llength $touched] nets touched"
 foreach {layer adjustment} $ROUTE_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Spares and their tie nets carry dont_touch, which also bars taking their pins off; it is lifted
+# while the nets are marked and set again after.
+set held {}
+foreach net $touched {
+    if {[$net isDoNotTouch]} {
+        lappend held $net
+        $net setDoNotTouch 0
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} {
+            lappend held $inst
+            $inst setDoNotTouch 0
+        }
+    }
+}
+
 global_route -start_incremental
 foreach net $touched {
     set wire [$net getWire]
@@ -62,6 +79,9 @@ foreach net $touched {
     }
 }
 global_route -end_incremental
+foreach object $held {
+    $object setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route and checks

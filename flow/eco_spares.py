@@ -370,14 +370,23 @@ def main():
             if max(lengths) <= args.reach and (best is None or sum(lengths) < best[0]):
                 best = (sum(lengths), combination, at)
         if best is None:
-            position = group[-1]
-            master = cells[position][0]
-            nearest = min((max(distance(place(spare), point) for point in pins_of[position]), spare)
-                          for spare in free.get(master, []) if spare not in used) if free.get(master) else (math.inf, "none")
+            # The gate whose nearest free spare is farthest from its own pins is named.
+            def nearest(position):
+                master = cells[position][0]
+                options = [(max(distance(place(spare), point) for point in pins_of[position]), spare)
+                           for spare in free.get(master, []) if spare not in used]
+                return min(options) if options else (math.inf, "none")
+            position = max(group, key=lambda each: nearest(each)[0])
+            far, spare = nearest(position)
+            master = cells[position][0].split("__")[-1]
+            if far <= args.reach:
+                sys.exit(f"eco_spares: no set of free spares keeps the {len(group)} gates of expression "
+                         f"{expressions[groups.index(group)]} within {args.reach:.0f} um of their pins and of each other; "
+                         f"gate {position + 1} ({master} driving {net_of[gates[position][2]]}) has its nearest free "
+                         f"{master}, {spare}, {far:.0f} um from its farthest pin")
             sys.exit(f"eco_spares: no free spares within {args.reach:.0f} um of every pin for gate {position + 1} "
-                     f"({master.split('__')[-1]} driving {net_of[gates[position][2]]}, expression "
-                     f"{expressions[groups.index(group)]}); the nearest {master.split('__')[-1]} is {nearest[1]}, "
-                     f"{nearest[0]:.0f} um from its farthest pin")
+                     f"({master} driving {net_of[gates[position][2]]}, expression {expressions[groups.index(group)]}); "
+                     f"the nearest free {master} is {spare}, {far:.0f} um from its farthest pin")
         for position, spare in zip(group, best[1]):
             used.add(spare)
             reach = max([distance(best[2][position], point) for point in pins_of[position]] +

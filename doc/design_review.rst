@@ -8,8 +8,8 @@ against its budgets, and reported each fault with its failing case. The findings
 review are numbered DR-1 to DR-14. A second review of the plan found six more cases, numbered R2-1
 to R2-6. Every finding led to a change of the plan, and the SPB Specification states the rules that
 result. The review of the plan for ECO 1 on release 1.1 found DR-15 to DR-19, the review of the plan
-for release 1.3 found DR-20 to DR-24, and the review of the plan for release 1.4 found DR-25 to
-DR-29.
+for release 1.3 found DR-20 to DR-24, the review of the plan for release 1.4 found DR-25 to
+DR-29, and the review of the plan for release 1.5 (ECO 2 on release 1.4) found DR-30 to DR-34.
 
 1 Findings
 ==========
@@ -320,6 +320,61 @@ A bench run is named by its plusarg (``+test=NAME``).
 |       | clk_sftx and clk_sfrx     |          | placement with the       |                        |
 |       | roots and pin leaves.     |          | corner's global-route    |                        |
 |       |                           |          | figure.                  |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-30 | The fix was sized as RTL, | serious  | The candidates are       | the candidates'        |
+|       | not by the spares in      |          | counted as spare         | counts, the mapping    |
+|       | reach. Masking six limits |          | functions over routed    | and its stop on a      |
+|       | costs about 48 gates, the |          | nets that the edit check | trial input (run 41)   |
+|       | scheduler's four groups   |          | proves, and set against  |                        |
+|       | hold 36 gates with four   |          | the spares within 400 um |                        |
+|       | AND2 and four MUX2, the   |          | of their pins. The       |                        |
+|       | cone stage copies         |          | chosen fix gates each    |                        |
+|       | synthesis's cells and     |          | channel's read select    |                        |
+|       | substitutes at most       |          | with the credit check's  |                        |
+|       | three, and limit_seen     |          | own flag and reads each  |                        |
+|       | cannot tell the periods   |          | limit's next state, and  |                        |
+|       | apart.                    |          | the mapping stops by     |                        |
+|       |                           |          | name on a gate with no   |                        |
+|       |                           |          | spare in reach.          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-31 | Only the transmit lane    | serious  | The SPB Interface,       | ``+test=reset_sftx``,  |
+|       | reset was tested as a way |          | section 7.4, states the  | ``+test=reset_sfrx``,  |
+|       | into a new period, while  |          | rule per link period,    | ``+test=protocol``,    |
+|       | a receive reset, a loss   |          | and the bench judges it  | ``+test=clock_stops``, |
+|       | of signal and a far-end   |          | after each way in and    | ``+test=reset_core``   |
+|       | reset also start one, and |          | across a core reset.     | (run 40)               |
+|       | a fix tied to the core    |          |                          |                        |
+|       | reset would blank the     |          |                          |                        |
+|       | register after every core |          |                          |                        |
+|       | reset.                    |          |                          |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-32 | A new gate fed from a     | serious  | Each gate is fed from    | the paths before       |
+|       | register's output ahead   |          | the equal net nearest    | routing and after      |
+|       | of the release's hold     |          | its endpoint, the mapped | extraction, and the    |
+|       | buffers has no legal hold |          | paths are timed for hold | repair stage (run 41)  |
+|       | repair, and a repair      |          | before routing, and the  |                        |
+|       | stage that adds cells     |          | repair stage of a metal- |                        |
+|       | fails the frozen check.   |          | only ECO stops with a    |                        |
+|       |                           |          | message instead of       |                        |
+|       |                           |          | adding a cell.           |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-33 | The ECO's routing and     | serious  | The router of the        | the trial route, the   |
+|       | antenna hops could change |          | touched nets is held to  | net comparison and the |
+|       | every layer from mcon to  |          | the layers that a trial  | XOR (run 41), frozen   |
+|       | met4, with no mask        |          | route chose, every other | in sign-off            |
+|       | bounded or checked.       |          | net is held, and sign-   |                        |
+|       |                           |          | off's frozen check holds |                        |
+|       |                           |          | the layers left          |                        |
+|       |                           |          | unchanged. A layer-by-   |                        |
+|       |                           |          | layer XOR with release   |                        |
+|       |                           |          | 1.4's GDS lists the      |                        |
+|       |                           |          | layers that differ.      |                        |
++-------+---------------------------+----------+--------------------------+------------------------+
+| DR-34 | A setup goal was set      | minor    | Each ECO path is listed  | the ECO paths' report  |
+|       | without a trial, while    |          | with its slack at ss and | (runs 41 and 42)       |
+|       | ECO 1's one gate took a   |          | ff, and setup and hold   |                        |
+|       | clk_sftx path from +4.61  |          | must pass in every mode  |                        |
+|       | to +2.71 ns.              |          | and corner.              |                        |
 +-------+---------------------------+----------+--------------------------+------------------------+
 | R2-1  | A reset of one lane       | serious  | After a reset of either  | ``+test=reset_sftx``,  |
 |       | direction alone left the  |          | lane direction both ends | ``+test=reset_sfrx``,  |

@@ -31,7 +31,7 @@ endif
 endif
 
 .PHONY: eco-all eco-src eco-start eco-synth eco-cones eco-edit eco-edit-check eco-place eco-route eco-repair \
-        eco-finish eco-gds eco-views eco-bench eco-checks eco-readback eco-signoff eco-picture
+        eco-finish eco-gds eco-views eco-bench eco-checks eco-readback eco-signoff eco-picture eco-xor
 
 eco-all: eco-gds eco-views
 
@@ -281,9 +281,21 @@ eco-readback: $(ECO_VIEWS)/README
 	done; \
 	test -z "$$failed" || { echo "eco-readback failed at:$$failed"; exit 1; }
 
+# The ECO's spares, or its new cells, and its rerouted nets marked on the layout
+ECO_MARKED      := $(ECO_BUILD)/cones/marked_cells.txt
+
 eco-picture: $(ECO_BUILD)/finish/spb.gds flow/eco_picture.py
+	python3 -c 'import json, sys; print("\n".join(g["spare"] for g in json.load(open(sys.argv[1]))["spare_gates"]))' \
+	    $(ECO_BUILD)/cones/spares.json > $(ECO_MARKED) 2>/dev/null || : > $(ECO_MARKED)
 	klayout -zz -r flow/eco_picture.py -rd gds=$(ECO_BUILD)/finish/spb.gds -rd def=$(ECO_BUILD)/finish/spb.def \
-	    -rd mark=$(ECO_PREFIX_NAME)_cell_ -rd out=$(ECO_BUILD)/$(ECO_NAME).png
+	    -rd mark=$(ECO_PREFIX_NAME)_cell_ -rd cells=$(ECO_MARKED) -rd nets=$(ECO_BUILD)/cones/rewired_nets.txt \
+	    -rd out=$(ECO_BUILD)/$(ECO_NAME).png
+
+# Each GDS layer of the ECO against the release's: the layers that differ, with their areas
+eco-xor: $(ECO_BUILD)/finish/spb.gds flow/gds_xor.py
+	klayout -zz -r flow/gds_xor.py -rd first=$(BUILD)/finish/spb.gds -rd second=$(ECO_BUILD)/finish/spb.gds \
+	    -rd top=$(DESIGN_NAME) -rd lyp=$(PLATFORM_DIR)/sky130hd.lyp -rd report=$(ECO_BUILD)/reports/layers_xor.rpt
+	@cat $(ECO_BUILD)/reports/layers_xor.rpt
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO layout
@@ -291,6 +303,7 @@ eco-picture: $(ECO_BUILD)/finish/spb.gds flow/eco_picture.py
 
 eco-signoff: eco-gds eco-views eco-src
 	@status=0; \
+	$(MAKE) --no-print-directory eco-xor || status=1; \
 	$(MAKE) --no-print-directory eco-readback || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \

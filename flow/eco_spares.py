@@ -367,8 +367,11 @@ def main():
             at = dict(zip(group, (place(spare) for spare in combination)))
             lengths = [distance(at[position], point) for position in group for point in pins_of[position]]
             lengths += [distance(at[a], at[b]) for a, b in links]
-            if max(lengths) <= args.reach and (best is None or sum(lengths) < best[0]):
-                best = (sum(lengths), combination, at)
+            # The wire to the pins that a gate drives counts twice, since it sets the slew there.
+            cost = sum(lengths) + sum(distance(at[position], point) for position in group
+                                      for point in fixed.get(net_of[gates[position][2]], []))
+            if max(lengths) <= args.reach and (best is None or cost < best[0]):
+                best = (cost, combination, at)
         if best is None:
             # The gate whose nearest free spare is farthest from its own pins is named.
             def nearest(position):

@@ -48,6 +48,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 37   ``clock_tree_plans.rst``         cts      +3.90     0.00      +0.35      0               not run  442,851
 38   ``east_corner.rst``              route    +3.83     0.00      +0.11      0               0        415,457
 39   ``release_1_4.rst``              signoff  +3.98     0.00      +0.10      0               0        397,659
+40   ``eco2_bench.rst``               bench    -         -         -          -               -        -
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -80,4 +81,5 @@ read by the flow's own reports, with hold at ff from the new runs of one corner 
 Run 37 is the clock tree stage of the chosen tree plan on run 38's placement, read like run 2,
 with the overflow of its global route; its record gives the other plans. Run 38 ends at detailed
 routing and is read at the grt stage, like run 3, and its area counts the spares. Run 39 is the
-whole sign-off run of release 1.4, read like run 34.
+whole sign-off run of release 1.4, read like run 34. Run 40 ran the testbench of ECO 2 on the RTL
+only, with the fix, on release 1.4's RTL and on four mutants of the fix.

@@ -382,8 +382,9 @@ packets can reach before it enables a port in CTRL.
 
 CREDIT_LIMIT[v] shows the limit that the credit check of channel v uses, so it follows the link
 periods of the Specification, section 5.5. A period starts at every way into a new link: a
-transmit lane reset, a receive reset, a loss of signal and a reset of the far end. The table gives
-what the register reads in each part of a period.
+transmit lane reset, a receive reset and a reset of the far end. A loss of signal starts none,
+since the receiver keeps its credit state across it (Specification, section 4.4), and the register
+keeps its limits. The table gives what the register reads in each part of a period.
 
 +-----------------------------------------------------+-------------------------------------------+
 | Part of the link period                             | CREDIT_LIMIT[v] reads                     |

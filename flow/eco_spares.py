@@ -53,6 +53,8 @@ def read_rectification(path):
         elif words[0] == "pin" and len(words) >= 4 and words[2] == "=":
             instance, pin = words[1].rsplit("/", 1)
             rules.append(("pin", (instance, pin), " ".join(words[3:]), number))
+        elif words[0] == "net" and len(words) >= 4 and words[2] == "=":
+            rules.append(("named", words[1], " ".join(words[3:]), number))
         elif words[0] == "loads" and len(words) >= 4 and words[2] == "=":
             rules.append(("loads", words[1], " ".join(words[3:]), number))
         else:
@@ -97,12 +99,20 @@ def read_def(path):
 # a library of these cells alone came out one or two gates larger on ECO 2's expressions.
 TOKENS = re.compile(r"\s*(\(|\)|~|&|\||[^\s()~&|]+)")
 GATES = {"and": "sky130_fd_sc_hd__and2_2", "nand": "sky130_fd_sc_hd__nand2_2", "or": "sky130_fd_sc_hd__or2_2",
-         "nor": "sky130_fd_sc_hd__nor2_2", "inv": "sky130_fd_sc_hd__inv_2"}
-FORMS = {"and": "{A} & {B}", "nand": "~({A} & {B})", "or": "{A} | {B}", "nor": "~({A} | {B})", "inv": "~{A}"}
+         "nor": "sky130_fd_sc_hd__nor2_2", "inv": "sky130_fd_sc_hd__inv_2", "buf": "sky130_fd_sc_hd__buf_2"}
+FORMS = {"and": "{A} & {B}", "nand": "~({A} & {B})", "or": "{A} | {B}", "nor": "~({A} | {B})", "inv": "~{A}",
+         "buf": "{A}"}
+
+# A group's MUX2 serves as a second AND, with A0 left on the tie net: A1 takes A, and S takes B.
+MUX = "sky130_fd_sc_hd__mux2_2"
+STAND_INS = {GATES["and"]: [MUX]}
+PIN_MAPS = {MUX: {"A": "A1", "B": "S", "X": "X"}}
 
 
 def expression_nets(text):
-    return [token for token in TOKENS.findall(text) if token not in "()~&|"]
+    tokens = TOKENS.findall(text)
+    return [token for index, token in enumerate(tokens) if token not in "()~&|"
+            and not (token == "buf" and index + 1 < len(tokens) and tokens[index + 1] == "(")]
 
 
 def parse(text):
@@ -134,6 +144,11 @@ def parse(text):
             return node
         if token in (None, ")", "&", "|"):
             raise ValueError(f"unexpected {token} in {text}")
+        if token == "buf" and position < len(tokens) and tokens[position] == "(":
+            take("(")
+            node = expression()
+            take(")")
+            return ("buf", node)
         return ("net", token)
 
     def term():
@@ -148,16 +163,20 @@ def parse(text):
     return node
 
 
-def cover(node, cells, invert=False):
+def cover(node, cells, invert=False, named=None):
     """Net that carries the node, or its complement with invert; gates are appended to cells."""
+    named = named or {}
     kind = node[0]
     if kind == "net":
+        net = named.get(node[1], node[1])
         if not invert:
-            return node[1]
-        return add_gate(cells, "inv", [node[1]])
+            return net
+        return add_gate(cells, "inv", [net])
     if kind == "not":
-        return cover(node[1], cells, not invert)
-    operands = [cover(each, cells) for each in node[1]]
+        return cover(node[1], cells, not invert, named)
+    if kind == "buf":
+        return add_gate(cells, "inv" if invert else "buf", [cover(node[1], cells, False, named)])
+    operands = [cover(each, cells, False, named) for each in node[1]]
     while len(operands) > 2:
         operands = [add_gate(cells, kind, operands[:2])] + operands[2:]
     return add_gate(cells, {"and": "nand", "or": "nor"}[kind] if invert else kind, operands)
@@ -206,6 +225,8 @@ def main():
     parser.add_argument("--rectification", required=True)
     parser.add_argument("--lib", required=True, help="Liberty of the standard cells, for pin directions")
     parser.add_argument("--reach", type=float, default=400.0, help="longest distance from a spare to a pin it joins, um")
+    parser.add_argument("--weak-reach", type=float, default=120.0,
+                        help="longest distance from a driver of size 0 or 1 to a spare that it feeds, um")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--edit", required=True)
     parser.add_argument("--report", required=True)
@@ -237,8 +258,20 @@ def main():
 
     # Pins to move, and to what
     moves = []            # (instance, pin, old net, expression or net)
+    named = []            # (name, expression) of the new nets that expressions read by name
+
+    def check_nets(text, number):
+        for net in expression_nets(text):
+            if net not in driver and net not in netlist.inputs and net not in dict(named):
+                sys.exit(f"eco_spares: line {number}: no driven net {net}")
+
     for kind, first, second, number in read_rectification(args.rectification):
-        if kind == "next":
+        if kind == "named":
+            if first in driver:
+                sys.exit(f"eco_spares: line {number}: {first} is a routed net")
+            check_nets(second, number)
+            named.append((first, second))
+        elif kind == "next":
             registers = [name for name in netlist.instances
                          if matches(first, plain(name).split("$")[0]) and sequential(name)]
             endpoints = [name for name in netlist.instances
@@ -266,9 +299,7 @@ def main():
         elif kind == "loads":
             if first not in driver:
                 sys.exit(f"eco_spares: line {number}: no driven net {first}")
-            for net in expression_nets(second):
-                if net not in driver and net not in netlist.inputs:
-                    sys.exit(f"eco_spares: line {number}: no driven net {net}")
+            check_nets(second, number)
             for load, pin in sorted(loads.get(first, [])):
                 moves.append((load, pin, first, second))
         else:
@@ -276,31 +307,47 @@ def main():
             name = next((each for each in netlist.instances if plain(each) == instance), None)
             if name is None or pin not in netlist.instances[name][1]:
                 sys.exit(f"eco_spares: line {number}: no pin {instance}/{pin}")
-            for net in expression_nets(second):
-                if net not in driver and net not in netlist.inputs:
-                    sys.exit(f"eco_spares: line {number}: no driven net {net}")
+            check_nets(second, number)
             moves.append((name, pin, netlist.instances[name][1][pin][0], second))
 
-    # New logic, mapped onto the spare functions and proven equal to the expressions
+    # New logic, mapped onto the spare functions and proven equal to the expressions. Named nets
+    # come first, and the proof reads them written out in full.
     expressions, outputs, gates, groups = [], [], [], []
+    made, leading = {}, []
+    for name, text in named:
+        first = len(gates)
+        try:
+            made[name] = cover(parse(text), gates, named=made)
+        except ValueError as error:
+            sys.exit(f"eco_spares: {error}")
+        leading.append((range(first, len(gates)), name))
     for _, _, _, target in moves:
         if target in driver or target in netlist.inputs or target in expressions:
             continue
         first = len(gates)
         try:
-            outputs.append(cover(parse(target), gates))
+            outputs.append(cover(parse(target), gates, named=made))
             groups.append(range(first, len(gates)))
         except ValueError as error:
             sys.exit(f"eco_spares: {error}")
         expressions.append(target)
-    prove_cover(expressions, outputs, gates, folder, args.yosys)
-    inputs = sorted({net for text in expressions for net in expression_nets(text)})
+
+    def written_out(text):
+        tokens = TOKENS.findall(text)
+        words = []
+        for index, token in enumerate(tokens):
+            if token == "buf" and index + 1 < len(tokens) and tokens[index + 1] == "(":
+                continue
+            words.append("(" + written_out(dict(named)[token]) + ")" if token in dict(named) else token)
+        return " ".join(words)
+    prove_cover([written_out(text) for text in expressions], outputs, gates, folder, args.yosys)
+    inputs = sorted({net for text in expressions for net in expression_nets(written_out(text))})
     print(f"eco_spares: {len(expressions)} expressions over {len(inputs)} routed nets, {len(gates)} spare gates")
 
     # Spares free to take a gate: every input on the group's tie net
     free = collections.defaultdict(list)
     for name, (cell, pins) in netlist.instances.items():
-        if not name.startswith("spare_g") or cell not in GATES.values():
+        if not name.startswith("spare_g") or cell not in list(GATES.values()) + [MUX]:
             continue
         nets = {pins[pin][0] for pin in library[cell]["inputs"] if pin in pins}
         if all(net.endswith("_lo") and driver.get(net, ("",))[0].endswith("_tie") for net in nets):
@@ -335,17 +382,44 @@ def main():
     fixed = collections.defaultdict(list)
     for (instance, pin, old_net, target), net in zip(moves, targets):
         fixed[net].append(place(instance))
+    weak = set()
     for kind, inputs_of, output in gates:
         for net in inputs_of.values():
             source = driver.get(net)
             if source and source[0] in places:
                 fixed[net].append(place(source[0]))
+                if re.search(r"_[01]$", netlist.instances[source[0]][0]):
+                    weak.add(place(source[0]))
 
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
-    used, chosen = set(), {}
-    for group in groups:
+    # The expressions take their spares one after another, in the order of least total cost over
+    # every order (a handful of expressions), so that one does not take the spares beside the
+    # weak drivers that another needs more.
+    def assign(order):
+        used, chosen, total = set(), {}, 0.0
+        fixed_now = {net: list(points) for net, points in fixed.items()}
+        for index in [("named", each) for each in range(len(leading))] + list(order):
+            group = leading[index[1]][0] if isinstance(index, tuple) else groups[index]
+            result = place_group(group, used, fixed_now)
+            if result is None:
+                return None, index
+            cost, combination, at, pins_of, links = result
+            total += cost
+            for position, spare in zip(group, combination):
+                used.add(spare)
+                reach = max([distance(at[position], point) for point in pins_of[position]] +
+                            [distance(at[a], at[b]) for a, b in links if position in (a, b)])
+                chosen[position] = (0, spare, reach)
+            # A named net's driver is a fixed pin of the expressions that read it.
+            if isinstance(index, tuple):
+                output = made[leading[index[1]][1]]
+                position = next(each for each in group if gates[each][2] == output)
+                fixed_now.setdefault(net_of[output], []).append(at[position])
+        return (total, chosen), None
+
+    def place_group(group, used, fixed):
         own = {gates[position][2]: position for position in group}
         pins_of, links, candidates = {}, [], []
         for position in group:
@@ -357,44 +431,65 @@ def main():
                     links.append((position, own[net]))
             pins_of[position] = points
             middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-            ranked = sorted((distance(place(spare), middle), spare) for spare in free.get(master, [])
-                            if spare not in used)
-            candidates.append([spare for _, spare in ranked[:8]])
+            ranked = sorted((distance(place(spare), middle), spare) for kind in [master] + STAND_INS.get(master, [])
+                            for spare in free.get(kind, []) if spare not in used)
+            candidates.append([spare for _, spare in ranked[:7]])
         best = None
+        count = sum(len(pins_of[position]) for position in group)
         for combination in itertools.product(*candidates):
             if len(set(combination)) != len(combination):
                 continue
             at = dict(zip(group, (place(spare) for spare in combination)))
             lengths = [distance(at[position], point) for position in group for point in pins_of[position]]
             lengths += [distance(at[a], at[b]) for a, b in links]
-            # The wire to the pins that a gate drives counts twice, since it sets the slew there.
-            cost = sum(lengths) + sum(distance(at[position], point) for position in group
-                                      for point in fixed.get(net_of[gates[position][2]], []))
+            # The wire to the release's pins counts three times against once between new gates,
+            # since the release's drivers are as weak as size 1 and the spares are size 2.
+            cost = 3 * sum(lengths[:count]) + sum(lengths[count:])
+            # A weak driver feeds only a spare close to it, since its slew grows with the wire.
+            if any(point in weak and distance(at[position], point) > args.weak_reach
+                   for position in group for point in pins_of[position]):
+                continue
             if max(lengths) <= args.reach and (best is None or cost < best[0]):
-                best = (cost, combination, at)
-        if best is None:
-            # The gate whose nearest free spare is farthest from its own pins is named.
-            def nearest(position):
-                master = cells[position][0]
-                options = [(max(distance(place(spare), point) for point in pins_of[position]), spare)
-                           for spare in free.get(master, []) if spare not in used]
-                return min(options) if options else (math.inf, "none")
-            position = max(group, key=lambda each: nearest(each)[0])
-            far, spare = nearest(position)
-            master = cells[position][0].split("__")[-1]
-            if far <= args.reach:
-                sys.exit(f"eco_spares: no set of free spares keeps the {len(group)} gates of expression "
-                         f"{expressions[groups.index(group)]} within {args.reach:.0f} um of their pins and of each other; "
-                         f"gate {position + 1} ({master} driving {net_of[gates[position][2]]}) has its nearest free "
-                         f"{master}, {spare}, {far:.0f} um from its farthest pin")
-            sys.exit(f"eco_spares: no free spares within {args.reach:.0f} um of every pin for gate {position + 1} "
-                     f"({master} driving {net_of[gates[position][2]]}, expression {expressions[groups.index(group)]}); "
-                     f"the nearest free {master} is {spare}, {far:.0f} um from its farthest pin")
-        for position, spare in zip(group, best[1]):
-            used.add(spare)
-            reach = max([distance(best[2][position], point) for point in pins_of[position]] +
-                        [distance(best[2][a], best[2][b]) for a, b in links if position in (a, b)])
-            chosen[position] = (0, spare, reach)
+                best = (cost, combination, at, pins_of, links)
+        return best
+
+    best, failed = None, None
+    for order in itertools.permutations(range(len(groups))):
+        result, stop = assign(order)
+        if result is None:
+            failed = failed if failed is not None else stop
+            continue
+        if best is None or result[0] < best[0]:
+            best = result
+    if best is None and isinstance(failed, tuple):
+        sys.exit(f"eco_spares: no free spares within reach for the named net {leading[failed[1]][1]}")
+    if best is None:
+        group = groups[failed]
+        pins_of = {}
+        own = {gates[position][2]: position for position in group}
+        for position in group:
+            pins_of[position] = [point for net in cells[position][1].values() if net not in own or own[net] == position
+                                 for point in fixed.get(net_of.get(net, net), [])]
+
+        # The gate whose nearest free spare is farthest from its own pins is named.
+        def nearest(position):
+            master = cells[position][0]
+            options = [(max(distance(place(spare), point) for point in pins_of[position]), spare)
+                       for kind in [master] + STAND_INS.get(master, []) for spare in free.get(kind, [])]
+            return min(options) if options else (math.inf, "none")
+        position = max(group, key=lambda each: nearest(each)[0])
+        far, spare = nearest(position)
+        master = cells[position][0].split("__")[-1]
+        if far <= args.reach:
+            sys.exit(f"eco_spares: no set of free spares keeps the {len(group)} gates of expression "
+                     f"{expressions[failed]} within {args.reach:.0f} um of their pins and of each other; "
+                     f"gate {position + 1} ({master} driving {net_of[gates[position][2]]}) has its nearest free "
+                     f"{master}, {spare}, {far:.0f} um from its farthest pin")
+        sys.exit(f"eco_spares: no free spares within {args.reach:.0f} um of every pin for gate {position + 1} "
+                 f"({master} driving {net_of[gates[position][2]]}, expression {expressions[failed]}); "
+                 f"the nearest free {master} is {spare}, {far:.0f} um from its farthest pin")
+    chosen = best[1]
+    print(f"eco_spares: spares chosen for a weighted wire of {best[0]:.0f} um")
 
     # Edit
     touched = set()
@@ -421,9 +516,11 @@ def main():
         for position, (cell, pins) in enumerate(cells):
             spare = chosen[position][1]
             spare_pins = netlist.instances[spare][1]
-            for pin, net in pins.items():
+            mapping = PIN_MAPS.get(netlist.instances[spare][0], {})
+            for gate_pin, net in pins.items():
+                pin = mapping.get(gate_pin, gate_pin)
                 layout_net = net_of.get(net, net)
-                if pin not in library[cell]["outputs"]:
+                if gate_pin not in library[cell]["outputs"]:
                     touched.add(spare_pins[pin][0])
                     edit.write(f"set iterm [eco_pin {eco_cones.tcl_name(spare)} {pin}]\n$iterm disconnect\n")
                 touched.add(layout_net)
@@ -442,10 +539,12 @@ def main():
         cost, spare, reach = chosen[position]
         x, y = place(spare)
         report["spare_gates"].append({
-            "spare": spare, "function": cell.split("__")[-1], "at_um": [round(x, 1), round(y, 1)],
+            "spare": spare, "function": cell.split("__")[-1].split("_")[0],
+            "cell": netlist.instances[spare][0].split("__")[-1], "at_um": [round(x, 1), round(y, 1)],
             "farthest_pin_um": round(reach, 1),
             "pins": {pin: net_of.get(net, net) for pin, net in pins.items()}})
-        print(f"eco_spares: {spare:<22} {cell.split('__')[-1]:<8} at {x:7.1f} {y:7.1f} um, farthest pin {reach:6.1f} um")
+        print(f"eco_spares: {spare:<22} {cell.split('__')[-1].split('_')[0]:<5} on {netlist.instances[spare][0].split('__')[-1]:<8} "
+              f"at {x:7.1f} {y:7.1f} um, farthest pin {reach:6.1f} um")
     with open(args.report, "w") as handle:
         json.dump(report, handle, indent=1)
     print(f"eco_spares: {len(moves)} pins moved, {len(cells)} spare gates used, {len(touched)} nets touched")

@@ -479,7 +479,7 @@ def main():
             return min(options) if options else (math.inf, "none")
         position = max(group, key=lambda each: nearest(each)[0])
         far, spare = nearest(position)
-        master = cells[position][0].split("__")[-1]
+        master = gates[position][0].upper()
         if far <= args.reach:
             sys.exit(f"eco_spares: no set of free spares keeps the {len(group)} gates of expression "
                      f"{expressions[failed]} within {args.reach:.0f} um of their pins and of each other; "

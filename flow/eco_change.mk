@@ -21,6 +21,7 @@ ECO_METAL_ONLY  := $(if $(wildcard $(ECO_DIR)/rectify.txt),1,0)
 # An ECO's own settings, such as its routing layers
 -include $(ECO_DIR)/eco.mk
 ECO_LAYERS      ?= met1-met4
+ECO_HELD_MASKS  ?=
 ECO_RUN         := RESULTS_DIR=$(ECO_BUILD) ECO_PREFIX=$(ECO_PREFIX_NAME) ECO_METAL_ONLY=$(ECO_METAL_ONLY) \
                    ECO_LAYERS=$(ECO_LAYERS)
 
@@ -294,8 +295,8 @@ eco-picture: $(ECO_BUILD)/finish/spb.gds flow/eco_picture.py
 # Each GDS layer of the ECO against the release's: the layers that differ, with their areas
 eco-xor: $(ECO_BUILD)/finish/spb.gds flow/gds_xor.py
 	klayout -zz -r flow/gds_xor.py -rd first=$(BUILD)/finish/spb.gds -rd second=$(ECO_BUILD)/finish/spb.gds \
-	    -rd top=$(DESIGN_NAME) -rd lyp=$(PLATFORM_DIR)/sky130hd.lyp -rd report=$(ECO_BUILD)/reports/layers_xor.rpt
-	@cat $(ECO_BUILD)/reports/layers_xor.rpt
+	    -rd top=$(DESIGN_NAME) -rd lyp=$(PLATFORM_DIR)/sky130hd.lyp -rd report=$(ECO_BUILD)/reports/layers_xor.rpt \
+	    -rd held="$(ECO_HELD_MASKS)"
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO layout

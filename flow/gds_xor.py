@@ -3,6 +3,10 @@
 # ============================================================================
 #
 # klayout -zz -r flow/gds_xor.py -rd first=GDS -rd second=GDS [-rd top=CELL] [-rd lyp=LYP] [-rd report=FILE]
+#         [-rd held="li1.drawing via4.drawing"]
+#
+# Lists every layer whose flat shapes differ between the two layouts. Layers named in held are
+# masks that must not change: the run fails if one of them differs or is not in the layer file.
 
 import hashlib
 import os
@@ -105,12 +109,18 @@ def flat(layout, top, index, window):
     return shapes & window
 
 
-def main(first_path, second_path, top_name, lyp, report):
+def main(first_path, second_path, top_name, lyp, report, held):
     first, first_top = read(first_path, top_name)
     second, second_top = read(second_path, top_name)
     if abs(first.dbu - second.dbu) > 1e-12:
         fail(f"database units differ: {first.dbu} and {second.dbu}")
     names = layer_names(lyp)
+    held = held.split()
+    if held and not names:
+        fail("held layers need a layer properties file (-rd lyp=...)")
+    unknown = [name for name in held if name not in names.values()]
+    if unknown:
+        fail(f"held layers not in {lyp}: {' '.join(unknown)}")
 
     layers = {}
     for side, layout in ((0, first), (1, second)):
@@ -126,6 +136,7 @@ def main(first_path, second_path, top_name, lyp, report):
     lines = [f"gds_xor: {first_path} ({first_top.name}) against {second_path} ({second_top.name}),"
              f" {moved.count()} areas of instances without a twin"]
     differing = 0
+    broken = []
     for key in sorted(layers):
         first_index, second_index = layers[key]
         own_first = pya.Region(first_top.shapes(first_index)) if first_index is not None else pya.Region()
@@ -145,19 +156,28 @@ def main(first_path, second_path, top_name, lyp, report):
             where = " (only in the first)"
         lines.append(f"  {key[0]:>3d}/{key[1]:<3d} {names.get(key, ''):20s} {area:14.4f} um2 "
                      f"in {difference.count():6d} polygons{where}")
+        if names.get(key, "") in held:
+            broken.append(f"{names[key]} ({area:.4f} um2)")
     lines.append(f"gds_xor: {differing} of {len(layers)} layers differ")
+    if held:
+        if broken:
+            lines.append(f"gds_xor: FAIL, held layers differ: {', '.join(broken)}")
+        else:
+            lines.append(f"gds_xor: PASS, held layers unchanged: {' '.join(held)}")
 
     for line in lines:
         print(line)
     if report:
         with open(report, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+    if broken:
+        sys.exit(1)
 
 
 settings = {}
-for name, default in (("first", None), ("second", None), ("top", ""), ("lyp", ""), ("report", "")):
+for name, default in (("first", None), ("second", None), ("top", ""), ("lyp", ""), ("report", ""), ("held", "")):
     value = globals().get(name, default)
     if value is None:
         fail(f"-rd {name}=... is missing")
     settings[name] = value
-main(settings["first"], settings["second"], settings["top"], settings["lyp"], settings["report"])
+main(settings["first"], settings["second"], settings["top"], settings["lyp"], settings["report"], settings["held"])

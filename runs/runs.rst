@@ -49,6 +49,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 38   ``east_corner.rst``              route    +3.83     0.00      +0.11      0               0        415,457
 39   ``release_1_4.rst``              signoff  +3.98     0.00      +0.10      0               0        397,659
 40   ``eco2_bench.rst``               bench    -         -         -          -               -        -
+41   ``eco2_layout.rst``              finish   +1.99     0.00      +0.10      -               0        -
 43   ``review_items_1_4.rst``         finish   +3.81     0.00      +0.10      -               0        -
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
@@ -83,6 +84,8 @@ Run 37 is the clock tree stage of the chosen tree plan on run 38's placement, re
 the overflow of its global route; its record gives the other plans. Run 38 ends at detailed routing
 and is read at the grt stage, like run 3, and its area counts the spares. Run 39 is the whole
 sign-off run of release 1.4, read like run 34. Run 40 ran the testbench of ECO 2 on the RTL only,
-with the fix, on release 1.4's RTL and on four mutants of the fix. Run 43 reads release 1.4's
+with the fix, on release 1.4's RTL and on four mutants of the fix. Run 41 is ECO 2 on release
+1.4's layout, read by the ECO flow's own reports (setup at ss in the finish stage, hold at ff from
+the runs of one corner, and the router's markers); its area was not read. Run 43 reads release 1.4's
 finished layout with the flow's own reports only, the ECO finish script among them, and no layout
 stage ran. Its slacks are the finish stage's, and its area was not read.

@@ -22,12 +22,15 @@ gds   = "$build/finish/spb.gds"
 # ---------------------------------------------------------------------------
 
 # A metal-only change: every cell, fill cell and base layer of release 1.4 stays, and the
-# rerouted nets keep to the layers that the trial route of the fix chose. The layers listed
-# here are held as release 1.4 has them.
+# rerouted nets keep to the layers that the trial route of the fix chose (met1 and met2; a
+# rerouted net's old wire may leave via2 to met4). The layers listed here are held as release
+# 1.4 has them. li1 is not listed: each new met1 wire's L1M1 via puts an li1 shape into the
+# DEF, inside the cell's own li1 pin, which this check counts as a change of li1. The merged
+# li1 mask is held by the GDS comparison of the ECO flow (eco/eco2/eco.mk).
 [frozen]
 start  = "$release/finish/spb.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["met4", "via3"]
+layers = ["via4", "met5"]
 except = []
 reason = "a metal-only ECO on spare cells of release 1.4"
 

@@ -122,7 +122,11 @@ layers:
 
 The new wiring lies on mcon, met1, via and met2 alone. via2 to met4 differ only where a touched net
 lost its old wire: each touched net is routed whole, and 30 of the 130 had wire on met3 or met4. li1,
-via4 and met5 are unchanged and held by sign-off's frozen check. Two ways of keeping a touched
+via4 and met5 are unchanged. Sign-off's frozen check holds via4 and met5. It cannot hold li1: the
+new met1 wires' L1M1 vias put 69 li1 shapes into the DEF, each inside a cell's own li1 pin, and the
+check counts them as changes of li1 (``layer/li1: 69 changes``, in a run of the frozen check alone
+with li1 listed). The GDS comparison holds the merged li1 mask instead (``ECO_HELD_MASKS`` in
+``eco/eco2/eco.mk``) and fails if it differs; with met1 held as well it failed on met1's 724.9 um2. Two ways of keeping a touched
 net's old wire and routing only its new branch were tried on the scratch DEF and failed. With the
 old wire held as a special net of the same name, the router took the net as special and routed
 nothing. With the new branch as a net of its own, anchored at a pin of the old one, the held wire

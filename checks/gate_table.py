@@ -145,9 +145,13 @@ def match_rows(table, cells):
 
 def write_bench(args):
     clocks = {clock["port"]: clock["period_ns"] for clock in json.load(open("design.json"))["clocks"]}
-    design_file = args.netlist or "rtl/spb.sv"
+    files = args.files or json.load(open("design.json"))["files"]
+    tops = [name for name in files if pathlib.Path(name).name == "spb.sv"]
+    if not args.netlist and len(tops) != 1:
+        sys.exit(f"gate_table: {len(tops)} files named spb.sv among the RTL files")
+    design_file = args.netlist or tops[0]
     ports = read_ports(design_file, "spb")
-    cells = netlist_cells(args.netlist) if args.netlist else rtl_cells(args.files or json.load(open("design.json"))["files"],
+    cells = netlist_cells(args.netlist) if args.netlist else rtl_cells(files,
                                                                   pathlib.Path(args.out).with_suffix(".cells"))
     if not cells:
         sys.exit("gate_table: no clock_gate cells found")

@@ -12,22 +12,25 @@ GATE_NETLIST    ?= $(BUILD)/finish/spb.v
 GATE_DIR        := $(BUILD)/checks/gates
 GATE_MODELS     := $(sort $(wildcard tb/models/*.v))
 GATE_JUDGE      := python3 checks/gate_table.py judge
+# The top level among the RTL files, the release's or an ECO's patched copy
+GATE_TOP         = $(firstword $(filter %/spb.sv,$(RTL_FILES)))
 
 # The check must also fail on a copy of the RTL with sfrx_sync_n inverted in the clk_sfrx gate
 # enable, the all-modules mutant that the bench lets through.
 gate-table: $(GATE_NETLIST)
 	@mkdir -p $(GATE_DIR)/mutant
-	python3 checks/gate_table.py bench --out $(GATE_DIR)/rtl_tb.sv
+	python3 checks/gate_table.py bench --files $(RTL_FILES) --out $(GATE_DIR)/rtl_tb.sv
 	python3 checks/gate_table.py bench --netlist $(GATE_NETLIST) --out $(GATE_DIR)/netlist_tb.sv
-	sed 's/sfrx_enable | ~sfrx_sync_n/sfrx_enable | sfrx_sync_n/' rtl/spb.sv > $(GATE_DIR)/mutant/spb.sv
-	! cmp -s rtl/spb.sv $(GATE_DIR)/mutant/spb.sv
+	test -f "$(GATE_TOP)"
+	sed 's/sfrx_enable | ~sfrx_sync_n/sfrx_enable | sfrx_sync_n/' $(GATE_TOP) > $(GATE_DIR)/mutant/spb.sv
+	! cmp -s $(GATE_TOP) $(GATE_DIR)/mutant/spb.sv
 	@failed=""; \
 	$(call SIM_RUN,gate_table_tb,$(RTL_FILES) $(GATE_MODELS) $(GATE_DIR)/rtl_tb.sv,$(GATE_DIR)/rtl.log); \
 	    status=$$?; echo "RTL:"; $(GATE_JUDGE) --log $(GATE_DIR)/rtl.log && test $$status -eq 0 || failed="$$failed rtl"; \
 	$(call SIM_RUN,gate_table_tb,$(GATE_MODELS) $(GATE_NETLIST) $(GATE_DIR)/netlist_tb.sv,$(GATE_DIR)/netlist.log); \
 	    status=$$?; echo "netlist $(GATE_NETLIST):"; $(GATE_JUDGE) --log $(GATE_DIR)/netlist.log && test $$status -eq 0 \
 	    || failed="$$failed netlist"; \
-	$(call SIM_RUN,gate_table_tb,$(filter-out rtl/spb.sv,$(RTL_FILES)) $(GATE_DIR)/mutant/spb.sv $(GATE_MODELS) \
+	$(call SIM_RUN,gate_table_tb,$(filter-out $(GATE_TOP),$(RTL_FILES)) $(GATE_DIR)/mutant/spb.sv $(GATE_MODELS) \
 	    $(GATE_DIR)/rtl_tb.sv,$(GATE_DIR)/mutant.log); \
 	    echo "RTL with the clk_sfrx gate enable mutated, must fail:"; \
 	    $(GATE_JUDGE) --log $(GATE_DIR)/mutant.log > $(GATE_DIR)/mutant.judge; \

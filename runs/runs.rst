@@ -51,6 +51,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 40   ``eco2_bench.rst``               bench    -         -         -          -               -        -
 41   ``eco2_layout.rst``              finish   +1.99     0.00      +0.10      -               0        -
 43   ``review_items_1_4.rst``         finish   +3.81     0.00      +0.10      -               0        -
+44   ``eco2_signoff_dev.rst``         signoff  +2.41     0.00      +0.10      0               0        397,659
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -88,4 +89,6 @@ with the fix, on release 1.4's RTL and on four mutants of the fix. Run 41 is ECO
 1.4's layout, read by the ECO flow's own reports (setup at ss in the finish stage, hold at ff from
 the runs of one corner, and the router's markers); its area was not read. Run 43 reads release 1.4's
 finished layout with the flow's own reports only, the ECO finish script among them, and no layout
-stage ran. Its slacks are the finish stage's, and its area was not read.
+stage ran. Its slacks are the finish stage's, and its area was not read. Run 44 is a whole
+sign-off run of ECO 2's layout before the release run, read like run 34; it failed on one
+gate-level run and on the record.

@@ -361,14 +361,17 @@ A bench run is named by its plusarg (``+test=NAME``).
 | DR-33 | The ECO's routing and     | serious  | The router of the        | the trial route, the   |
 |       | antenna hops could change |          | touched nets is held to  | net comparison and the |
 |       | every layer from mcon to  |          | the layers that a trial  | XOR (run 41), frozen   |
-|       | met4, with no mask        |          | route chose, every other | in sign-off            |
-|       | bounded or checked.       |          | net is held, and sign-   |                        |
-|       |                           |          | off's frozen check holds |                        |
-|       |                           |          | the layers left          |                        |
-|       |                           |          | unchanged. A layer-by-   |                        |
-|       |                           |          | layer XOR with release   |                        |
-|       |                           |          | 1.4's GDS lists the      |                        |
-|       |                           |          | layers that differ.      |                        |
+|       | met4, with no mask        |          | route chose (met1 and    | in sign-off (run 42)   |
+|       | bounded or checked.       |          | met2), every other net   |                        |
+|       |                           |          | is held, sign-off's      |                        |
+|       |                           |          | frozen check holds via4  |                        |
+|       |                           |          | and met5, and the GDS    |                        |
+|       |                           |          | comparison holds the li1 |                        |
+|       |                           |          | mask, which the frozen   |                        |
+|       |                           |          | check cannot hold. A     |                        |
+|       |                           |          | layer-by-layer XOR with  |                        |
+|       |                           |          | release 1.4's GDS lists  |                        |
+|       |                           |          | the layers that differ.  |                        |
 +-------+---------------------------+----------+--------------------------+------------------------+
 | DR-34 | A setup goal was set      | minor    | Each ECO path is listed  | the ECO paths' report  |
 |       | without a trial, while    |          | with its slack at ss and | (runs 41 and 42)       |
@@ -596,4 +599,32 @@ The table gives the latest result of the flow and sign-off checks that the findi
 | DR-29   | congestion map before and after, plans on | corner 104 to 105 % before, 59 % after;    |
 |         | the new placement                         | the plans judged again on the new          |
 |         |                                           | placement (runs 37 and 38)                 |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-30   | candidates counted as spare functions,    | fix D taken: 14 spares in five groups, no  |
+|         | the spare mapping, its stop on a trial    | spare flop, 68 pins moved; fix C beyond    |
+|         | input                                     | reach, the cone stage's copy 181 cells;    |
+|         |                                           | the mapping stopped with an 80 um reach    |
+|         |                                           | and named the gate (run 41)                |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-31   | the check per link period in the bench of | fails reset_sftx, clock_stops and protocol |
+|         | ECO 2                                     | on release 1.4's RTL, passes 12 of 12 runs |
+|         |                                           | with the fix; four mutants of the fix      |
+|         |                                           | killed (run 40)                            |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-32   | hold of the mapped paths before routing   | +1.156 ns before routing and +1.128 ns     |
+|         | and after extraction, the repair stage    | after, at ff; the repair stage needed no   |
+|         |                                           | repair; hold at ff +0.1015 and +0.1054 ns  |
+|         |                                           | (run 41)                                   |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-33   | trial route, net comparison, GDS          | new wires on mcon to met2, via2 to met4    |
+|         | comparison with li1 held, sign-off's      | changed by removed wires; every untouched  |
+|         | frozen check                              | net equal; li1 held, and the comparison    |
+|         |                                           | fails with met1 held; frozen: 0 cells      |
+|         |                                           | added, removed, moved or resized, 130 nets |
+|         |                                           | rerouted, via4 and met5 held (runs 41 and  |
+|         |                                           | 42)                                        |
++---------+-------------------------------------------+--------------------------------------------+
+| DR-34   | the ECO paths' report at ss and ff        | worst ECO path +1.989 ns at ss (release    |
+|         |                                           | 1.4 +3.981 ns), every mode and corner      |
+|         |                                           | passing (runs 41 and 42)                   |
 +---------+-------------------------------------------+--------------------------------------------+

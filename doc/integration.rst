@@ -153,6 +153,30 @@ from the netlist's ports, a ``check_setup`` report unlike the one in the SDC hea
 warning or error in its log. Its first run is given in the run record "Views read back at every
 corner".
 
+2.4 Views of release 1.5
+------------------------
+
+Release 1.5 is ECO 2 on release 1.4's layout, a change of metal and vias alone (SPB
+Specification, section 9.5). Its views are written by ``make eco-all ECO_NAME=eco2`` into
+``build/spb_eco2/views_out/`` and read back by ``make eco-readback ECO_NAME=eco2``, with the same
+checks as section 2.3. Against release 1.4's views, as the release run of the README rebuilt
+both:
+
+- GDS: eight layers differ, mcon, met1, via and met2 by new wires, and via2, met3, via3 and met4
+  where a rerouted net lost its old wire. The base layers, li1, via4 and met5 are unchanged.
+- LEF: the 293 pins, the size and every line before the obstructions are equal. The obstructions
+  differ on met2 (74 shapes replaced by 75), met3 (3 by 3) and met4 (3 by 4), and are equal on
+  li1, met1 and met5.
+- Liberty: the pins and arcs are the same. ``clk_core``'s minimum period rises from 8.539 to
+  10.811 ns at ss (4.477 to 5.693 ns at tt, 2.915 to 3.469 ns at ff), from the ECO's path into
+  the register read data, within the 12.8 ns period. Some values of the clock, reset, stop and
+  scan pins move by less than 1 ps, from the coupling of the new wires.
+- SDC: both files are equal to release 1.4's, with the same reference registers (section 3.4).
+- Netlist and SPEF: 14 spare cells are connected to the fix's nets, and 130 nets are rerouted.
+
+A chip that integrated release 1.4 can therefore keep its floorplan, pins, supply connections and
+blockages above met4.
+
 
 3 Timing at the ports
 =====================

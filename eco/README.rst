@@ -31,7 +31,7 @@ File                              Contents
 ``signoff/spb_NAME.toml``         Sign-off configuration: the same limits, a ``[frozen]`` table
                                   and the ECO's own targets
 ``eco/NAME/rectify.txt``          Metal-only ECO: the rectification of the routed netlist
-``eco/NAME/eco.mk``               Settings of the ECO, such as ``ECO_ROUTING_LAYERS``
+``eco/NAME/eco.mk``               Settings of the ECO: ``ECO_LAYERS``, ``ECO_HELD_MASKS``
 ================================  ==============================================================
 
 2. Stages
@@ -78,15 +78,46 @@ Line                                    Pins moved
 ``loads NET = EXPRESSION``              every load pin of the net, to the expression
 ======================================  =======================================================
 
+A line ``net NAME = EXPRESSION`` names a new net, which later expressions may read, for example
+a spare buffer beside a weak driver that feeds two far groups.
+
 The cone stage still finds the changed endpoints of the new synthesis, and the edit check proves
 the edited netlist equal to it at every endpoint before the layout goes on, so the rectification
 is judged by proof and not by its author. ``flow/eco_spares.py`` covers each expression gate by
-gate with the spare groups' functions (AND, OR, NAND and NOR of two inputs, and the inverter), in
-the form in which it is written, and Yosys proves the gates equal to the expressions. The gates of
-one expression then take free spares of their kinds together: the set with the least wire among
-the eight nearest candidates of each gate, with every spare within ``ECO_REACH`` (400 um, one tile
-of the spare grid) of each pin that it joins. A used spare's inputs leave the group's tie net, and
-its unused inputs stay tied. Where no set is within reach, the stage stops with a message that
-names the gate and the nearest spare. ``spares.json`` in the cone stage's folder lists every spare
-used, with its place and its farthest pin.
+gate with the spare groups' functions (AND, OR, NAND and NOR of two inputs, the inverter and the
+buffer, and a MUX2 with one data input tied, which serves as a second AND), in the form in which
+it is written, and Yosys proves the gates equal to the expressions. The gates of one expression
+then take free spares of their kinds together: the set with the least weighted wire among the
+seven nearest candidates of each gate, with every spare within ``ECO_REACH`` (400 um, one tile of
+the spare grid) of each pin that it joins. Wire to the release's pins counts three times against
+wire between new gates, and a driver of size 0 or 1 feeds only a spare within 120 um. The
+expressions take their spares one after another, and every order of them is tried, so that one
+does not take the spares that another needs more. A used spare's inputs leave the group's tie
+net, and its unused inputs stay tied. Where no set is within reach, the stage stops with a message
+that names the gate, its function and expression, and the nearest free spare of that function.
+``spares.json`` in the cone stage's folder lists every spare used, with its place and its farthest
+pin.
 
+4. Metal-only route and masks
+=============================
+
+The route stage of a metal-only ECO first times the mapped paths on wires estimated from
+placement, hold at ff among them (``flow/eco_paths_estimate.tcl``). ``flow/def_hold.py`` then
+writes a scratch DEF in which every net that did not gain or lose a pin is a special net, held as
+routed, and the router routes the touched nets whole on ``ECO_LAYERS`` alone
+(``flow/eco_route_metal.tcl``). ``flow/def_splice.py`` carries their wiring into the edited
+database, ``flow/eco_route_wires.tcl`` reads it and checks the rules and antennas, and
+``flow/def_compare.py`` fails if any untouched net's wiring differs from the start. A touched net
+is routed whole, so its old wire goes from every layer that it used, and those layers change too.
+The finish stage lists each ECO path with its slack at ss and ff (``flow/eco_paths.tcl``).
+
+Each layer that differs is a mask. ``make eco-xor`` compares the ECO's GDS with the release's
+layer by layer and lists the layers that differ, with their areas; it fails if a mask named in
+``ECO_HELD_MASKS`` differs. The sign-off configuration's ``[frozen]`` table holds the other
+unchanged layers (``layers``) and the base layers. ``make eco-picture`` draws the layout with the
+used spares and the rerouted nets marked.
+
+ECO 2 routes on met1 and met2 (``eco/eco2/eco.mk``). Sign-off's frozen check holds via4 and met5,
+and the GDS comparison holds li1, because the new met1 wires' L1M1 vias put li1 shapes into the
+DEF inside the cells' own li1 pins, which the frozen check counts as changes of li1
+(``runs/eco2_layout.rst``).

@@ -115,7 +115,8 @@ Each layer that differs is a mask. ``make eco-xor`` compares the ECO's GDS with 
 layer by layer and lists the layers that differ, with their areas; it fails if a mask named in
 ``ECO_HELD_MASKS`` differs. The sign-off configuration's ``[frozen]`` table holds the other
 unchanged layers (``layers``) and the base layers. ``make eco-picture`` draws the layout with the
-used spares and the rerouted nets marked.
+used spares and the rerouted nets marked, and ``make eco-spares-left`` lists the spare cells of
+each group of the grid, used and free, with the spare flops of each domain.
 
 ECO 2 routes on met1 and met2 (``eco/eco2/eco.mk``). Sign-off's frozen check holds via4 and met5,
 and the GDS comparison holds li1, because the new met1 wires' L1M1 vias put li1 shapes into the

@@ -32,7 +32,8 @@ endif
 endif
 
 .PHONY: eco-all eco-src eco-start eco-synth eco-cones eco-edit eco-edit-check eco-place eco-route eco-repair \
-        eco-finish eco-gds eco-views eco-bench eco-checks eco-readback eco-signoff eco-picture eco-xor
+        eco-finish eco-gds eco-views eco-bench eco-checks eco-readback eco-signoff eco-picture eco-xor \
+        eco-spares-left
 
 eco-all: eco-gds eco-views
 
@@ -291,6 +292,13 @@ eco-picture: $(ECO_BUILD)/finish/spb.gds flow/eco_picture.py
 	klayout -zz -r flow/eco_picture.py -rd gds=$(ECO_BUILD)/finish/spb.gds -rd def=$(ECO_BUILD)/finish/spb.def \
 	    -rd mark=$(ECO_PREFIX_NAME)_cell_ -rd cells=$(ECO_MARKED) -rd nets=$(ECO_BUILD)/cones/rewired_nets.txt \
 	    -rd out=$(ECO_BUILD)/$(ECO_NAME).png
+
+# The spare cells of the ECO layout by group, used and free, a report
+eco-spares-left: $(ECO_BUILD)/finish/spb.def flow/spare_left.py
+	@mkdir -p $(ECO_BUILD)/reports
+	python3 flow/spare_left.py --def $(ECO_BUILD)/finish/spb.def \
+	    $(if $(wildcard $(ECO_BUILD)/cones/spares.json),--used $(ECO_BUILD)/cones/spares.json) > $(ECO_BUILD)/reports/spares_left.rpt
+	@cat $(ECO_BUILD)/reports/spares_left.rpt
 
 # Each GDS layer of the ECO against the release's: the layers that differ, with their areas
 eco-xor: $(ECO_BUILD)/finish/spb.gds flow/gds_xor.py

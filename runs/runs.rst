@@ -50,6 +50,7 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 39   ``release_1_4.rst``              signoff  +3.98     0.00      +0.10      0               0        397,659
 40   ``eco2_bench.rst``               bench    -         -         -          -               -        -
 41   ``eco2_layout.rst``              finish   +1.99     0.00      +0.10      -               0        -
+42   ``release_1_5.rst``              signoff  +2.41     0.00      +0.10      0               0        397,659
 43   ``review_items_1_4.rst``         finish   +3.81     0.00      +0.10      -               0        -
 44   ``eco2_signoff_dev.rst``         signoff  +2.41     0.00      +0.10      0               0        397,659
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
@@ -87,7 +88,9 @@ and is read at the grt stage, like run 3, and its area counts the spares. Run 39
 sign-off run of release 1.4, read like run 34. Run 40 ran the testbench of ECO 2 on the RTL only,
 with the fix, on release 1.4's RTL and on four mutants of the fix. Run 41 is ECO 2 on release
 1.4's layout, read by the ECO flow's own reports (setup at ss in the finish stage, hold at ff from
-the runs of one corner, and the router's markers); its area was not read. Run 43 reads release 1.4's
+the runs of one corner, and the router's markers); its area was not read. Run 42 is the whole
+sign-off run of release 1.5, read like run 34 on ECO 2's layout; its rebuild of release 1.4 gave
+run 39's figures. Run 43 reads release 1.4's
 finished layout with the flow's own reports only, the ECO finish script among them, and no layout
 stage ran. Its slacks are the finish stage's, and its area was not read. Run 44 is a whole
 sign-off run of ECO 2's layout before the release run, read like run 34; it failed on one

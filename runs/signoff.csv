@@ -20,3 +20,24 @@ spb,setup_slack_ns,3.98142
 spb,synth_cells,20539
 spb,timed_endpoints,30334
 spb,wire_length_um,1.90362e+06
+spb_eco2,bench_fct_grant_cycles,9
+spb_eco2,bench_frame_cycles,66
+spb_eco2,bench_los_detect_cycles,13
+spb_eco2,bench_stress_bad_packets,0
+spb_eco2,bench_stress_core_resets,21
+spb_eco2,bench_stress_cycles,33937
+spb_eco2,bench_stress_stops_min,21
+spb_eco2,bench_stress_uncounted_cuts,0
+spb_eco2,cell_area_um2,397659
+spb_eco2,core_area_um2,5.59662e+06
+spb_eco2,die_area_um2,5.69921e+06
+spb_eco2,excepted_endpoints,1336
+spb_eco2,exceptions,43
+spb_eco2,hold_slack_ns,0.10181
+spb_eco2,max_delays_ns,12.8
+spb_eco2,period_ns,12.8
+spb_eco2,power_mw,109.21
+spb_eco2,setup_slack_ns,2.40697
+spb_eco2,synth_cells,20580
+spb_eco2,timed_endpoints,30334
+spb_eco2,wire_length_um,1.90692e+06

@@ -205,8 +205,8 @@ FORCE:
 
 SIGNOFF_ARGS ?=
 
-# The release's ECO on its own layout, rebuilt and signed off after the release itself
-SIGNOFF_ECO  ?= eco2
+# An ECO on the release's own layout, rebuilt and signed off after the release itself (none)
+SIGNOFF_ECO  ?=
 
 signoff: gds views
 	@status=0; \

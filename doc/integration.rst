@@ -33,10 +33,12 @@ domain's clock, as the SPB Specification, section 3.1, derives: ``rst_core_n`` 1
 ``rst_sftx_n`` 12.8 ns (clk_sftx), ``rst_sfrx_n`` 12.8 ns (clk_sfrx), ``rst_spw_n`` 20 ns (clk_spw)
 and ``hresetn`` 25 ns (hclk). No clock edge needs to fall inside the pulse, and a longer pulse has
 no upper limit. A core reset does not cut the lane. A reset of
-either lane direction restarts the lane through the link-reset handshake. The chip must observe one
-rule. When ``rst_spw_n`` and ``rst_core_n`` are asserted together, the SpaceWire codecs must be
+either lane direction restarts the lane through the link-reset handshake. The chip must observe two
+rules. When ``rst_spw_n`` and ``rst_core_n`` are asserted together, the SpaceWire codecs must be
 reset with them or hold no packet open, because that combination clears the in-packet flags that
-drop the rest of an interrupted packet.
+drop the rest of an interrupted packet. When ``rst_sfrx_n`` and ``rst_core_n`` are asserted
+together, a return frame open at the ``rp_*`` ports gets no closing beat, so the return-path block
+must be reset with them or drop an open frame at the next ``rp_sof``.
 
 1.3 Clock stop
 --------------

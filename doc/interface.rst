@@ -187,10 +187,13 @@ A beat is transferred at the rising edge of clk_sfrx that follows the edge that 
 frame is forwarded as it arrives, and its CRC and sequence number are known only at its EDF. A data
 word leaves the ``rp_*`` ports two edges after the next data word or the EDF is sampled, so the last
 word can carry ``rp_eof``. ``rp_error`` is 1 with ``rp_eof`` when the frame was not sound, had an
-unexpected sequence number or was cut by a new SDF or a 65th data word. A frame that is open at the
-ports when the sfrx reset or the loss-of-signal pipeline reset asserts is closed by one extra beat
-with ``rp_valid``, ``rp_eof`` and ``rp_error`` at 1, ``rp_sof`` at 0 and ``rp_data`` at 0. The beat
-comes in the first clk_sfrx cycle after the reset in which the receiver's clock runs. The ``rp_*``
+unexpected sequence number or was cut by a new SDF or a 65th data word. A frame that a fence, a
+reset or a loss of signal cuts before its first beat has left the ports is not forwarded. One that
+a new SDF cuts always ends with a beat that carries ``rp_eof`` and ``rp_error``. A frame that is
+open at the ports when the sfrx reset or the loss-of-signal pipeline reset asserts is closed by one
+extra beat with ``rp_valid``, ``rp_eof`` and ``rp_error`` at 1, ``rp_sof`` at 0 and ``rp_data`` at
+0. The beat comes in the first clk_sfrx cycle after the reset in which the receiver's clock runs.
+When ``rst_sfrx_n`` and ``rst_core_n`` are asserted together, no closing beat comes. The ``rp_*``
 registers are cleared by the loss-of-signal pipeline reset, so ``rp_valid`` is 0 from the moment a
 loss closes the clk_sfrx root gate until the pipeline restarts. A beat presented in the last cycle
 before the recovered clock stopped is not transferred. Its frame then counts as open, is closed by
@@ -240,7 +243,8 @@ cycles (SPB Specification, section 7.3), so it can take up to two wait states mo
 
 An ERROR response takes two cycles, as AHB-Lite defines it. ``ahb_hresp`` is 1 in both, and
 ``ahb_hreadyout`` is 0 in the first and 1 in the second. A write that gets ERROR has no effect,
-except in the case of section 5.3, and a read that gets ERROR returns 0.
+except in the case of section 5.3. A read that gets ERROR from the slave returns 0, and the read data
+of an ERROR from the responder (section 5.2) is undefined.
 
 5.2 Responder
 -------------
@@ -574,7 +578,9 @@ The table gives the outcome wherever two other requests meet on one resource.
 | is in reset                     | domain drains and stops                                        |
 +---------------------------------+----------------------------------------------------------------+
 | a reset while a stop is in      | the gate opens and the acknowledge falls while the reset is    |
-| progress or complete            | asserted, and a request still high then stops the domain again |
+| progress or complete            | asserted. A request that is high when the domain leaves reset  |
+|                                 | stops it again, and the chip must then keep it high until the  |
+|                                 | acknowledge rises                                              |
 +---------------------------------+----------------------------------------------------------------+
 | a stop request of hclk during a | the transfer completes, and later transfers get ERROR          |
 | transfer                        |                                                                |
@@ -582,8 +588,9 @@ The table gives the outcome wherever two other requests meet on one resource.
 | a counter read and an increment | the read returns the value before the increment, and the       |
 | in one cycle                    | increment is kept                                              |
 +---------------------------------+----------------------------------------------------------------+
-| a CTRL write while a port is in | the packet completes, and the new enable applies from the      |
-| the middle of a packet          | port's next packet                                             |
+| a change of CTRL while a port   | a packet whose first word the lookup has taken completes. One  |
+| is in the middle of a packet    | whose first word has not been taken, a waiting one included,   |
+|                                 | takes the new enable                                           |
 +---------------------------------+----------------------------------------------------------------+
 
 9.3 First access after a reset

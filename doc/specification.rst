@@ -486,8 +486,10 @@ reset applied alone in mid-traffic.
 +-------+-------------------------------+--------------------------------+-------------------------+
 | spw   | the ingress units are         | the lookup removes the part of | ``spwN_ready`` is 0     |
 |       | cleared, their in-packet      | each port's packet that it has |                         |
-|       | flags are kept                | written and counts it in       |                         |
-|       |                               | CUT_PKT[p]                     |                         |
+|       | flags are kept, and packets   | written and counts it in       |                         |
+|       | held whole in the ingress     | CUT_PKT[p]                     |                         |
+|       | FIFOs are lost without a      |                                |                         |
+|       | count                         |                                |                         |
 +-------+-------------------------------+--------------------------------+-------------------------+
 | hclk  | slave registers and CTRL      | a core access in flight        | every AHB transfer gets |
 |       | return to their reset values, | completes in clk_core and its  | ERROR from the          |
@@ -498,6 +500,10 @@ A reset of either lane direction also restarts the loss-of-signal monitor in the
 the link reset (section 4.4), so the receive side stays closed for 256 clean clk_sfrx edges, about
 267 edges after the pin rises. Note that an hclk reset disables every port, because CTRL resets to
 0, and software must enable the ports again.
+
+A core access is in flight from hclk edge 3 of its data phase, counting the edge that ends its
+address phase as edge 0. A core write or read that an hclk reset meets after that edge completes in
+clk_core, and one that the reset meets earlier in its data phase may or may not take effect.
 
 3.4 Packets cut by a reset
 --------------------------
@@ -588,9 +594,9 @@ is already drained. Drain time adds to the rise of the acknowledge.
 +=============================================================+=========+==========+=========+
 | stop pending                                                | after 2 | after 2  | after 2 |
 +-------------------------------------------------------------+---------+----------+---------+
-| gate enable clears, the idle units' drain decision included | after 4 | after 8  | after 3 |
+| gate enable clears, the idle units' drain decision included | after 4 | after 4  | after 3 |
 +-------------------------------------------------------------+---------+----------+---------+
-| ``pm_stop_ack`` rises                                       | after 5 | after 9  | after 4 |
+| ``pm_stop_ack`` rises                                       | after 5 | after 5  | after 4 |
 +-------------------------------------------------------------+---------+----------+---------+
 | request falls, gate enable sets                             | after 3 | after 3  | after 3 |
 +-------------------------------------------------------------+---------+----------+---------+
@@ -619,6 +625,10 @@ of each domain.
 |          | progress and any core access, and later   |                                           |
 |          | transfers get ERROR from the responder    |                                           |
 +----------+-------------------------------------------+-------------------------------------------+
+
+The drain of clk_sftx does not wait for clk_core. A frame that the scheduler granted before the
+request reached clk_core can therefore enter the transmit FIFO after the acknowledge has risen. It
+waits there during the stop and is sent after the restart.
 
 During loss of signal no acknowledge can arrive, so the transmitter is drained at the next frame
 boundary instead. Unacknowledged frames stay in the retry buffer across the stop and are sent again
@@ -649,8 +659,9 @@ lane holds its IDLE symbol until then. While hclk is stopped the responder answe
 with ERROR. While clk_spw is stopped ``spwN_ready`` stays 0.
 
 The clock-stop controller is cleared by the reset of its domain. A reset of a stopped domain
-therefore opens the gate and lowers the acknowledge while it is asserted. After the release, a
-request that is still high drains the domain again, and the acknowledge rises again. For clk_sftx
+therefore opens the gate and lowers the acknowledge while it is asserted. A request that is high
+when the domain leaves reset stops it again, and the chip must then keep it high until the
+acknowledge rises. For clk_sftx
 the lane carries IDLE from the reset on, through the quiet time of section 5.5.
 
 4.4 Loss of signal
@@ -690,7 +701,8 @@ of the word, and character 0 is sent first. Byte 0 is ``data[31:24]``. Inside a 
 from character 0 to character 3 and on to the next symbol. After a reset ``sf_tx_symbol`` holds IDLE
 encoded from negative disparity, and the encoder continues from positive disparity, where that
 symbol ends. The SerDes delivers received symbols aligned to character 0. The receiver marks a word
-bad when any character has a code or disparity error.
+bad when any character has a code or disparity error. A 6-bit or 4-bit sub-block that is not in the
+code leaves the receiver's running disparity as it was.
 
 5.2 Control words
 -----------------
@@ -788,7 +800,9 @@ RETRANSMITS.
 Control words are sent between frames only, in the order NACK, ACK, FCT and then the SDF, with at
 most one ACK or NACK and one FCT between two frames while a frame waits. The one exception is a
 transmitter that leaves UP in the middle of a frame, which cuts the frame with its first LRST.
-Control words therefore take at most 2 of every 68 lane cycles. While no frame is ready, control
+At least one lane cycle, a control word or IDLE, separates the EDF of a frame from the next SDF.
+Full frames then take 67 lane cycles without control words and up to 68 with them, and control
+words take at most 2 of every 68 lane cycles. While no frame is ready, control
 words go out one per cycle. The limit is judged in the cycle in which a frame becomes ready, so a
 second word of a kind that the gap already holds waits behind that frame. An FCT is due for each
 channel whose limit differs from the last one sent, and the FCTs rotate over these channels. The ACK
@@ -1607,7 +1621,10 @@ worst case of one frame per packet with an ACK and an FCT beside it. A packet of
 ``n + 1`` N-Chars and ``ceil((n + 1) / 4)`` lane data words. It needs ``ceil((n + 1) / 4) + 4`` lane
 cycles while the four ports deliver ``200 / (n + 1)`` M packets per second. This fits in 78.125 M
 cycles per second for any ``n`` of 33 bytes or more. Shorter packets at that rate are throttled by
-SpaceWire flow control, and without control words between frames the bound falls to 17 bytes.
+SpaceWire flow control. Without control words between frames the transmitter still leaves at least
+one lane cycle after each frame, and more while ACKs are applied, so packets of 17 bytes pass at
+about 0.8 of the full input rate and about 31 bytes are needed for the full rate. The bound of 33
+bytes therefore holds with and without control words.
 
 A 16-entry descriptor FIFO costs 160 flip-flops per channel. Descriptors for the 256 shortest
 packets that a 512-word buffer can hold would cost about 15,000 flip-flops in all, more than the

@@ -92,6 +92,7 @@ module spb #(
   logic                     flag_rst_n;
   logic                     ready_rst_n;
   logic                     open_rst_n;
+  logic                     enable_rst_n;
 
   // gated clocks
   logic                     clk_spw_gated;
@@ -322,6 +323,15 @@ module spb #(
     .arst_n    (rst_sfrx_n | rst_core_n),
     .test_mode (test_mode),
     .rst_n     (open_rst_n)
+  );
+
+  // The clk_core copy of CTRL is kept across a core reset alone, whatever
+  // hclk does, and clears only while hresetn is low as well.
+  reset_sync u_reset_sync_enable (
+    .clk       (clk_core),
+    .arst_n    (hresetn | rst_core_n),
+    .test_mode (test_mode),
+    .rst_n     (enable_rst_n)
   );
 
   // ==========================================================================
@@ -590,36 +600,39 @@ module spb #(
   );
 
   state_sync #(.WIDTH(TX_STATE_BITS)) u_state_tx (
-    .src_clk    (clk_sftx_gated),
-    .src_rst_n  (sftx_rst_n[1]),
-    .src_data   (tx_state),
-    .dst_clk    (clk_core),
-    .dst_rst_n  (link_rst_n[1]),
-    .dst_data   (tx_state_core),
-    .dst_update (tx_update),
-    .scan_en    (scan_en)
+    .src_clk        (clk_sftx_gated),
+    .src_rst_n      (sftx_rst_n[1]),
+    .src_data       (tx_state),
+    .dst_clk        (clk_core),
+    .dst_rst_n      (link_rst_n[1]),
+    .dst_data_rst_n (link_rst_n[1]),
+    .dst_data       (tx_state_core),
+    .dst_update     (tx_update),
+    .scan_en        (scan_en)
   );
 
   state_sync #(.WIDTH(RX_STATE_BITS)) u_state_rx (
-    .src_clk    (clk_sfrx_gated),
-    .src_rst_n  (sfrx_rst_n[1]),
-    .src_data   (rx_state),
-    .dst_clk    (clk_sftx_gated),
-    .dst_rst_n  (sftx_rst_n[1]),
-    .dst_data   (rx_state_sftx),
-    .dst_update (unused_rx_update),
-    .scan_en    (scan_en)
+    .src_clk        (clk_sfrx_gated),
+    .src_rst_n      (sfrx_rst_n[1]),
+    .src_data       (rx_state),
+    .dst_clk        (clk_sftx_gated),
+    .dst_rst_n      (sftx_rst_n[1]),
+    .dst_data_rst_n (sftx_rst_n[1]),
+    .dst_data       (rx_state_sftx),
+    .dst_update     (unused_rx_update),
+    .scan_en        (scan_en)
   );
 
   state_sync #(.WIDTH(32)) u_state_count (
-    .src_clk    (clk_sfrx_gated),
-    .src_rst_n  (sfrx_rst_n[1]),
-    .src_data   ({rx_crc_errors, rx_frames}),
-    .dst_clk    (clk_core),
-    .dst_rst_n  (link_rst_n[1]),
-    .dst_data   (rx_count),
-    .dst_update (unused_count_update),
-    .scan_en    (scan_en)
+    .src_clk        (clk_sfrx_gated),
+    .src_rst_n      (sfrx_rst_n[1]),
+    .src_data       ({rx_crc_errors, rx_frames}),
+    .dst_clk        (clk_core),
+    .dst_rst_n      (link_rst_n[1]),
+    .dst_data_rst_n (link_rst_n[1]),
+    .dst_data       (rx_count),
+    .dst_update     (unused_count_update),
+    .scan_en        (scan_en)
   );
 
   // ==========================================================================
@@ -711,17 +724,19 @@ module spb #(
     .dst_flush (unused_access_core_flush)
   );
 
-  // Source side on the free-running hclk, so port enables reach a freshly
-  // reset core while hclk is stopped.
+  // Source side on the free-running hclk, so a CTRL write reaches clk_core
+  // while the hclk root gate is closed. After a core reset the copy holds
+  // the last value and is renewed once both sides are up.
   state_sync #(.WIDTH(4)) u_state_ctrl (
-    .src_clk    (hclk),
-    .src_rst_n  (hclk_rst_n[0]),
-    .src_data   (port_enable),
-    .dst_clk    (clk_core),
-    .dst_rst_n  (core_rst_n[2]),
-    .dst_data   (port_enable_core),
-    .dst_update (unused_enable_update),
-    .scan_en    (scan_en)
+    .src_clk        (hclk),
+    .src_rst_n      (hclk_rst_n[0]),
+    .src_data       (port_enable),
+    .dst_clk        (clk_core),
+    .dst_rst_n      (core_rst_n[2]),
+    .dst_data_rst_n (enable_rst_n),
+    .dst_data       (port_enable_core),
+    .dst_update     (unused_enable_update),
+    .scan_en        (scan_en)
   );
 
   // ==========================================================================

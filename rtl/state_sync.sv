@@ -11,6 +11,7 @@ module state_sync #(
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             dst_data_rst_n,
   output logic [WIDTH-1:0] dst_data,
   output logic             dst_update,
 
@@ -123,6 +124,8 @@ module state_sync #(
     end
   end
 
+  // The copy has a reset of its own, so that it can outlast a reset of the
+  // destination side and is renewed by the next capture.
   clock_gate u_gate_capture (
     .clk     (dst_clk),
     .enable  (capture),
@@ -130,8 +133,8 @@ module state_sync #(
     .gclk    (capture_clk)
   );
 
-  always_ff @(posedge capture_clk or negedge dst_rst_n) begin
-    if (!dst_rst_n) begin
+  always_ff @(posedge capture_clk or negedge dst_data_rst_n) begin
+    if (!dst_data_rst_n) begin
       dst_data <= '0;
     end else begin
       dst_data <= src_hold;

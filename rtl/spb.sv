@@ -89,8 +89,13 @@ module spb #(
   logic                     sfrx_sync_n;
   logic                     spw_sync_n;
   logic                     hclk_sync_n;
+  logic                     flag_sync_n;
+  logic                     spw_seen_n;
+  logic                     flag_seen_n;
+  logic [1:0]               spw_clear_n;
+  logic [1:0]               flag_clear_n;
+  logic                     spw_reset_pending;
   logic                     flag_rst_n;
-  logic                     ready_rst_n;
   logic                     open_rst_n;
   logic                     enable_rst_n;
 
@@ -272,6 +277,11 @@ module spb #(
     .rst_n_out (sfrx_rst_n)
   );
 
+  // The clk_spw resets assert on a clock edge, so that spwN_ready never
+  // changes between edges and the codecs and ingress units agree on every
+  // N-Char. The pins are caught at once and synchronized as for the link
+  // reset. The units lower spwN_ready on the next edge, and the domain and
+  // flag resets assert one edge after that, while no N-Char can be taken.
   reset_sync u_reset_sync_spw (
     .clk       (clk_spw),
     .arst_n    (rst_spw_n),
@@ -279,11 +289,42 @@ module spb #(
     .rst_n     (spw_sync_n)
   );
 
+  // Open-packet flags survive a reset of their own domain alone and clear
+  // only when the core is reset as well.
+  reset_sync u_reset_sync_flag (
+    .clk       (clk_spw),
+    .arst_n    (rst_spw_n | rst_core_n),
+    .test_mode (test_mode),
+    .rst_n     (flag_sync_n)
+  );
+
+  sync_bit #(.WIDTH(2)) u_sync_spw_reset (
+    .clk   (clk_spw),
+    .rst_n (1'b1),
+    .d     ({flag_sync_n, spw_sync_n}),
+    .q     ({flag_seen_n, spw_seen_n})
+  );
+
+  assign spw_reset_pending = ~(spw_seen_n & flag_seen_n);
+
+  // two edges, so the resets assert a whole cycle after spwN_ready falls
+  always_ff @(posedge clk_spw) begin
+    spw_clear_n  <= {spw_clear_n[0], spw_seen_n & flag_seen_n};
+    flag_clear_n <= {flag_clear_n[0], flag_seen_n};
+  end
+
   reset_pipe #(.REGIONS(2)) u_reset_pipe_spw (
     .clk       (clk_spw),
-    .rst_n_in  (spw_sync_n),
+    .rst_n_in  (spw_clear_n[1]),
     .test_mode (test_mode),
     .rst_n_out (spw_rst_n)
+  );
+
+  reset_pipe #(.REGIONS(1)) u_reset_pipe_flag (
+    .clk       (clk_spw),
+    .rst_n_in  (flag_clear_n[1]),
+    .test_mode (test_mode),
+    .rst_n_out (flag_rst_n)
   );
 
   reset_sync u_reset_sync_hclk (
@@ -298,24 +339,6 @@ module spb #(
     .rst_n_in  (hclk_sync_n),
     .test_mode (test_mode),
     .rst_n_out (hclk_rst_n)
-  );
-
-  // Open-packet flags survive a reset of their own domain alone and clear
-  // only when the core is reset as well.
-  reset_sync u_reset_sync_flag (
-    .clk       (clk_spw),
-    .arst_n    (rst_spw_n | rst_core_n),
-    .test_mode (test_mode),
-    .rst_n     (flag_rst_n)
-  );
-
-  // spwN_ready falls at once when either the clk_spw or the core reset pin
-  // asserts, also while clk_spw is stopped.
-  reset_sync u_reset_sync_ready (
-    .clk       (clk_spw),
-    .arst_n    (rst_spw_n & rst_core_n),
-    .test_mode (test_mode),
-    .rst_n     (ready_rst_n)
   );
 
   reset_sync u_reset_sync_open (
@@ -445,8 +468,10 @@ module spb #(
   assign spw3_ready  = spw_ready[3];
   assign spw_drained = &ingress_drained;
 
+  // On the free-running clock, so that a core reset during a clk_spw stop
+  // holds spwN_ready at 0 from the first edge after the gate opens.
   sync_bit u_sync_core_up_spw (
-    .clk   (clk_spw_gated),
+    .clk   (clk_spw),
     .rst_n (spw_rst_n[0]),
     .d     (core_rst_n[1]),
     .q     (core_up_spw)
@@ -458,7 +483,7 @@ module spb #(
       .clk           (clk_spw_gated),
       .rst_n         (spw_rst_n[p / 2]),
       .flag_rst_n    (flag_rst_n),
-      .ready_rst_n   (ready_rst_n),
+      .reset_pending (spw_reset_pending),
       .spw_data      (spw_data[p]),
       .spw_valid     (spw_valid[p]),
       .spw_ready     (spw_ready[p]),

@@ -6,7 +6,7 @@ module spw_ingress (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flag_rst_n,
-  input  logic        ready_rst_n,
+  input  logic        reset_pending,
   input  logic [8:0]  spw_data,
   input  logic        spw_valid,
   output logic        spw_ready,
@@ -110,14 +110,14 @@ module spw_ingress (
     entries_next = {1'b0, head_valid} + {1'b0, tail_valid} + {1'b0, push} - {1'b0, pop};
   end
 
-  // Ready has its own reset, asserted at once by the core or clk_spw reset
-  // pin. The core reset reaches core_in_reset only through a synchronizer,
-  // which stands still while clk_spw is stopped.
-  always_ff @(posedge clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // Ready falls on the edge after a reset of the unit is requested, a cycle
+  // before the reset asserts, so it changes only at a clock edge and no
+  // N-Char is transferred while the unit is in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       spw_ready <= 1'b0;
     end else begin
-      spw_ready <= ~stop_pending & ~core_in_reset & fifo_ready & (entries_next <= 2'd1);
+      spw_ready <= ~reset_pending & ~stop_pending & ~core_in_reset & fifo_ready & (entries_next <= 2'd1);
     end
   end
 

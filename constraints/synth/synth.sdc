@@ -43,7 +43,11 @@ set_input_delay 0.000 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.000 -clock clk_sftx [get_ports rst_sftx_n]
 set_input_delay 0.000 -clock clk_sfrx [get_ports rst_sfrx_n]
 set_input_delay 0.000 -clock clk_spw  [get_ports rst_spw_n]
-set_input_delay 0.000 -clock hclk     [get_ports hresetn]
+
+# hresetn also clears the clk_core copy of CTRL while rst_core_n is low, so it is timed on clk_core.
+# On hclk that clear would come from a clock that the groups below cut, and every enable that the
+# port enables reach in the lookup and the channel buffers would keep its multiplexer.
+set_input_delay 0.000 -clock clk_core [get_ports hresetn]
 
 set_input_delay 0.000 -clock clk_spw  [get_ports {pm_stop_req[0]}]
 set_input_delay 0.000 -clock clk_sftx [get_ports {pm_stop_req[1]}]

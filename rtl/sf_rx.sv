@@ -755,11 +755,11 @@ module sf_rx #(
   logic out_error;
   logic rp_open;
 
-  // The outputs are on the pipeline reset, so that they read 0 as soon as a
-  // loss of signal closes the gate. A frame left open at the port by either
-  // reset is closed with an error beat in the first cycle after it. The open
-  // flag counts only beats that were on the port for a whole cycle, and it
-  // has its own reset, so it survives both resets.
+  // The outputs but rp_vc are on the pipeline reset, so that they read 0 as
+  // soon as a loss of signal closes the gate. A frame left open at the port
+  // by either reset is closed with an error beat in the first cycle after it.
+  // The open flag counts only beats that were on the port for a whole cycle,
+  // and it has its own reset, so it survives both resets.
   logic cut_by_reset;
 
   assign cut_by_reset = rp_open && !(rp_valid && rp_eof) && (!pipe_live || !rx_running);
@@ -799,16 +799,24 @@ module sf_rx #(
 
   always_ff @(posedge clk_beat or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin
-      rp_vc   <= 3'd0;
       rp_data <= 32'd0;
       rp_k    <= 4'd0;
     end else if (cut_by_reset) begin
       rp_data <= 32'd0;
       rp_k    <= 4'd0;
     end else begin
-      rp_vc   <= frame_vc;
       rp_data <= held_data;
       rp_k    <= held_k;
+    end
+  end
+
+  // The channel is on the reset of the open flag and holds through the
+  // closing beat, so that beat names the channel of the frame it closes.
+  always_ff @(posedge clk_beat or negedge open_rst_n) begin
+    if (!open_rst_n) begin
+      rp_vc <= 3'd0;
+    end else if (!cut_by_reset) begin
+      rp_vc <= frame_vc;
     end
   end
 

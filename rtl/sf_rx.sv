@@ -28,8 +28,12 @@ module sf_rx #(
   output logic [14:0]             fct_data,
   input  logic                    fct_ready,
 
+  // ACK and NACK FIFO, write side
+  output logic                    ack_valid,
+  output logic [12:0]             ack_data,
+
   // Link state and counters
-  output logic [NUM_VC*8+29-1:0]  rx_state,
+  output logic [NUM_VC*8+20-1:0]  rx_state,
   output logic [15:0]             rx_crc_errors,
   output logic [15:0]             rx_frames
 );
@@ -659,75 +663,12 @@ module sf_rx #(
     end
   end
 
-  // Acknowledgements of the forward direction, as the sequence number that
-  // the far end expects next. ACK and NACK are both cumulative, so the later
-  // word wins.
-  logic [7:0] fwd_expected;
-  logic       fwd_nack_toggle;
-  logic [4:0] fwd_nack_hold;
-  logic       fwd_nack_waiting;
-  logic       fwd_ack;
-  logic       fwd_nack;
-
-  assign fwd_ack  = is_ack && rx_valid;
-  assign fwd_nack = is_nack && rx_valid;
-
-  logic fwd_load;
-  logic fwd_nack_load;
-  logic clk_fwd;
-  logic clk_fwd_nack;
-
-  assign fwd_load      = fence || fwd_ack || fwd_nack;
-  assign fwd_nack_load = fence || (fwd_nack_hold != 5'd0) || fwd_nack || fwd_nack_waiting;
-
-  clock_gate u_gate_fwd (
-    .clk     (clk),
-    .enable  (fwd_load),
-    .scan_en (scan_en),
-    .gclk    (clk_fwd)
-  );
-
-  clock_gate u_gate_fwd_nack (
-    .clk     (clk),
-    .enable  (fwd_nack_load),
-    .scan_en (scan_en),
-    .gclk    (clk_fwd_nack)
-  );
-
-  always_ff @(posedge clk_fwd or negedge rst_n) begin
-    if (!rst_n) begin
-      fwd_expected <= 8'd0;
-    end else if (fence) begin
-      fwd_expected <= 8'd0;
-    end else if (fwd_ack) begin
-      fwd_expected <= byte1 + 8'd1;
-    end else begin
-      fwd_expected <= byte1;
-    end
-  end
-
-  always_ff @(posedge clk_fwd_nack or negedge rst_n) begin
-    if (!rst_n) begin
-      fwd_nack_toggle  <= 1'b0;
-      fwd_nack_hold    <= 5'd0;
-      fwd_nack_waiting <= 1'b0;
-    end else begin
-      if (fence) begin
-        fwd_nack_waiting <= 1'b0;
-      end
-
-      if (fwd_nack_hold != 5'd0) begin
-        fwd_nack_hold <= fwd_nack_hold - 5'd1;
-        if (fwd_nack) begin
-          fwd_nack_waiting <= 1'b1;
-        end
-      end else if (fwd_nack || (fwd_nack_waiting && !fence)) begin
-        fwd_nack_toggle  <= !fwd_nack_toggle;
-        fwd_nack_waiting <= 1'b0;
-        fwd_nack_hold    <= 5'(HOLD_CYCLES);
-      end
-    end
-  end
+  // Acknowledgements of the forward direction, one FIFO word each in lane
+  // order, as the sequence number that the far end expects next. The
+  // transmitter judges every word against its own window, so nothing is
+  // merged here, and the fence count lets it ignore words of another period.
+  assign ack_valid = (is_ack || is_nack) && rx_valid;
+  assign ack_data  = {fence_count, is_nack, is_nack ? byte1 : byte1 + 8'd1};
 
   // When the lane is back after a loss, the transmitter resends what is not
   // acknowledged, because ACKs and FCTs of the far end were lost meanwhile.
@@ -841,7 +782,6 @@ module sf_rx #(
   end
 
   assign rx_state = {rx_valid, far_period, far_echo, far_lrst, fence_count, lane_restart_toggle,
-                     fwd_expected, fwd_nack_toggle,
                      ret_ack_seq, ret_nack_toggle, ret_resend_toggle, limit_packed};
 
 endmodule

@@ -15,8 +15,12 @@ module sf_tx #(
   output logic                    txf_ready,
   input  logic                    txf_flush,
 
+  // ACK and NACK FIFO, read side
+  input  logic                    ack_valid,
+  input  logic [12:0]             ack_data,
+
   // Link state
-  input  logic [NUM_VC*8+29-1:0]  rx_state,
+  input  logic [NUM_VC*8+20-1:0]  rx_state,
   output logic [NUM_VC*9+57-1:0]  tx_state,
 
   // Clock stop
@@ -79,15 +83,12 @@ module sf_tx #(
   logic                   far_lrst;
   logic [3:0]             fence_count;
   logic                   lane_restart_toggle;
-  logic [7:0]             fwd_expected;
-  logic                   fwd_nack_toggle;
   logic [7:0]             ret_ack_seq;
   logic                   ret_nack_toggle;
   logic                   ret_resend_toggle;
   logic [NUM_VC*8-1:0]    ret_limit;
 
   assign {rx_valid, far_period, far_echo, far_lrst, fence_count, lane_restart_toggle,
-          fwd_expected, fwd_nack_toggle,
           ret_ack_seq, ret_nack_toggle, ret_resend_toggle, ret_limit} = rx_state;
 
   // ==========================================================================
@@ -624,15 +625,19 @@ module sf_tx #(
   // Acknowledgement, retry and time-out
   // ==========================================================================
 
-  // The far end's expected sequence number is checked against the window in
-  // one cycle and applied in the next, to keep the subtraction off the paths
-  // that use the oldest unacknowledged frame.
+  // One ACK or NACK word a cycle, as the sequence number that the far end
+  // expects next, is judged against the window that the words before it
+  // left, so the base it is judged against includes the move decided at the
+  // last edge. The move is applied one cycle later, to keep the subtraction
+  // off the paths that use the oldest unacknowledged frame.
+  logic [3:0] ack_fence;
+  logic       ack_nack;
+  logic [7:0] ack_expected;
   logic [7:0] expected_offset;
   logic [3:0] outstanding;
-  logic       expected_in_window;
-  logic       fwd_nack_seen_q;
+  logic       ack_current;
+  logic       ack_taken;
   logic       lane_restart_seen_q;
-  logic       nack_event;
   logic       restart_event;
   logic       ack_move_q;
   logic [7:0] ack_target_q;
@@ -649,11 +654,13 @@ module sf_tx #(
   logic [4:0] send_distance;
   logic [3:0] window_used;
 
-  assign expected_offset    = fwd_expected - ack_base;
-  assign outstanding        = new_seq[3:0] - ack_base[3:0];
-  assign expected_in_window = (expected_offset[7:4] == 4'd0) && (expected_offset[3:0] <= outstanding);
-  assign nack_event         = rx_match && (fwd_nack_toggle != fwd_nack_seen_q);
-  assign restart_event      = rx_match && (lane_restart_toggle != lane_restart_seen_q);
+  assign {ack_fence, ack_nack, ack_expected} = ack_data;
+
+  assign ack_current     = ack_valid && link_up && !link_clear && (ack_fence == fence_up);
+  assign expected_offset = ack_expected - ack_base_next;
+  assign outstanding     = new_seq[3:0] - ack_base_next[3:0];
+  assign ack_taken       = ack_current && (expected_offset[7:4] == 4'd0) && (expected_offset[3:0] <= outstanding);
+  assign restart_event   = rx_match && (lane_restart_toggle != lane_restart_seen_q);
 
   // The send position can fall behind the oldest unacknowledged frame by up
   // to eight, so five bits give the sign of the distance. The comparison is
@@ -671,7 +678,6 @@ module sf_tx #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fwd_nack_seen_q     <= 1'b0;
       lane_restart_seen_q <= 1'b0;
       ack_move_q          <= 1'b0;
       ack_target_q        <= 8'd0;
@@ -681,11 +687,10 @@ module sf_tx #(
       send_moved_q        <= 1'b0;
       window_open_q       <= 1'b0;
     end else begin
-      fwd_nack_seen_q     <= fwd_nack_toggle;
       lane_restart_seen_q <= lane_restart_toggle;
-      ack_move_q          <= link_up && !link_clear && rx_match && expected_in_window && (expected_offset != 8'd0);
-      ack_target_q        <= fwd_expected;
-      goback_request_q    <= link_up && !link_clear && ((nack_event && expected_in_window) || restart_event);
+      ack_move_q          <= ack_taken && (expected_offset != 8'd0);
+      ack_target_q        <= ack_expected;
+      goback_request_q    <= (ack_taken && ack_nack) || (link_up && !link_clear && restart_event);
       base_moved_q        <= ack_move_q;
       send_behind_q       <= (send_distance > 5'd8);
       send_moved_q        <= take_edf || goback_apply || link_clear;

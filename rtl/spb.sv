@@ -68,8 +68,9 @@ module spb #(
 );
 
   localparam int TX_STATE_BITS = NUM_VC * 9 + 57;
-  localparam int RX_STATE_BITS = NUM_VC * 8 + 29;
+  localparam int RX_STATE_BITS = NUM_VC * 8 + 20;
   localparam int FCT_BITS      = 15;
+  localparam int ACK_BITS      = 13;
 
   // ==========================================================================
   // Signals
@@ -155,6 +156,16 @@ module spb #(
   logic [3:0]               unused_fct_level;
   logic                     unused_fct_flush;
   logic                     unused_fct_write_flush;
+
+  // acknowledgements
+  logic                     rx_ack_valid;
+  logic [ACK_BITS-1:0]      rx_ack_data;
+  logic                     unused_ack_ready;
+  logic                     ack_valid;
+  logic [ACK_BITS-1:0]      ack_data;
+  logic [3:0]               unused_ack_level;
+  logic                     unused_ack_flush;
+  logic                     unused_ack_write_flush;
 
   // link state
   logic [TX_STATE_BITS-1:0] tx_state;
@@ -589,6 +600,27 @@ module spb #(
     .scan_en  (scan_en)
   );
 
+  // The transmitter takes one ACK or NACK word in every cycle and never
+  // stalls the FIFO, which carries one word a cycle. A word that finds it
+  // full is dropped as if lost on the lane. That needs clk_sfrx to gain a
+  // whole cycle on clk_sftx inside one unbroken run of ACK and NACK words.
+  async_fifo #(.WIDTH(ACK_BITS), .DEPTH(8)) u_fifo_ack (
+    .wr_clk   (clk_sfrx_gated),
+    .wr_rst_n (sfrx_rst_n[1]),
+    .wr_valid (rx_ack_valid),
+    .wr_data  (rx_ack_data),
+    .wr_ready (unused_ack_ready),
+    .wr_flush (unused_ack_write_flush),
+    .rd_clk   (clk_sftx_gated),
+    .rd_rst_n (sftx_rst_n[1]),
+    .rd_valid (ack_valid),
+    .rd_data  (ack_data),
+    .rd_ready (1'b1),
+    .rd_level (unused_ack_level),
+    .rd_flush (unused_ack_flush),
+    .scan_en  (scan_en)
+  );
+
   state_sync #(.WIDTH(TX_STATE_BITS)) u_state_tx (
     .src_clk    (clk_sftx_gated),
     .src_rst_n  (sftx_rst_n[1]),
@@ -634,6 +666,8 @@ module spb #(
     .txf_data     (txf_data),
     .txf_ready    (txf_ready),
     .txf_flush    (txf_flush),
+    .ack_valid    (ack_valid),
+    .ack_data     (ack_data),
     .rx_state     (rx_state_sftx),
     .tx_state     (tx_state),
     .stop_pending (sftx_stop_pending),
@@ -659,6 +693,8 @@ module spb #(
     .fct_valid     (rx_fct_valid),
     .fct_data      (rx_fct_data),
     .fct_ready     (rx_fct_ready),
+    .ack_valid     (rx_ack_valid),
+    .ack_data      (rx_ack_data),
     .rx_state      (rx_state),
     .rx_crc_errors (rx_crc_errors),
     .rx_frames     (rx_frames)

@@ -74,6 +74,11 @@ set_max_delay 12.800 -ignore_clock_latency -from [get_cells {u_fifo_fct.mem*}] -
 # FCT words, hold: stable while read
 set_false_path -hold -from [get_cells {u_fifo_fct.mem*}] -to [get_clocks clk_core]
 
+# ACK and NACK words, clk_sfrx to clk_sftx
+set_max_delay 12.800 -ignore_clock_latency -from [get_cells {u_fifo_ack.mem*}] -to [get_clocks clk_sftx]
+# ACK and NACK words, hold: stable while read
+set_false_path -hold -from [get_cells {u_fifo_ack.mem*}] -to [get_clocks clk_sftx]
+
 # ----------------------------------------------------------------------------
 # Held data
 # ----------------------------------------------------------------------------

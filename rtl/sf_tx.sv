@@ -633,7 +633,10 @@ module sf_tx #(
   logic [3:0] ack_fence;
   logic       ack_nack;
   logic [7:0] ack_expected;
-  logic [7:0] expected_offset;
+  logic [3:0] offset_low;
+  logic       offset_borrow;
+  logic [3:0] base_high;
+  logic       offset_small;
   logic [3:0] outstanding;
   logic       ack_current;
   logic       ack_taken;
@@ -656,10 +659,16 @@ module sf_tx #(
 
   assign {ack_fence, ack_nack, ack_expected} = ack_data;
 
+  // The offset from the base is below 16 when the high nibbles match after
+  // the borrow of the low ones. Only the low nibbles are subtracted, to keep
+  // an 8-bit carry chain off the path from the FIFO's read multiplexer.
+  assign {offset_borrow, offset_low} = {1'b0, ack_expected[3:0]} - {1'b0, ack_base_next[3:0]};
+  assign base_high       = offset_borrow ? ack_base_next[7:4] + 4'd1 : ack_base_next[7:4];
+  assign offset_small    = (ack_expected[7:4] == base_high);
+
   assign ack_current     = ack_valid && link_up && !link_clear && (ack_fence == fence_up);
-  assign expected_offset = ack_expected - ack_base_next;
   assign outstanding     = new_seq[3:0] - ack_base_next[3:0];
-  assign ack_taken       = ack_current && (expected_offset[7:4] == 4'd0) && (expected_offset[3:0] <= outstanding);
+  assign ack_taken       = ack_current && offset_small && (offset_low <= outstanding);
   assign restart_event   = rx_match && (lane_restart_toggle != lane_restart_seen_q);
 
   // The send position can fall behind the oldest unacknowledged frame by up
@@ -688,7 +697,7 @@ module sf_tx #(
       window_open_q       <= 1'b0;
     end else begin
       lane_restart_seen_q <= lane_restart_toggle;
-      ack_move_q          <= ack_taken && (expected_offset != 8'd0);
+      ack_move_q          <= ack_taken && (ack_expected != ack_base_next);
       ack_target_q        <= ack_expected;
       goback_request_q    <= (ack_taken && ack_nack) || (link_up && !link_clear && restart_event);
       base_moved_q        <= ack_move_q;

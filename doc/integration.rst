@@ -15,9 +15,9 @@ clock-stop handshake for three of its clocks. The ports are specified in the SPB
 All reset pins must be low while the supplies and clocks come up. clk_core must run before any reset
 is released, and it must never stop while the block is in use, because it has no root gate and
 carries the loss-of-signal monitor and the link reset. The resets may then be released in any order.
-Each domain leaves reset on the third rising edge of its clock after its pin rises, and each
-crossing opens when both of its sides are up. The lane starts with the link-reset handshake once
-both lane directions are out of reset and the receive signal is present.
+Each domain leaves reset on the third rising edge of its clock after its pin rises, the spw domain
+on the seventh, and each crossing opens when both of its sides are up. The lane starts with the
+link-reset handshake once both lane directions are out of reset and the receive signal is present.
 
 The APID table is held in SRAM and has no defined content after power-up, and CTRL disables every
 port after its reset. Software must write each entry that packets can reach and then enable the

@@ -136,12 +136,20 @@ A packet holds ``length + 7`` bytes and at most 1024. Only the APID, the low fou
 sequence count and the length are checked. The outcome for each kind of packet is given in the SPB
 Specification, section 1.2.
 
-``spwN_ready`` is driven from a flip-flop and does not depend on ``spwN_valid``. It falls at once
-when ``rst_spw_n`` or ``rst_core_n`` asserts, with no clock edge needed, also while clk_spw is
-stopped. It is 0 while the port's input queue or FIFO is full, while the port waits for a channel,
-while a stop of clk_spw is requested or in force, and while the ingress unit or the core is in
-reset. One more N-Char may be transferred in the cycle after the unit decides to stall, and the
-input queue takes it.
+``spwN_ready`` is driven from a flip-flop, does not depend on ``spwN_valid`` and changes only at a
+rising edge of clk_spw. It falls at the third rising edge of clk_spw after ``rst_spw_n`` or
+``rst_core_n`` falls, also after a shorter pulse, and stays 0 until the ingress unit and the core
+are out of reset. It is also 0 while the port's input queue or FIFO is full, while the port waits
+for a channel, and while a stop of clk_spw is requested or in force. One more N-Char may be
+transferred in the cycle after the unit decides to stall, and the input queue takes it.
+
+An N-Char transferred after a reset pin falls, up to and including the edge at which ``spwN_ready``
+falls, is taken by the port as any other, and its packet counts as interrupted by the reset. After
+``rst_spw_n`` falls, the ingress unit enters reset one clk_spw cycle after that edge and loses these
+N-Chars with its input queue. Its in-packet flag has counted them, so their packet is dropped up to
+its EOP or EEP and counted once in CUT_PKT[p]. After ``rst_core_n`` falls alone, the unit stays out
+of reset and keeps them, and their packet is either delivered whole or dropped and counted once in
+CUT_PKT[p] (SPB Specification, section 3.4).
 
 
 3 Lane ports
@@ -188,14 +196,16 @@ frame is forwarded as it arrives, and its CRC and sequence number are known only
 word leaves the ``rp_*`` ports two edges after the next data word or the EDF is sampled, so the last
 word can carry ``rp_eof``. ``rp_error`` is 1 with ``rp_eof`` when the frame was not sound, had an
 unexpected sequence number or was cut by a new SDF or a 65th data word. A frame that a fence, a
-reset or a loss of signal cuts before its first beat has left the ports is not forwarded. One that
-a new SDF cuts always ends with a beat that carries ``rp_eof`` and ``rp_error``. A frame that is
-open at the ports when the sfrx reset or the loss-of-signal pipeline reset asserts is closed by one
-extra beat with ``rp_valid``, ``rp_eof`` and ``rp_error`` at 1, ``rp_sof`` at 0 and ``rp_data`` at
-0. The beat comes in the first clk_sfrx cycle after the reset in which the receiver's clock runs.
-When ``rst_sfrx_n`` and ``rst_core_n`` are asserted together, no closing beat comes. The ``rp_*``
-registers are cleared by the loss-of-signal pipeline reset, so ``rp_valid`` is 0 from the moment a
-loss closes the clk_sfrx root gate until the pipeline restarts. A beat presented in the last cycle
+reset or a loss of signal cuts before its first beat has left the ports is not forwarded. One that a
+new SDF cuts always ends with a beat that carries ``rp_eof`` and ``rp_error``. A frame that is open
+at the ports when the sfrx reset or the loss-of-signal pipeline reset asserts is closed by one extra
+beat with ``rp_valid``, ``rp_eof`` and ``rp_error`` at 1, ``rp_sof`` at 0, ``rp_data`` at 0 and
+``rp_vc`` at the channel of the frame that it closes. The beat comes in the first clk_sfrx cycle
+after the reset in which the receiver's clock runs. When ``rst_sfrx_n`` and ``rst_core_n`` are
+asserted together, no closing beat comes. The ``rp_*`` registers other than ``rp_vc`` are cleared by
+the loss-of-signal pipeline reset, so ``rp_valid`` is 0 from the moment a loss closes the clk_sfrx
+root gate until the pipeline restarts. ``rp_vc`` keeps the channel of the last beat and is cleared
+only while ``rst_sfrx_n`` and ``rst_core_n`` are low together. A beat presented in the last cycle
 before the recovered clock stopped is not transferred. Its frame then counts as open, is closed by
 the error beat after the restart and is not acknowledged. A return frame is taken, acknowledged and
 counted only at the rising edge after its ``rp_eof`` beat. The return-path block discards every
@@ -273,7 +283,7 @@ stopped, and falls after the request falls and the clock runs again. The drain a
 given in the SPB Specification, section 4.
 
 The reset pins are active low and may assert at any time. Each domain leaves reset on the third
-rising edge of its clock that sees its pin high. ``test_mode`` is 0 in functional operation. In
+rising edge of its clock that sees its pin high, and the spw domain on the seventh. ``test_mode`` is 0 in functional operation. In
 shift mode ``test_mode`` and ``scan_en`` are 1, one test clock drives all clock pins, and the reset
 pins have no effect.
 
@@ -471,9 +481,11 @@ no word granted before the link reset is sent in the new link period.
 ------------------------
 
 Each entry of the FCT FIFO is 15 bits, the receiver's fence count in [14:11], the channel in [10:8]
-and the credit limit in [7:0]. The receive counters are 32 bits, the CRC errors in [31:16] and the
-frames taken in [15:0]. The transmit state is ``9N + 57`` bits wide for ``N`` = ``NUM_VC``, and the
-table gives its fields.
+and the credit limit in [7:0]. Each entry of the ACK FIFO is 13 bits, the receiver's fence count in
+[12:9], 1 for a NACK in [8], and in [7:0] the sequence number that the far end expects next, which
+is an ACK's number plus 1 or a NACK's number. The receive counters are 32 bits, the CRC errors in
+[31:16] and the frames taken in [15:0]. The transmit state is ``9N + 57`` bits wide for ``N`` =
+``NUM_VC``, and the table gives its fields.
 
 +---------------+-------------+--------------------------------------------------------------------+
 | Bits          | Field       | Meaning                                                            |
@@ -577,10 +589,12 @@ The table gives the outcome wherever two other requests meet on one resource.
 | a stop request while the domain | the gate stays open until the reset is released, then the      |
 | is in reset                     | domain drains and stops                                        |
 +---------------------------------+----------------------------------------------------------------+
-| a reset while a stop is in      | the gate opens and the acknowledge falls while the reset is    |
-| progress or complete            | asserted. A request that is high when the domain leaves reset  |
-|                                 | stops it again, and the chip must then keep it high until the  |
-|                                 | acknowledge rises                                              |
+| a reset while a stop is in      | the gate opens and the acknowledge falls while the domain's    |
+| progress or complete            | reset is asserted, which for clk_spw begins after the fourth   |
+|                                 | clk_spw edge after the pin falls and so needs clk_spw to run   |
+|                                 | at the pin. A request that is high when the domain leaves      |
+|                                 | reset stops it again, and the chip must then keep it high      |
+|                                 | until the acknowledge rises                                    |
 +---------------------------------+----------------------------------------------------------------+
 | a stop request of hclk during a | the transfer completes, and later transfers get ERROR          |
 | transfer                        |                                                                |
@@ -596,8 +610,8 @@ The table gives the outcome wherever two other requests meet on one resource.
 9.3 First access after a reset
 ------------------------------
 
-Each domain leaves reset on the third rising edge of its clock that sees its pin high, and the
-crossings to its neighbours open a few edges later. The table gives what an access or a port shows
+Each domain leaves reset on the third rising edge of its clock that sees its pin high, the spw
+domain on the seventh, and the crossings to its neighbours open a few edges later. The table gives what an access or a port shows
 after each reset, counted in rising edges of the named clock from the rise of the pin, at the
 nominal clock frequencies. Another phase between the clocks can move a figure by one edge.
 
@@ -614,11 +628,17 @@ nominal clock frequencies. Another phase between the clocks can move a figure by
 | core  | core registers and the table             | ERROR, first OKAY for an address phase at     |
 |       |                                          | hclk edge 9 or 10                             |
 +-------+------------------------------------------+-----------------------------------------------+
-| core  | ``spwN_ready``                           | 0, then 1 after clk_spw edge 12               |
+| core  | ``spwN_ready``                           | 0 from clk_spw edge 3 after the pin falls,    |
+|       |                                          | then 1 after clk_spw edge 12                  |
 +-------+------------------------------------------+-----------------------------------------------+
-| core  | port enables in clk_core                 | 0 until clk_core edge 24                      |
+| core  | port enables in clk_core                 | unchanged, the value of CTRL, also while hclk |
+|       |                                          | is stopped                                    |
 +-------+------------------------------------------+-----------------------------------------------+
-| spw   | ``spwN_ready``                           | 0, then 1 after clk_spw edge 14               |
+| hclk  | port enables in clk_core                 | 0, as CTRL, from about clk_core edge 30, once |
+|       |                                          | hclk runs at the pin                          |
++-------+------------------------------------------+-----------------------------------------------+
+| spw   | ``spwN_ready``                           | 0 from clk_spw edge 3 after the pin falls,    |
+|       |                                          | then 1 after clk_spw edge 18                  |
 +-------+------------------------------------------+-----------------------------------------------+
 | sftx  | ``sf_tx_symbol``                         | IDLE for 512 cycles, then LRST words until    |
 |       |                                          | the handshake completes, and the transmit     |
@@ -635,9 +655,9 @@ nominal clock frequencies. Another phase between the clocks can move a figure by
 |       | counters                                 | link, and CREDIT_LIMIT[v] as in section 7.4   |
 +-------+------------------------------------------+-----------------------------------------------+
 
-The port enables in clk_core read 0 for a while after a core reset, but no packet meets them. A new
-packet can enter only after ``spwN_ready`` rises at clk_spw edge 12, about clk_core edge 19. Even
-its shortest first word then needs the ingress unit, the FIFO crossing and the lookup's select, A
-and B stages, so it reaches stage C at about clk_core edge 29, five cycles after the port enables
-return. The remainder of an interrupted packet is dropped in the ingress unit and reaches the lookup
-only as a cut word, which does not depend on the port enable.
+The port enables in clk_core keep the value of CTRL across a core reset alone, whatever hclk does,
+because their copy is cleared only while ``hresetn`` and ``rst_core_n`` are low together. After an
+hclk reset alone they follow CTRL to 0 through the CTRL handshake, which needs hclk edges at the
+pin. After both pins were low together they read 0 until software writes CTRL. The remainder of an
+interrupted packet is dropped in the ingress unit and reaches the lookup only as a cut word, which
+does not depend on the port enable.

@@ -163,15 +163,17 @@ pin, ahead of the whole tree of its domain. Its enable comes from a flip-flop on
 root clock, so the gate's latch takes it during the low phase and the gated clock has no short
 pulse. A few flip-flops must see the clock while the domain is stopped. They run on the free-running
 root ahead of the gate and are placed beside the clock pin. They are the reset synchronizer and
-reset pipeline of the domain, the clock-stop controller, and for clk_sfrx the loss-of-signal Gray
-count and recovery counter, and for hclk the AHB error responder. The clk_sfrx root gate is also
+reset pipeline of the domain, the clock-stop controller, for clk_spw the synchronizers and
+flip-flops that assert the spw and in-packet flag resets and the synchronizer of the core's reset
+state, for clk_sfrx the loss-of-signal Gray count and recovery counter, and for hclk the AHB error
+responder. The clk_sfrx root gate is also
 held open while the sfrx reset is asserted, so the receiver sees clock edges during its reset as the
 other domains do.
 
 Below the root gates, synthesis adds clock gates of the same kind to registers that load on an
 enable, and their test enable is ``scan_en`` as well. Synthesis reads its own constraints for this,
 in which the crossings are cut by clock groups and the reset, stop and test inputs are timed on
-their clocks. With the maximum-delay bounds of section 2.4 it would take the asynchronous clears as
+their clocks (``hresetn`` on clk_core, since it also clears the clk_core copy of the port enables). With the maximum-delay bounds of section 2.4 it would take the asynchronous clears as
 untimed and infer no gate. Layout and sign-off use the functional constraints.
 
 Synthesis infers no gate behind the clk_sftx root gate, so the transmitter's register groups are
@@ -307,9 +309,10 @@ flattened design, and a cell belongs to the first row that names it. clk_core ha
 +--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
 | Receiver groups    | ``u_sf_rx.*``,               | closed | closed | closed   | enable  | enable  | open   |
 | and decode         | ``u_fifo_fct.*``,            |        |        |          |         |         |        |
-| pipeline, FCT FIFO | ``u_state_rx.*hold*``,       |        |        |          |         |         |        |
-| rows, clk_sfrx     | ``u_state_count.*hold*``     |        |        |          |         |         |        |
-| sides of the state |                              |        |        |          |         |         |        |
+| pipeline, FCT and  | ``u_fifo_ack.*``,            |        |        |          |         |         |        |
+| ACK FIFO rows,     | ``u_state_rx.*hold*``,       |        |        |          |         |         |        |
+| clk_sfrx sides of  | ``u_state_count.*hold*``     |        |        |          |         |         |        |
+| the state          |                              |        |        |          |         |         |        |
 | crossings          |                              |        |        |          |         |         |        |
 +--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
 | clk_spw root gate  | ``u_gate_spw.*``             | open   | open   | open     | closed  | open    | open   |
@@ -356,13 +359,13 @@ and compares the edges at the clock pins of every cell with this table (``make g
 3.1 Structure
 -------------
 
-Each reset pin is active low and asserts its domain's reset asynchronously. The release passes
-through a ``reset_sync`` (two flip-flops with asynchronous clear) on the domain's free-running root
-clock and then through a ``reset_pipe``, which holds one flip-flop per floorplan region with
-asynchronous clear and synchronous release. All flip-flops of the domain therefore leave reset on
-one edge, the third rising edge that sees the pin high, while each local reset net drives a few
-hundred pins. Recovery and removal are timed within one period of the domain's clock on each reset
-net. The table lists the resets.
+Each reset pin is active low, and all but ``rst_spw_n`` assert their domain's reset asynchronously.
+The release passes through a ``reset_sync`` (two flip-flops with asynchronous clear) on the domain's
+free-running root clock and then through a ``reset_pipe``, which holds one flip-flop per floorplan
+region with asynchronous clear and synchronous release. All flip-flops of the domain therefore leave
+reset on one edge, the third rising edge that sees the pin high (the seventh for the spw domain),
+while each local reset net drives a few hundred pins. Recovery and removal are timed within one
+period of the domain's clock on each reset net. The table lists the resets.
 
 +---------------+-------------------------+-----------------------+--------------------------------+
 | Reset         | Asserted by             | Timed on              | Clears                         |
@@ -375,28 +378,37 @@ net. The table lists the resets.
 +---------------+-------------------------+-----------------------+--------------------------------+
 | sfrx          | ``rst_sfrx_n``          | clk_sfrx              | receiver                       |
 +---------------+-------------------------+-----------------------+--------------------------------+
-| spw           | ``rst_spw_n``           | clk_spw               | ingress units, except their    |
-|               |                         |                       | in-packet flags                |
+| spw           | ``rst_spw_n``           | clk_spw, on assertion | ingress units, except their    |
+|               |                         | and release           | in-packet flags                |
 +---------------+-------------------------+-----------------------+--------------------------------+
 | hclk          | ``hresetn``             | hclk                  | AHB-Lite slave and CTRL        |
 +---------------+-------------------------+-----------------------+--------------------------------+
 | link          | ``rst_sftx_n`` or       | clk_core, on          | credit limits, frames-started  |
 |               | ``rst_sfrx_n``          | assertion and release | copies, loss-of-signal monitor |
 +---------------+-------------------------+-----------------------+--------------------------------+
-| in-packet     | ``rst_spw_n`` and       | clk_spw               | in-packet flag of each ingress |
-| flags         | ``rst_core_n`` together |                       | unit                           |
+| in-packet     | ``rst_spw_n`` and       | clk_spw, on assertion | in-packet flag of each ingress |
+| flags         | ``rst_core_n`` together | and release           | unit                           |
 +---------------+-------------------------+-----------------------+--------------------------------+
-| SpaceWire     | ``rst_spw_n`` or        | clk_spw               | ``spwN_ready`` flip-flops      |
-| ready         | ``rst_core_n``          |                       |                                |
+| port enables  | ``hresetn`` and         | clk_core              | clk_core copy of the port      |
+|               | ``rst_core_n`` together |                       | enables of CTRL                |
 +---------------+-------------------------+-----------------------+--------------------------------+
 | return-frame  | ``rst_sfrx_n`` and      | clk_sfrx              | flag of a return frame open at |
-| flag          | ``rst_core_n`` together |                       | the ``rp_*`` ports             |
+| flag          | ``rst_core_n`` together |                       | the ``rp_*`` ports, and        |
+|               |                         |                       | ``rp_vc``                      |
 +---------------+-------------------------+-----------------------+--------------------------------+
 
 Because the link reset clears registers that the running core reads, it is asserted as well as
 released on a clk_core edge, through a reset synchronizer that stretches a short pin pulse, a second
 synchronizer and a reset pipeline. It asserts after the second clk_core edge that sees either lane
 pin low, releases after the fifth edge that sees both high, and needs clk_core to run.
+
+The spw and in-packet flag resets are also asserted on a clock edge, because ``spwN_ready`` must
+change only at a rising edge of clk_spw. Each pin is caught by a reset synchronizer and passes a
+second synchronizer on the free-running clk_spw. The ingress units lower ``spwN_ready`` at the next
+edge, the third after the pin falls, and the resets assert after the fourth edge through two
+flip-flops and a reset pipeline. They release after the seventh edge that sees the pin high. Both
+need clk_spw to run at the pin, so a pulse while the clock is stopped at the pin acts when it
+returns.
 
 Every reset pin reaches flip-flops only at their asynchronous clears, in the reset synchronizers of
 the table above and in the gray-count and pipeline synchronizers of the loss-of-signal monitor. A
@@ -411,7 +423,7 @@ on its way to the flip-flops. The table gives the minimum of each pin.
 | Pin            | Clock     | Minimum low   | Synchronizers cleared, by clock                    |
 |                |           | time          |                                                    |
 +================+===========+===============+====================================================+
-| ``rst_core_n`` | clk_core  | 1 cycle,      | core (clk_core), SpaceWire ready (clk_spw)         |
+| ``rst_core_n`` | clk_core  | 1 cycle,      | core (clk_core)                                    |
 |                |           | 12.8 ns       |                                                    |
 +----------------+-----------+---------------+----------------------------------------------------+
 | ``rst_sftx_n`` | clk_sftx  | 1 cycle,      | sftx (clk_sftx), link (clk_core), loss-of-signal   |
@@ -420,19 +432,21 @@ on its way to the flip-flops. The table gives the minimum of each pin.
 | ``rst_sfrx_n`` | clk_sfrx  | 1 cycle,      | sfrx and loss-of-signal pipeline (clk_sfrx), link  |
 |                |           | 12.8 ns       | (clk_core), loss-of-signal gray count (clk_sfrx)   |
 +----------------+-----------+---------------+----------------------------------------------------+
-| ``rst_spw_n``  | clk_spw   | 1 cycle,      | spw and SpaceWire ready (clk_spw)                  |
+| ``rst_spw_n``  | clk_spw   | 1 cycle,      | spw (clk_spw)                                      |
 |                |           | 20 ns         |                                                    |
 +----------------+-----------+---------------+----------------------------------------------------+
 | ``hresetn``    | hclk      | 1 cycle,      | hclk (hclk)                                        |
 |                |           | 25 ns         |                                                    |
 +----------------+-----------+---------------+----------------------------------------------------+
 
-The in-packet flags and the return-frame flag are cleared only while two pins are low together, and
-that overlap must last one period of the flag's clock (clk_spw and clk_sfrx). A pulse of the minimum
-width has the effects of section 3.3. The domain leaves reset on the third rising edge after the pin
-rises, and the link reset lasts from the second clk_core edge after the pin falls to the fifth after
-it rises. The second part of the bench run ``reset_sfrx`` applies each pin for exactly one cycle,
-alone and in mid-traffic, with an access in the first cycle after the domain leaves reset.
+The in-packet flags, the return-frame flag, ``rp_vc`` and the clk_core copy of the port enables are
+cleared only while two pins are low together, and that overlap must last one period of the clock of
+the cleared register (clk_spw, clk_sfrx and clk_core). A pulse of the minimum width has the effects
+of section 3.3. The domain leaves reset on the third rising edge after the pin rises, the spw domain
+on the seventh, and the link reset lasts from the second clk_core edge after the pin falls to the
+fifth after it rises. The second part of the bench run ``reset_sfrx`` applies each pin for exactly
+one cycle, alone and in mid-traffic, with an access in the first cycle after the domain leaves
+reset.
 
 3.2 Resets at crossings
 -----------------------
@@ -455,45 +469,52 @@ running domain inside their setup window (SPB Design Review, R2-2).
 3.3 Reset of one domain alone
 -----------------------------
 
-No port accepts a transfer while the logic behind it is in reset. The table gives the effect of each
-reset applied alone in mid-traffic.
+No port accepts a transfer while the logic behind it is in reset. ``spwN_ready`` changes only at a
+clk_spw edge, so it falls at the third edge after ``rst_spw_n`` or ``rst_core_n`` falls, and the
+ingress units enter reset one cycle later (section 6.3). The table gives the effect of each reset
+applied alone in mid-traffic.
 
 +-------+-------------------------------+--------------------------------+-------------------------+
 | Reset | Own domain                    | Other domains                  | Ports                   |
 +=======+===============================+================================+=========================+
-| core  | packets held in the channel   | the transmitter ends a frame   | ``spwN_ready`` is 0,    |
-|       | buffers and the ingress FIFOs | cut in the transmit FIFO, the  | AHB accesses to core    |
-|       | are lost whole without a      | ingress units drop the         | registers and the table |
-|       | count, grants and queued      | remainders of packets in       | get ERROR, including    |
-|       | frames are cleared, core      | progress (section 3.4), the    | one in flight when the  |
-|       | counters return to 0          | link state and CTRL are kept   | reset asserts           |
+| core  | packets held in the channel   | the transmitter ends a frame   | ``spwN_ready`` falls at |
+|       | buffers and the ingress FIFOs | cut in the transmit FIFO, the  | the third clk_spw edge, |
+|       | are lost whole without a      | ingress units drop the         | AHB accesses to core    |
+|       | count, grants and queued      | remainders of packets in       | registers and the table |
+|       | frames are cleared, core      | progress (section 3.4), the    | get ERROR, including    |
+|       | counters return to 0          | link state, CTRL and its copy  | one in flight when the  |
+|       |                               | in clk_core are kept           | reset asserts           |
 +-------+-------------------------------+--------------------------------+-------------------------+
-| sftx  | sequence numbers, retry       | the transmit FIFO and the      | ``sf_tx_symbol``        |
-|       | slots, open-packet flags,     | transmit-state crossing are    | carries IDLE for 512    |
-|       | frames-started counts and the | flushed, the link reset clears | cycles, then LRST words |
-|       | sftx counters are cleared     | the credit state, the          | until the handshake     |
+| sftx  | sequence numbers, retry       | the transmit and ACK FIFOs and | ``sf_tx_symbol``        |
+|       | slots, open-packet flags,     | the transmit-state crossing    | carries IDLE for 512    |
+|       | frames-started counts and the | are flushed, the link reset    | cycles, then LRST words |
+|       | sftx counters are cleared     | clears the credit state, the   | until the handshake     |
 |       |                               | scheduler drops the unsent     | completes               |
 |       |                               | rest of every packet that it   |                         |
-|       |                               | has started, and the           |                         |
-|       |                               | link-reset handshake runs      |                         |
-|       |                               | (section 5.5)                  |                         |
+|       |                               | has started, and the link-     |                         |
+|       |                               | reset handshake runs (section  |                         |
+|       |                               | 5.5)                           |                         |
 +-------+-------------------------------+--------------------------------+-------------------------+
-| sfrx  | decode pipeline, expected     | the FCT FIFO and the           | ``rp_valid`` is 0, and  |
+| sfrx  | decode pipeline, expected     | the FCT and ACK FIFOs and the  | ``rp_valid`` is 0, and  |
 |       | sequence number, ACK and      | receive-state crossings are    | a return frame that was |
 |       | credit state and the sfrx     | flushed, the link reset acts   | open is closed by an    |
-|       | counters are cleared          | as for sftx, and the           | error beat after the    |
-|       |                               | link-reset handshake runs      | reset                   |
+|       | counters are cleared          | as for sftx, and the link-     | error beat after the    |
+|       |                               | reset handshake runs           | reset                   |
 +-------+-------------------------------+--------------------------------+-------------------------+
-| spw   | the ingress units are         | the lookup removes the part of | ``spwN_ready`` is 0     |
-|       | cleared, their in-packet      | each port's packet that it has |                         |
-|       | flags are kept, and packets   | written and counts it in       |                         |
-|       | held whole in the ingress     | CUT_PKT[p]                     |                         |
+| spw   | the ingress units are         | the lookup removes the part of | ``spwN_ready`` falls at |
+|       | cleared, their in-packet      | each port's packet that it has | the third clk_spw edge, |
+|       | flags are kept, and packets   | written and counts it in       | one cycle before the    |
+|       | held whole in the ingress     | CUT_PKT[p]                     | units enter reset       |
 |       | FIFOs are lost without a      |                                |                         |
 |       | count                         |                                |                         |
 +-------+-------------------------------+--------------------------------+-------------------------+
 | hclk  | slave registers and CTRL      | a core access in flight        | every AHB transfer gets |
 |       | return to their reset values, | completes in clk_core and its  | ERROR from the          |
 |       | so every port is disabled     | response is discarded          | responder               |
+|       | once the CTRL handshake has   |                                |                         |
+|       | carried the new value to      |                                |                         |
+|       | clk_core, which needs hclk    |                                |                         |
+|       | edges at the pin              |                                |                         |
 +-------+-------------------------------+--------------------------------+-------------------------+
 
 A reset of either lane direction also restarts the loss-of-signal monitor in the loss state through
@@ -522,14 +543,17 @@ packet with a fill byte and an EEP.
 On the ingress side the SPB differs from spp_core: Architecture, section 6, where the receiving end
 takes the remainder of an interrupted packet as a new packet. Each ingress unit keeps an in-packet
 flag, set by the first byte of a packet and cleared by its EOP or EEP, as the characters are taken
-at the port, so a character still in the input queue at a reset counts. After a core reset, or after
-a reset of clk_spw alone, an ingress unit whose flag is set drops all N-Chars up to and including
-the next EOP or EEP. It then writes one cut word. CUT_PKT[p] counts once for each reset that finds
-port p inside a packet, whether the lookup removes a written part, the ingress unit drops a
-remainder, or both. The flag survives a reset of clk_spw alone, because the codec is outside the
-block and still offers the rest of the packet (SPB Design Review, R2-4). It is cleared only when
-``rst_spw_n`` and ``rst_core_n`` are asserted together, and the codecs must then hold no open
-packet.
+at the port, so a character still in the input queue at a reset counts. N-Chars transferred up to
+the edge at which ``spwN_ready`` falls (section 6.3) count as taken at the port. After a reset of
+clk_spw alone their packet is always dropped and counted. After a core reset it is dropped and
+counted, unless its first N-Char was still in the input queue when the core reset reached the unit,
+and it then passes whole. After a core reset, or after a reset of clk_spw alone, an ingress unit
+whose flag is set drops all N-Chars up to and including the next EOP or EEP. It then writes one cut
+word. CUT_PKT[p] counts once for each reset that finds port p inside a packet, whether the lookup
+removes a written part, the ingress unit drops a remainder, or both. The flag survives a reset of
+clk_spw alone, because the codec is outside the block and still offers the rest of the packet (SPB
+Design Review, R2-4). It is cleared only when ``rst_spw_n`` and ``rst_core_n`` are asserted
+together, and the codecs must then hold no open packet.
 
 A reset of either lane direction ends the lane's packets differently. Both ends run the link-reset
 handshake, and the far end ends its partial packet of each channel with an EEP. The scheduler drops
@@ -647,22 +671,25 @@ condition holds, and they resume after the restart. No frame is therefore open o
 
 An event that reaches a stopped domain from another domain waits on the other side until the gate
 opens. A core reset while clk_sftx is stopped flushes the core side of the transmit FIFO at once.
-The transmitter ends the cut frame, and the scheduler sends the closing frames, after the restart.
-A core reset while clk_spw is stopped reaches the ingress units through the flush of their FIFOs
-after the restart, even when clk_spw was also stopped at the pin. Each unit that was inside a packet
-then drops the remainder and counts it in CUT_PKT[p], and each packet that the reset cut on the lane
-is closed by a counted EEP, as section 3.4 gives.
-ACK values and return credit limits that change while clk_sftx is stopped are state, and the newest
-values are sent after the restart. A new period or reset of the far end, an sfrx reset and a loss of
-signal during the stop reach the transmitter through the receiver state after the restart, so the
-lane holds its IDLE symbol until then. While hclk is stopped the responder answers each AHB transfer
-with ERROR. While clk_spw is stopped ``spwN_ready`` stays 0.
+The transmitter ends the cut frame, and the scheduler sends the closing frames, after the restart. A
+core reset while clk_spw is stopped reaches the ingress units through the flush of their FIFOs after
+the restart, even when clk_spw was also stopped at the pin. Each unit that was inside a packet then
+drops the remainder and counts it in CUT_PKT[p], and each packet that the reset cut on the lane is
+closed by a counted EEP, as section 3.4 gives. ACK values and return credit limits that change while
+clk_sftx is stopped are state, and the newest values are sent after the restart. ACK and NACK words
+that reach the receiver while clk_sftx is stopped wait in the 8-word ACK FIFO, and later ones are
+dropped, which costs nothing because the drain leaves no frame unacknowledged unless the signal is
+lost. A new period or reset of the far end, an sfrx reset and a loss of signal during the stop reach
+the transmitter through the receiver state after the restart, so the lane holds its IDLE symbol
+until then. While hclk is stopped the responder answers each AHB transfer with ERROR. While clk_spw
+is stopped ``spwN_ready`` stays 0.
 
 The clock-stop controller is cleared by the reset of its domain. A reset of a stopped domain
-therefore opens the gate and lowers the acknowledge while it is asserted. A request that is high
-when the domain leaves reset stops it again, and the chip must then keep it high until the
-acknowledge rises. For clk_sftx
-the lane carries IDLE from the reset on, through the quiet time of section 5.5.
+therefore opens the gate and lowers the acknowledge while it is asserted, for clk_spw from the
+fourth clk_spw edge after the pin falls, which needs clk_spw to run at the pin. A request that is
+high when the domain leaves reset stops it again, and the chip must then keep it high until the
+acknowledge rises. For clk_sftx the lane carries IDLE from the reset on, through the quiet time of
+section 5.5.
 
 4.4 Loss of signal
 ------------------
@@ -791,23 +818,29 @@ transmitter keeps up to seven unacknowledged frames in eight slots of the retry 
 eighth slot can hold a complete frame that waits. An ACK is taken when its number lies within the
 unacknowledged frames, and it frees the slots up to and including that number. A NACK is taken when
 its number lies between the oldest unacknowledged frame and the next new one, and it also
-acknowledges the frames before it. Other values are ignored. On a NACK, after 256 clk_sftx cycles
-with frames unacknowledged and no progress, or when the lane returns after a loss of signal, the
-transmitter goes back and sends all frames again from the oldest unacknowledged one (go-back-N). A
-go-back takes effect at the next frame boundary, and each frame sent again is counted in
-RETRANSMITS.
+acknowledges the frames before it. Other values are ignored. The transmitter judges every ACK and
+NACK on its own and in lane order, against the window that the words before it left. They cross to
+clk_sftx in an 8-word FIFO (section 7.2), and each acts at the transmitter within 8 clk_sftx cycles
+after the clk_sfrx edge that samples it at ``sf_rx_symbol``: an ACK has then freed its slots and a
+NACK has made its go-back pending. One that follows another ACK or NACK in the next lane cycle can
+take one cycle more, when clk_sfrx gains a cycle on clk_sftx between the two. A frame that starts
+before then is sent as if the word had not come, so a go-back in progress goes on, and a time-out
+that expires meanwhile still goes back. On a NACK, after 256 clk_sftx cycles with frames
+unacknowledged and no progress, or when the lane returns after a loss of signal, the transmitter
+goes back and sends all frames again from the oldest unacknowledged one (go-back-N). A go-back takes
+effect at the next frame boundary, and each frame sent again is counted in RETRANSMITS.
 
 Control words are sent between frames only, in the order NACK, ACK, FCT and then the SDF, with at
 most one ACK or NACK and one FCT between two frames while a frame waits. The one exception is a
-transmitter that leaves UP in the middle of a frame, which cuts the frame with its first LRST.
-At least one lane cycle, a control word or IDLE, separates the EDF of a frame from the next SDF.
-Full frames then take 67 lane cycles without control words and up to 68 with them, and control
-words take at most 2 of every 68 lane cycles. While no frame is ready, control
-words go out one per cycle. The limit is judged in the cycle in which a frame becomes ready, so a
-second word of a kind that the gap already holds waits behind that frame. An FCT is due for each
-channel whose limit differs from the last one sent, and the FCTs rotate over these channels. The ACK
-and all FCTs are made due again after a duplicate frame and each 1,024 clk_sftx cycles, so a control
-word lost on the lane is repaired even when no value changes.
+transmitter that leaves UP in the middle of a frame, which cuts the frame with its first LRST. At
+least one lane cycle, a control word or IDLE, separates the EDF of a frame from the next SDF. Full
+frames then take 67 lane cycles without control words and up to 68 with them, and control words take
+at most 2 of every 68 lane cycles. While no frame is ready, control words go out one per cycle. The
+limit is judged in the cycle in which a frame becomes ready, so a second word of a kind that the gap
+already holds waits behind that frame. An FCT is due for each channel whose limit differs from the
+last one sent, and the FCTs rotate over these channels. The ACK and all FCTs are made due again
+after a duplicate frame and each 1,024 clk_sftx cycles, so a control word lost on the lane is
+repaired even when no value changes.
 
 5.5 Link-reset handshake
 ------------------------
@@ -832,8 +865,9 @@ An LRST with a wrong check byte, a byte 1 above 3 or a byte 2 above 2 is discard
 A receiver fences the lane at the first LRST of the far end's new period. Words after the fence
 belong to the new period and words before it to the old, because the lane keeps word order. The
 fence clears the expected sequence number, the outstanding NACK, the frames forwarded per channel
-(so the return window is 4 again), the ACK and NACK values received for the local transmitter, the
-credit limits received, and the FCTs that wait for room in the FCT FIFO. It also ends the return
+(so the return window is 4 again), the credit limits received, and the FCTs that wait for room in
+the FCT FIFO. ACK and NACK words carry the fence count to the transmitter, so those received before
+the fence are not taken in the new period. It also ends the return
 frame in progress with ``rp_error``. Each fence increments a 4-bit fence count. An LRST with the up
 bit clear fences when the receiver waits for its first LRST, when its period differs from the stored
 one, or when its echo is none while the stored echo is not (both halves of the far end were reset).
@@ -854,7 +888,9 @@ and the table gives how each handles the words.
 | data frame                      | ``rp_error`` at its end, no   | to UP, then as section 5.4     |
 |                                 | other effect                  | gives                          |
 +---------------------------------+-------------------------------+--------------------------------+
-| ACK, NACK, FCT                  | drop                          | to UP, then store              |
+| ACK, NACK, FCT                  | drop                          | to UP, then store the FCT, or  |
+|                                 |                               | pass the ACK or NACK to the    |
+|                                 |                               | transmitter                    |
 +---------------------------------+-------------------------------+--------------------------------+
 
 The transmitter has three states, as the next table gives. Entering RESET clears the sequence
@@ -889,8 +925,10 @@ then is cut by the first LRST. A stop of clk_sftx waits for that LRST, and other
 LRST while the drain condition of section 4.2 holds. In QUIET and RESET the transmitter takes and
 drops the words of the transmit FIFO. It sends LRSTs with the up bit set, between frames in the slot
 of an ACK and at most once per 64 cycles, while the far end still sends LRSTs with the up bit clear,
-because the far end is then still waiting for an echo that may have been lost. ACK, NACK and FCT
-values are taken only from receiver states whose fence count equals the one recorded at UP. LRST
+because the far end is then still waiting for an echo that may have been lost. The ACK, NACK and
+FCT words that the transmitter sends take their values only from receiver states whose fence count
+equals the one recorded at UP, and the transmitter judges only ACK and NACK words that carry that
+fence count. LRST
 words are repeated, so a lost one is replaced by the next, and no timer other than the quiet time is
 involved.
 
@@ -974,9 +1012,9 @@ drives the far end into the situation at the ports and checks the rule. The tabl
 |       | its old value and the transmitter took a cleared    | state                              |
 |       | credit limit                                        |                                    |
 +-------+-----------------------------------------------------+------------------------------------+
-| CE-2  | a NACK and a later ACK in one sample, with the ACK  | ACK and NACK judged by the         |
-|       | applied first and the older NACK then outside the   | expected number, and an older NACK |
-|       | window                                              | ignored                            |
+| CE-2  | a NACK and a later ACK in one sample, with the ACK  | each ACK and NACK judged in lane   |
+|       | applied first and the older NACK then outside the   | order by the expected number, and  |
+|       | window                                              | an older NACK ignored              |
 +-------+-----------------------------------------------------+------------------------------------+
 | CE-3  | an end went UP without having sent an LRST with the | an LRST with the echo must have    |
 |       | far end's echo, and the far end waited for ever     | been sent before UP                |
@@ -1112,8 +1150,12 @@ transmitter sends the newest limit of each channel in its FCT words.
 
 An ingress unit lowers ``spwN_ready`` when its input queue or FIFO is full, while its port waits for
 a channel, during a stop of clk_spw, and while it or the core is in reset. ``spwN_ready`` comes from
-a flip-flop with its own reset, which either reset pin clears at once, with no clock edge needed and
-also while clk_spw is stopped. A two-entry input queue takes the N-Char that can still arrive in the
+a flip-flop that changes only at a rising edge of clk_spw, so that the codec and the unit reach the
+same verdict on every N-Char. It falls at the third edge after ``rst_spw_n`` or ``rst_core_n``
+falls, through the synchronizers of section 3.1 or, for the core reset, the synchronizer of the
+core's reset state. The spw and in-packet flag resets assert one cycle later, so no N-Char is
+transferred while the unit is in reset. Section 3.4 gives what becomes of the N-Chars taken up to
+the edge at which ready falls. A two-entry input queue takes the N-Char that can still arrive in the
 cycle after ready falls. The codec then holds the N-Char, and its flow control stops the far end of
 the SpaceWire link.
 
@@ -1243,8 +1285,8 @@ The table lists the crossings between domains. The FIFOs are held in flip-flops 
 read data. A word written into a FIFO is visible to the reader three reader edges later (two
 synchronizer stages and the level register), plus the phase between the clocks, and the reader can
 take one word per cycle. The ingress and transmit FIFOs give their read data, valid flag and ready
-flag from registers, which adds one edge on each side, and the FCT FIFO does not, to keep the
-flow-control budget.
+flag from registers, which adds one edge on each side, and the FCT and ACK FIFOs do not, to keep the
+flow-control budget and the time in which an ACK or NACK acts.
 
 +-------------+--------------------+--------------------+-------------------+----------------------+
 | Crossing    | Kind               | From, to           | Width, depth      | Content              |
@@ -1256,12 +1298,17 @@ flow-control budget.
 | FCT         | Gray-pointer FIFO  | clk_sfrx, clk_core | 15 bits, 8        | fence count, channel |
 |             |                    |                    |                   | and credit limit     |
 +-------------+--------------------+--------------------+-------------------+----------------------+
+| ACK         | Gray-pointer FIFO  | clk_sfrx, clk_sftx | 13 bits, 8        | fence count, NACK    |
+|             |                    |                    |                   | flag and expected    |
+|             |                    |                    |                   | sequence number      |
++-------------+--------------------+--------------------+-------------------+----------------------+
 | transmit    | held-data          | clk_sftx, clk_core | ``9 NUM_VC + 57`` | link state, frames   |
 | state       | handshake          |                    | bits              | started, open-packet |
 |             |                    |                    |                   | flags, sftx counters |
 +-------------+--------------------+--------------------+-------------------+----------------------+
-| receive     | held-data          | clk_sfrx, clk_sftx |                   | ACK and NACK values, |
-| state       | handshake          |                    |                   | return credit        |
+| receive     | held-data          | clk_sfrx, clk_sftx |                   | ACK value, NACK and  |
+| state       | handshake          |                    |                   | resend requests to   |
+|             |                    |                    |                   | send, return credit  |
 |             |                    |                    |                   | limits, link-reset   |
 |             |                    |                    |                   | state                |
 +-------------+--------------------+--------------------+-------------------+----------------------+
@@ -1566,8 +1613,9 @@ The main sizes follow from the requirements and the macro sizes as the table sho
 +--------------------------+--------------------------------------------+--------------------------+
 | retry window             | 7 frames x 68 lane cycles                  | 476 cycles (6.1 us)      |
 +--------------------------+--------------------------------------------+--------------------------+
-| round trip within the    | 256 - 66 (the frame) - 67 (far end's frame | about 114 cycles (1.5    |
-| time-out                 | and ACK slot) - 9 (receiver and crossing)  | us)                      |
+| round trip within the    | 256 - 66 (the frame) - 67 (far end's frame | about 115 cycles (1.5    |
+| time-out                 | and ACK slot) - 8 (receiver and ACK FIFO,  | us)                      |
+|                          | section 5.4)                               |                          |
 +--------------------------+--------------------------------------------+--------------------------+
 | FCT FIFO                 | a freed entry reaches the writer after 9   | 8 entries, bursts up to  |
 |                          | to 10 cycles                               | ``NUM_VC``               |
@@ -1638,8 +1686,8 @@ left for the cells and for the met4 and met1 levels of the grid. The cells' shar
 switching activity of the workload run, and the sign-off analysis gives the figure in section 11.
 
 The time-out, not the retry window, bounds the lane's round trip. The ACK of a full frame reaches
-the transmitter 66 + 67 + 9 cycles after its SDF plus the time outside the two link layers (both
-SerDes, the fibre in both directions and the far end's input pipeline). Up to about 114 cycles of
+the transmitter 66 + 67 + 8 cycles after its SDF plus the time outside the two link layers (both
+SerDes, the fibre in both directions and the far end's input pipeline). Up to about 115 cycles of
 that time, frames are sent again only when a word is lost. Beyond it the time-out sends frames again
 whose ACK is still on its way, which costs lane time but no data. The retry window alone would allow
 about 330 cycles.

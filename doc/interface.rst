@@ -253,8 +253,8 @@ cycles (SPB Specification, section 7.3), so it can take up to two wait states mo
 
 An ERROR response takes two cycles, as AHB-Lite defines it. ``ahb_hresp`` is 1 in both, and
 ``ahb_hreadyout`` is 0 in the first and 1 in the second. A write that gets ERROR has no effect,
-except in the case of section 5.3. A read that gets ERROR from the slave returns 0, and the read data
-of an ERROR from the responder (section 5.2) is undefined.
+except in the case of section 5.3. A read that gets ERROR from the slave returns 0, and the read
+data of an ERROR from the responder (section 5.2) is undefined.
 
 5.2 Responder
 -------------
@@ -283,9 +283,9 @@ stopped, and falls after the request falls and the clock runs again. The drain a
 given in the SPB Specification, section 4.
 
 The reset pins are active low and may assert at any time. Each domain leaves reset on the third
-rising edge of its clock that sees its pin high, and the spw domain on the seventh. ``test_mode`` is 0 in functional operation. In
-shift mode ``test_mode`` and ``scan_en`` are 1, one test clock drives all clock pins, and the reset
-pins have no effect.
+rising edge of its clock that sees its pin high, and the spw domain on the seventh. ``test_mode`` is
+0 in functional operation. In shift mode ``test_mode`` and ``scan_en`` are 1, one test clock drives
+all clock pins, and the reset pins have no effect.
 
 
 7 Registers
@@ -611,9 +611,10 @@ The table gives the outcome wherever two other requests meet on one resource.
 ------------------------------
 
 Each domain leaves reset on the third rising edge of its clock that sees its pin high, the spw
-domain on the seventh, and the crossings to its neighbours open a few edges later. The table gives what an access or a port shows
-after each reset, counted in rising edges of the named clock from the rise of the pin, at the
-nominal clock frequencies. Another phase between the clocks can move a figure by one edge.
+domain on the seventh, and the crossings to its neighbours open a few edges later. The table gives
+what an access or a port shows after each reset, counted in rising edges of the named clock from the
+rise of the pin, at the nominal clock frequencies. Another phase between the clocks can move a
+figure by one edge.
 
 +-------+------------------------------------------+-----------------------------------------------+
 | Reset | Port or register                         | After the pin rises                           |

@@ -173,8 +173,9 @@ other domains do.
 Below the root gates, synthesis adds clock gates of the same kind to registers that load on an
 enable, and their test enable is ``scan_en`` as well. Synthesis reads its own constraints for this,
 in which the crossings are cut by clock groups and the reset, stop and test inputs are timed on
-their clocks (``hresetn`` on clk_core, since it also clears the clk_core copy of the port enables). With the maximum-delay bounds of section 2.4 it would take the asynchronous clears as
-untimed and infer no gate. Layout and sign-off use the functional constraints.
+their clocks (``hresetn`` on clk_core, since it also clears the clk_core copy of the port enables).
+With the maximum-delay bounds of section 2.4 it would take the asynchronous clears as untimed and
+infer no gate. Layout and sign-off use the functional constraints.
 
 Synthesis infers no gate behind the clk_sftx root gate, so the transmitter's register groups are
 gated by ``clock_gate`` cells in the RTL. Each enable is computed from clk_sftx flip-flops, the

@@ -496,11 +496,12 @@ module lookup #(
         end
       end
 
-      // flushed ports
+      // Flushed ports. Only a flush that removes a written part counts, so
+      // only that one lets the port's next cut word pass uncounted.
       for (int p = 0; p < 4; p++) begin
         if (in_flush[p]) begin
           port_mode[p] <= MODE_IDLE;
-          if (port_mode[p] != MODE_IDLE) begin
+          if (port_mode[p] == MODE_WRITE) begin
             expect_cut[p] <= 1'b1;
           end
         end

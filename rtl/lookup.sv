@@ -93,6 +93,8 @@ module lookup #(
   logic [1:0]  port_mode [4];
   logic [2:0]  port_channel [4];
   logic [3:0]  expect_cut;
+  logic [3:0]  flushed_again;
+  logic [1:0]  cut_seen [4];
 
   // write-back history, youngest first
   logic        history_valid [3];
@@ -356,6 +358,11 @@ module lookup #(
   // The word's class comes from registers alone. Only the first-word case
   // waits for the entry, through entry_hit.
   logic              live;
+  logic [1:0]        seen;
+  logic              cut_new;
+  logic              cut_more;
+  logic              cut_step;
+  logic              cut_passed;
   logic              is_cut;
   logic              is_port_off;
   logic              is_short_bad;
@@ -380,7 +387,21 @@ module lookup #(
 
   assign live         = c_valid & ~flush;
   assign ends_bad     = c_word[LAST] & c_word[BAD];
-  assign is_cut       = live & c_word[CUT];
+
+  // A cut word carries the unit's cut number in bits 1:0 and the in-packet
+  // flag of its last reset in bit 2. Each number that the port has not
+  // reached is one reset, counted one a pass while the word is left at the
+  // head of its FIFO. After a flush that counted, the first new number is
+  // that flush's own reset and passes uncounted. If a second flush came
+  // before any word, it is so only when that earlier reset found the port
+  // inside a packet, shown by two new numbers or a clear flag.
+  assign seen         = cut_seen[c_port];
+  assign cut_new      = c_word[1:0] != seen;
+  assign cut_more     = c_word[1:0] != seen + 2'd1;
+  assign cut_step     = live & c_word[CUT] & cut_new;
+  assign cut_passed   = c_expect & (~flushed_again[c_port] | ~c_word[2] | cut_more);
+
+  assign is_cut       = live & c_word[CUT] & ~(cut_new & cut_more);
   assign is_port_off  = live & ~c_word[CUT] & c_word[FIRST] & ~port_enable[c_port];
   assign is_short_bad = live & ~c_word[CUT] & c_word[FIRST] & port_enable[c_port] & ends_bad;
   assign is_first     = live & ~c_word[CUT] & c_word[FIRST] & port_enable[c_port] & ~ends_bad;
@@ -422,7 +443,7 @@ module lookup #(
   end
 
   assign event_bad      = is_short_bad | (is_later & ends_bad);
-  assign event_cut      = is_cut & ~c_expect;
+  assign event_cut      = cut_step & ~cut_passed;
   assign event_disabled = is_port_off | (is_first & first_disabled);
   assign event_gap      = admit & (packet_sequence != entry_sequence + 4'd1);
 
@@ -473,8 +494,10 @@ module lookup #(
       for (int p = 0; p < 4; p++) begin
         port_mode[p]    <= MODE_IDLE;
         port_channel[p] <= '0;
+        cut_seen[p]     <= '0;
       end
-      expect_cut <= '0;
+      expect_cut    <= '0;
+      flushed_again <= '0;
       for (int i = 0; i < 3; i++) begin
         history_valid[i] <= 1'b0;
         history_apid[i]  <= '0;
@@ -489,20 +512,29 @@ module lookup #(
 
       // stage C result
       if (accept) begin
-        port_mode[c_port]  <= mode_next;
-        expect_cut[c_port] <= 1'b0;
+        port_mode[c_port]     <= mode_next;
+        expect_cut[c_port]    <= 1'b0;
+        flushed_again[c_port] <= 1'b0;
         if (admit) begin
           port_channel[c_port] <= entry_channel;
         end
       end
+      if (cut_step) begin
+        cut_seen[c_port]      <= seen + 2'd1;
+        expect_cut[c_port]    <= 1'b0;
+        flushed_again[c_port] <= 1'b0;
+      end
 
       // Flushed ports. Only a flush that removes a written part counts, so
-      // only that one lets the port's next cut word pass uncounted.
+      // only that one lets the port's next new cut number pass uncounted.
       for (int p = 0; p < 4; p++) begin
         if (in_flush[p]) begin
           port_mode[p] <= MODE_IDLE;
           if (port_mode[p] == MODE_WRITE) begin
             expect_cut[p] <= 1'b1;
+          end
+          if (expect_cut[p]) begin
+            flushed_again[p] <= 1'b1;
           end
         end
       end

@@ -141,6 +141,10 @@ module spw_ingress (
   logic        cut_pending;
   logic        cut_pending_next;
   logic        reset_done;
+  logic        done_late;
+  logic        core_restart;
+  logic [1:0]  cut_number;
+  logic        open_last;
   logic [31:0] word_data;
   logic [31:0] word_data_next;
   logic [2:0]  word_count;
@@ -278,10 +282,12 @@ module spw_ingress (
                  & ~(~packet_open & cut_pending);
   assign pop = consume;
 
+  // A cut word follows every clk_spw reset, also outside a packet, so that
+  // the lookup learns the cut number after each one.
   always_comb begin
     cut_pending_next = cut_pending;
     if (!reset_done) begin
-      cut_pending_next = codec_open;
+      cut_pending_next = 1'b1;
     end else if (core_event) begin
       cut_pending_next = cut_pending | packet_open;
     end else if (cut_pending && output_free) begin
@@ -328,6 +334,38 @@ module spw_ingress (
     end else begin
       reset_done  <= 1'b1;
       cut_pending <= cut_pending_next;
+    end
+  end
+
+  // Cut number and the in-packet flag of the last clk_spw reset, both in
+  // every cut word. The number counts the resets that found the port inside
+  // a packet, modulo 4, and keeps the flag reset, so the lookup still counts
+  // a reset whose cut word a later clk_spw reset cleared. It steps at the
+  // first edge inside a clk_spw reset, while codec_open is frozen, and
+  // restarts at the flush of a core reset, which clears the lookup's copy.
+  // A clk_spw reset during the FIFO restart after a core reset makes the
+  // write side flush again, and that repeat is ignored.
+  always_ff @(posedge clk or negedge flag_rst_n) begin
+    if (!flag_rst_n) begin
+      done_late    <= 1'b0;
+      core_restart <= 1'b0;
+      cut_number   <= '0;
+      open_last    <= 1'b0;
+    end else begin
+      done_late <= reset_done;
+
+      if (fifo_flush) begin
+        core_restart <= 1'b1;
+      end else if (fifo_ready) begin
+        core_restart <= 1'b0;
+      end
+
+      if (done_late && !reset_done) begin
+        cut_number <= cut_number + {1'b0, codec_open};
+        open_last  <= codec_open;
+      end else if (fifo_flush && !core_restart) begin
+        cut_number <= {1'b0, packet_open};
+      end
     end
   end
 
@@ -412,7 +450,7 @@ module spw_ingress (
     if (!rst_n) begin
       fifo_data <= '0;
     end else if (cut_word) begin
-      fifo_data <= {1'b1, 1'b1, 1'b1, 1'b1, 2'd0, 2'd0, 32'h0};
+      fifo_data <= {1'b1, 1'b1, 1'b1, 1'b1, 2'd0, 2'd0, 29'h0, open_last, cut_number};
     end else begin
       fifo_data <= emit_word;
     end

@@ -121,7 +121,8 @@ module core #(
     .ev_bad           (ev_bad),
     .ev_cut           (ev_cut),
     .ev_disabled      (ev_disabled),
-    .ev_seq_gap       (ev_seq_gap)
+    .ev_seq_gap       (ev_seq_gap),
+    .scan_en          (scan_en)
   );
 
   // ==========================================================================

@@ -46,7 +46,10 @@ module lookup #(
   output logic [3:0]          ev_bad,
   output logic [3:0]          ev_cut,
   output logic                ev_disabled,
-  output logic                ev_seq_gap
+  output logic                ev_seq_gap,
+
+  // test
+  input  logic                scan_en
 );
 
   // ==========================================================================
@@ -88,6 +91,8 @@ module lookup #(
   logic [1:0]  c_mode;
   logic [2:0]  c_channel;
   logic        c_expect;
+  logic        c_again;
+  logic [1:0]  c_seen;
 
   // per port
   logic [1:0]  port_mode [4];
@@ -244,6 +249,8 @@ module lookup #(
       c_mode    <= MODE_IDLE;
       c_channel <= '0;
       c_expect  <= 1'b0;
+      c_again   <= 1'b0;
+      c_seen    <= '0;
     end else begin
       if (select_valid) begin
         last_port <= select_port;
@@ -267,6 +274,8 @@ module lookup #(
       c_mode    <= port_mode[b_port];
       c_channel <= port_channel[b_port];
       c_expect  <= expect_cut[b_port];
+      c_again   <= flushed_again[b_port];
+      c_seen    <= cut_seen[b_port];
     end
   end
 
@@ -358,7 +367,6 @@ module lookup #(
   // The word's class comes from registers alone. Only the first-word case
   // waits for the entry, through entry_hit.
   logic              live;
-  logic [1:0]        seen;
   logic              cut_new;
   logic              cut_more;
   logic              cut_step;
@@ -395,11 +403,10 @@ module lookup #(
   // that flush's own reset and passes uncounted. If a second flush came
   // before any word, it is so only when that earlier reset found the port
   // inside a packet, shown by two new numbers or a clear flag.
-  assign seen         = cut_seen[c_port];
-  assign cut_new      = c_word[1:0] != seen;
-  assign cut_more     = c_word[1:0] != seen + 2'd1;
+  assign cut_new      = c_word[1:0] != c_seen;
+  assign cut_more     = c_word[1:0] != c_seen + 2'd1;
   assign cut_step     = live & c_word[CUT] & cut_new;
-  assign cut_passed   = c_expect & (~flushed_again[c_port] | ~c_word[2] | cut_more);
+  assign cut_passed   = c_expect & (~c_again | ~c_word[2] | cut_more);
 
   assign is_cut       = live & c_word[CUT] & ~(cut_new & cut_more);
   assign is_port_off  = live & ~c_word[CUT] & c_word[FIRST] & ~port_enable[c_port];
@@ -494,7 +501,6 @@ module lookup #(
       for (int p = 0; p < 4; p++) begin
         port_mode[p]    <= MODE_IDLE;
         port_channel[p] <= '0;
-        cut_seen[p]     <= '0;
       end
       expect_cut    <= '0;
       flushed_again <= '0;
@@ -520,7 +526,6 @@ module lookup #(
         end
       end
       if (cut_step) begin
-        cut_seen[c_port]      <= seen + 2'd1;
         expect_cut[c_port]    <= 1'b0;
         flushed_again[c_port] <= 1'b0;
       end
@@ -563,5 +568,25 @@ module lookup #(
   end
 
   assign in_ready = pop_onehot & ~in_flush;
+
+  // cut numbers reached
+  logic clk_cut;
+
+  clock_gate u_gate_cut (
+    .clk     (clk),
+    .enable  (cut_step),
+    .scan_en (scan_en),
+    .gclk    (clk_cut)
+  );
+
+  always_ff @(posedge clk_cut or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        cut_seen[p] <= '0;
+      end
+    end else begin
+      cut_seen[c_port] <= c_seen + 2'd1;
+    end
+  end
 
 endmodule

@@ -312,7 +312,9 @@ gets an OKAY response. An access to an address that the table does not list gets
 | 0x0110 + 4p | BAD_PKT[p]      | RO     | core   | 0           | [15:0] bad packets of port p,    |
 |             |                 |        |        |             | all classes                      |
 +-------------+-----------------+--------+--------+-------------+----------------------------------+
-| 0x0120 + 4p | CUT_PKT[p]      | RO     | core   | 0           | [15:0] cut remainders of port p  |
+| 0x0120 + 4p | CUT_PKT[p]      | RO     | core   | 0           | [15:0] resets that found port p  |
+|             |                 |        |        |             | inside a packet (Specification,  |
+|             |                 |        |        |             | section 3.4)                     |
 +-------------+-----------------+--------+--------+-------------+----------------------------------+
 | 0x0130      | DISABLED        | RO     | core   | 0           | [15:0] packets dropped for a     |
 |             |                 |        |        |             | disabled port or APID            |
@@ -448,7 +450,9 @@ Each ingress unit writes 40-bit words into its FIFO. The table gives the fields.
 +---------+--------+-------------------------------------------------------------------------------+
 | [33:32] | nbytes | valid bytes less one, the valid bytes being the upper ones                    |
 +---------+--------+-------------------------------------------------------------------------------+
-| [31:0]  | data   | packet bytes in arrival order, first byte in [31:24]                          |
+| [31:0]  | data   | packet bytes in arrival order, first byte in [31:24]; in a cut word, [2] the  |
+|         |        | in-packet flag at the last reset of clk_spw and [1:0] the cut number          |
+|         |        | (SPB Specification, section 3.4), the rest 0                                  |
 +---------+--------+-------------------------------------------------------------------------------+
 
 8.2 Transmit word

@@ -387,8 +387,8 @@ period of the domain's clock on each reset net. The table lists the resets.
 | link          | ``rst_sftx_n`` or       | clk_core, on          | credit limits, frames-started  |
 |               | ``rst_sfrx_n``          | assertion and release | copies, loss-of-signal monitor |
 +---------------+-------------------------+-----------------------+--------------------------------+
-| in-packet     | ``rst_spw_n`` and       | clk_spw, on assertion | in-packet flag of each ingress |
-| flags         | ``rst_core_n`` together | and release           | unit                           |
+| in-packet     | ``rst_spw_n`` and       | clk_spw, on assertion | in-packet flag and cut number  |
+| flags         | ``rst_core_n`` together | and release           | of each ingress unit           |
 +---------------+-------------------------+-----------------------+--------------------------------+
 | port enables  | ``hresetn`` and         | clk_core              | clk_core copy of the port      |
 |               | ``rst_core_n`` together |                       | enables of CTRL                |
@@ -504,10 +504,10 @@ applied alone in mid-traffic.
 +-------+-------------------------------+--------------------------------+-------------------------+
 | spw   | the ingress units are         | the lookup removes the part of | ``spwN_ready`` falls at |
 |       | cleared, their in-packet      | each port's packet that it has | the third clk_spw edge, |
-|       | flags are kept, and packets   | written and counts it in       | one cycle before the    |
-|       | held whole in the ingress     | CUT_PKT[p]                     | units enter reset       |
-|       | FIFOs are lost without a      |                                |                         |
-|       | count                         |                                |                         |
+|       | flags and cut numbers are     | written, and CUT_PKT[p] counts | one cycle before the    |
+|       | kept, and packets held whole  | the reset once if it found     | units enter reset       |
+|       | in the ingress FIFOs are lost | port p inside a packet         |                         |
+|       | without a count               | (section 3.4)                  |                         |
 +-------+-------------------------------+--------------------------------+-------------------------+
 | hclk  | slave registers and CTRL      | a core access in flight        | every AHB transfer gets |
 |       | return to their reset values, | completes in clk_core and its  | ERROR from the          |
@@ -549,12 +549,32 @@ the edge at which ``spwN_ready`` falls (section 6.3) count as taken at the port.
 clk_spw alone their packet is always dropped and counted. After a core reset it is dropped and
 counted, unless its first N-Char was still in the input queue when the core reset reached the unit,
 and it then passes whole. After a core reset, or after a reset of clk_spw alone, an ingress unit
-whose flag is set drops all N-Chars up to and including the next EOP or EEP. It then writes one cut
-word. CUT_PKT[p] counts once for each reset that finds port p inside a packet, whether the lookup
+whose flag is set drops all N-Chars up to and including the next EOP or EEP. The unit writes one
+cut word after each reset of clk_spw, also when its flag is clear, and after a core reset that finds
+its flag set. CUT_PKT[p] counts once for each reset that finds port p inside a packet, whether the lookup
 removes a written part, the ingress unit drops a remainder, or both. The flag survives a reset of
 clk_spw alone, because the codec is outside the block and still offers the rest of the packet (SPB
 Design Review, R2-4). It is cleared only when ``rst_spw_n`` and ``rst_core_n`` are asserted
 together, and the codecs must then hold no open packet.
+
+A reset finds port p inside a packet when the unit's in-packet flag is set as the reset reaches the
+unit, or when the lookup is writing a packet of port p as the flush reaches it. Each ingress unit
+counts the resets of clk_spw that find its flag set, modulo 4, in a cut number that only the reset
+of the in-packet flags clears. The flush of a core reset sets the number to 1 if the flag is set and
+to 0 otherwise. Every cut word carries the number and the value of the flag at the last reset of
+clk_spw. The lookup keeps the number that each port has reached and counts each newer number once,
+so a reset is counted once even when a later reset of clk_spw clears its cut word from the unit or
+the FIFO. A flush that removes a written part is counted at once, and the number of the same reset
+is then not counted. The count is exact except in these cases:
+
+- Two pulses of ``rst_spw_n`` are counted as one reset unless the second falls after the fifth
+  rising edge of clk_spw that follows the end of the first.
+- When four or more resets in a row find port p inside a packet, each before the lookup has taken
+  the cut word of the one before (about 450 ns after its pin falls), CUT_PKT[p] can count as few as
+  their number modulo 4.
+- When the lookup is writing a packet of port p while the unit's flag is clear at a reset, and two
+  more resets of clk_spw follow before the lookup takes a cut word of port p, CUT_PKT[p] can count
+  one fewer.
 
 A reset of either lane direction ends the lane's packets differently. Both ends run the link-reset
 handshake, and the far end ends its partial packet of each channel with an EEP. The scheduler drops

@@ -7,13 +7,16 @@ route. The release's RTL, bench, constraints and flow stay as they are, so ``mak
 the release in ``build/spb``. The change is a set of patches to a copy of ``rtl/`` and ``tb/``, and
 the ECO is built in a folder of its own, ``build/spb_NAME``.
 
-The flow makes either of two kinds of change. A base-layer ECO copies the new cones in as new
-cells, which go into gaps of the fill, so the placement of the release's cells is kept but the
-base layers are not. A metal-only ECO uses the spare cells that every layout carries
-(Specification, section 9.5) and changes only wires and vias, so every cell, fill cell and base
-layer of the release stays. ECO 1 (release 1.2, ``runs/eco1_layout.rst``) was a base-layer ECO
-that added one OR gate to release 1.1's layout, and was merged into the sources for release 1.3.
-ECO 2 (release 1.5) is the first metal-only ECO, on release 1.4's layout.
+The flow makes either of two kinds of change. A base-layer ECO copies the new cones in as new cells,
+which go into gaps of the fill, so the placement of the release's cells is kept but the base layers
+are not. A metal-only ECO uses the spare cells that every layout carries (Specification, section
+9.5) and changes only wires and vias, so every cell, fill cell and base layer of the release stays.
+ECO 1 (release 1.2, ``runs/eco1_layout.rst``) was a base-layer ECO that added one OR gate to release
+1.1's layout, and was merged into the sources for release 1.3. ECO 2 (release 1.5) is the first
+metal-only ECO, on release 1.4's layout. Its fix and bench changes were merged into the sources for
+release 1.6, which was laid out again from synthesis, so its patches apply only to release 1.4's
+sources. ECO 2 is rebuilt and signed off at commit 3f29e60 (``make signoff``, or ``make eco-all
+ECO_NAME=eco2`` after ``make gds``), and ``make signoff`` on later commits no longer builds it.
 
 1. Inputs
 =========

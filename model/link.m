@@ -17,6 +17,7 @@ const
   FAR_PACKETS : 0;      -- new packets from the far end
   TAGS        : 5;      -- frames either end can make
   LANE_DEPTH  : 2;      -- words in flight each way
+  ACK_DEPTH   : 2;      -- 8 in the design
   SPB_RESETS  : 1;      -- lane-half resets at the SPB
   FAR_RESETS  : 1;      -- lane-half resets at the far end
   BOTH_RESETS : 0;      -- all four lane halves reset at one moment
@@ -24,22 +25,24 @@ const
   FAULTS      : 1;      -- lost or corrupted words
 
 type
-  end_t    : 0..1;      -- 0 is the SPB, 1 the far end
-  seq_t    : 0..SEQ_MOD - 1;
-  vc_t     : 0..NUM_VC - 1;
-  limit_t  : 0..LIMIT_MOD - 1;
-  fence_t  : 0..FENCE_MOD - 1;
-  tag_t    : 0..TAGS - 1;
-  count_t  : 0..TAGS;
-  fill_t   : 0..LANE_DEPTH;
-  period_t : 0..1;
-  echo_t   : 0..2;      -- a period, or ECHO_NONE
+  end_t       : 0..1;      -- 0 is the SPB, 1 the far end
+  seq_t       : 0..SEQ_MOD - 1;
+  vc_t        : 0..NUM_VC - 1;
+  limit_t     : 0..LIMIT_MOD - 1;
+  fence_t     : 0..FENCE_MOD - 1;
+  tag_t       : 0..TAGS - 1;
+  count_t     : 0..TAGS;
+  fill_t      : 0..LANE_DEPTH;
+  ack_fill_t  : 0..ACK_DEPTH;
+  ack_index_t : 0..ACK_DEPTH - 1;
+  period_t    : 0..1;
+  echo_t      : 0..2;      -- a period, or ECHO_NONE
 
-  kind_t   : enum { W_FRAME, W_ACK, W_NACK, W_FCT, W_LRST };
-  part_t   : enum { P_SINGLE, P_HEAD, P_TAIL, P_CLOSE };
-  open_t   : enum { O_IDLE, O_OPEN, O_CLOSE };
-  txmode_t : enum { TX_INIT, TX_RESET, TX_UP };
-  rxmode_t : enum { RX_WAIT, RX_FENCED, RX_UP };
+  kind_t      : enum { W_FRAME, W_ACK, W_NACK, W_FCT, W_LRST };
+  part_t      : enum { P_SINGLE, P_HEAD, P_TAIL, P_CLOSE };
+  open_t      : enum { O_IDLE, O_OPEN, O_CLOSE };
+  txmode_t    : enum { TX_INIT, TX_RESET, TX_UP };
+  rxmode_t    : enum { RX_WAIT, RX_FENCED, RX_UP };
 
   word_t : record
     kind   : kind_t;
@@ -61,6 +64,17 @@ type
     word : array [fill_t] of word_t;
   end;
 
+  ack_t : record
+    fence    : fence_t;
+    nack     : boolean;
+    expected : seq_t;     -- ACK seq + 1, NACK seq
+  end;
+
+  ack_queue_t : record
+    fill : ack_fill_t;
+    word : array [ack_index_t] of ack_t;
+  end;
+
   slot_t : record
     vc   : vc_t;
     part : part_t;
@@ -76,7 +90,6 @@ type
     known      : boolean;
     far_period : period_t;
     fences     : fence_t;
-    nack_seen  : boolean;
     rx_reset   : boolean;
     base       : seq_t;
     next       : seq_t;
@@ -101,8 +114,6 @@ type
     nack_due     : boolean;
     fct_due      : array [vc_t] of boolean;
     far_lrst     : boolean;   -- last word from the far end was an LRST
-    far_expected : seq_t;     -- from ACK (seq + 1) and NACK (seq)
-    far_nack     : boolean;
     limit        : array [vc_t] of limit_t;
   end;
 
@@ -113,6 +124,7 @@ var
   tx   : array [end_t] of tx_t;
   rx   : array [end_t] of rx_t;
   lane : array [end_t] of lane_t;         -- lane[e] carries words sent by end e
+  acks : array [end_t] of ack_queue_t;    -- acks[e] runs from rx[e] to tx[e]
 
   -- ghosts
   made        : array [end_t] of count_t;
@@ -232,6 +244,42 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- ACK and NACK queues
+-- ----------------------------------------------------------------------------
+
+-- A word is written only while sf_tx is in step, because sf_tx reads every
+-- word within a few cycles and ignores one that it is not in step for. A word
+-- that finds the queue full is lost, as on the lane.
+procedure ack_push(e : end_t; nack : boolean; expected : seq_t);
+var i : ack_fill_t;
+begin
+  i := acks[e].fill;
+  if i < ACK_DEPTH & in_step(e) then
+    acks[e].word[i].fence := rx[e].fences;
+    acks[e].word[i].nack := nack;
+    acks[e].word[i].expected := expected;
+    acks[e].fill := i + 1;
+  end;
+end;
+
+procedure ack_pop(e : end_t);
+begin
+  for i : ack_index_t do
+    if i + 1 < acks[e].fill then
+      acks[e].word[i] := acks[e].word[i + 1];
+    end;
+  end;
+  acks[e].fill := acks[e].fill - 1;
+  undefine acks[e].word[acks[e].fill];
+end;
+
+procedure ack_clear(e : end_t);
+begin
+  acks[e].fill := 0;
+  undefine acks[e].word;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Receiver
 -- ----------------------------------------------------------------------------
 
@@ -244,7 +292,6 @@ begin
   rx[e].nacked := false;
   rx[e].ack_due := false;
   rx[e].nack_due := false;
-  rx[e].far_expected := 0;
   for v : vc_t do
     rx[e].held[v] := 0;
     rx[e].forwarded[v] := 0;
@@ -371,10 +418,9 @@ begin
   case W_FRAME:
     rx_frame(e, w);
   case W_ACK:
-    rx[e].far_expected := seq_add(w.seq, 1);
+    ack_push(e, false, seq_add(w.seq, 1));
   case W_NACK:
-    rx[e].far_expected := w.seq;
-    rx[e].far_nack := !rx[e].far_nack;
+    ack_push(e, true, w.seq);
   case W_FCT:
     d := limit_diff(w.limit, rx[e].limit[w.vc]);
     assert d < LIMIT_MOD / 2 "credit limit went back";
@@ -409,6 +455,7 @@ end;
 procedure tx_enter_reset(e : end_t; p : period_t);
 begin
   tx_clear(e);
+  ack_clear(e);
   tx[e].mode := TX_RESET;
   tx[e].period := p;
   tx[e].echo_sent := false;
@@ -418,6 +465,8 @@ end;
 
 procedure tx_free_to(e : end_t; b : seq_t);
 begin
+  assert seq_diff(b, tx[e].base) <= outstanding(e) "ACK or NACK outside the window";
+
   -- ownership: a slot is freed only once its frame has been delivered
   for s : seq_t do
     if seq_diff(s, tx[e].base) < seq_diff(b, tx[e].base) then
@@ -431,17 +480,19 @@ begin
   tx[e].base := b;
 end;
 
-procedure tx_apply(e : end_t);
-var a : seq_t;
+-- words of another link period or outside the window are ignored
+procedure tx_judge(e : end_t; w : ack_t);
 begin
-  a := rx[e].far_expected;
-  assert seq_diff(a, tx[e].base) <= outstanding(e) "ACK or NACK outside the window";
-  tx_free_to(e, a);
+  if tx[e].mode != TX_UP | w.fence != tx[e].fences then
+    return;
+  end;
+  if seq_diff(w.expected, tx[e].base) > outstanding(e) then
+    return;
+  end;
 
-  -- go back to the NACKed frame, or to a later one acknowledged since
-  if rx[e].far_nack != tx[e].nack_seen then
-    tx[e].nack_seen := rx[e].far_nack;
-    tx[e].resend := a;
+  tx_free_to(e, w.expected);
+  if w.nack then
+    tx[e].resend := w.expected;
   end;
 end;
 
@@ -477,8 +528,6 @@ begin
       -- far end holds our old period or will hold it from words in flight
       tx_enter_reset(e, 1 - tx[e].period);
       tx[e].known := true;
-    else
-      tx_apply(e);
     end;
 
   case TX_RESET:
@@ -498,13 +547,11 @@ begin
       for v : vc_t do
         rx[e].fct_due[v] := true;
       end;
-      tx_apply(e);
     end;
   end;
 
   tx[e].rx_reset := false;
   tx[e].fences := rx[e].fences;
-  tx[e].nack_seen := rx[e].far_nack;
   if valid then
     tx[e].echo := rx[e].far_period;
   else
@@ -522,8 +569,10 @@ begin
   rx[e].mode := RX_WAIT;
   rx[e].fences := 0;
   rx[e].far_lrst := false;
-  rx[e].far_nack := false;
   rx_clear(e);
+
+  -- a reset of either side empties the queue
+  ack_clear(e);
 end;
 
 procedure tx_start(e : end_t);
@@ -534,8 +583,8 @@ begin
   tx[e].next := 0;
   tx_clear(e);
   tx[e].fences := 0;
-  tx[e].nack_seen := false;
   tx[e].rx_reset := false;
+  ack_clear(e);
 end;
 
 startstate
@@ -575,6 +624,17 @@ ruleset e : end_t do
   ==>
   begin
     tx_sample(e);
+  end;
+
+  -- one word a cycle, so the queue never stalls
+  rule "take ACK or NACK"
+    acks[e].fill > 0
+  ==>
+  var w : ack_t;
+  begin
+    w := acks[e].word[0];
+    ack_pop(e);
+    tx_judge(e, w);
   end;
 
   -- a copy of the word just sent adds nothing
@@ -729,7 +789,7 @@ ruleset e : end_t do
 
   -- ACK and every FCT again every REFRESH_CYCLES, longer than the round trip
   rule "refresh"
-    in_step(e) & lane[0].fill = 0 & lane[1].fill = 0
+    in_step(e) & lane[0].fill = 0 & lane[1].fill = 0 & acks[0].fill = 0 & acks[1].fill = 0
     & !rx[e].ack_due & !(exists v : vc_t do rx[e].fct_due[v] end)
   ==>
   begin
@@ -742,7 +802,7 @@ ruleset e : end_t do
   -- the time-out is longer than the round trip
   rule "time-out"
     tx[e].mode = TX_UP & tx[e].resend = tx[e].next & outstanding(e) > 0
-    & lane[0].fill = 0 & lane[1].fill = 0
+    & lane[0].fill = 0 & lane[1].fill = 0 & acks[0].fill = 0 & acks[1].fill = 0
   ==>
   begin
     tx[e].resend := tx[e].base;

@@ -663,7 +663,7 @@ of each domain.
 | clk_sftx | the scheduler grants no new frame, and    | the transmit FIFO is empty, no frame is   |
 |          | the transmitter sends the frames in the   | being filled or sent, every frame is      |
 |          | transmit FIFO and waits until all frames  | acknowledged, and the plan, memory and    |
-|          | are acknowledged                          | data stages hold IDLE, so the symbol held |
+|          | are acknowledged                           1,872,039 | 76 s                                      |
 |          |                                           | on the lane during the stop is IDLE       |
 +----------+-------------------------------------------+-------------------------------------------+
 | hclk     | the AHB slave completes the transfer in   | no transfer or core access is pending     |
@@ -972,8 +972,12 @@ with an EEP at the fence (section 3.4).
 The ordering and replay rules of this section are a main job of the block and are model-checked in
 Murphi, in two models that ``make model`` runs outside CI, each under a limit of 300 s. The words
 model (``link.m``) holds both link ends, the lanes in both directions, the crossing of the receiver
-state into the transmitter, lane-direction resets, core resets and lost or corrupted words. The
-retry model (``retry.m``) holds the transmitter's retry pipeline cycle by cycle: the write of the
+state into the transmitter, the ACK FIFO, lane-direction resets, core resets and lost or corrupted
+words. Each receiver writes every ACK and NACK in lane order into a queue to the transmitter of the
+same end, with its fence count, the NACK flag and the number that the far end expects next. A word
+that finds the queue full is lost. The transmitter takes one word at a time and judges it against
+the window that the words before it left, and it ignores a word whose number lies outside the
+window or whose fence count differs from the one recorded at UP. The retry model (``retry.m``) holds the transmitter's retry pipeline cycle by cycle: the write of the
 retry buffer from the transmit FIFO, the lane side that starts, sends and resends frames, the SRAM
 with its one-cycle read, and ACK, NACK and time-out events at any cycle. The table gives what they
 check in every state.
@@ -992,9 +996,10 @@ check in every state.
 | order     | no frame is delivered twice or out of order | each SDF is the next frame or the      |
 |           |                                             | restart point of a go-back             |
 +-----------+---------------------------------------------+----------------------------------------+
-| window    | ACK and NACK within the window, a credit    | no more frames outstanding than the    |
-| and       | limit never goes back, no frame beyond the  | window                                 |
-| credit    | limit                                       |                                        |
+| window    | every ACK and NACK that the transmitter     | no more frames outstanding than the    |
+| and       | takes lies within the window, a credit      | window                                 |
+| credit    | limit never goes back, no frame beyond the  |                                        |
+|           | limit                                       |                                        |
 +-----------+---------------------------------------------+----------------------------------------+
 | progress  | from every state both transmitters can      | every frame can reach its              |
 |           | reach UP with every packet sent and         | acknowledgement                        |
@@ -1018,6 +1023,8 @@ The models use smaller sizes than the design, which still let requests collide, 
 +-----------------------------+---------------------+---------------+---------------------+
 | words in flight per lane    | many                | 2             | not modelled        |
 +-----------------------------+---------------------+---------------+---------------------+
+| ACK FIFO                    | 8 words             | 2 words       | not modelled        |
++-----------------------------+---------------------+---------------+---------------------+
 | channels                    | ``NUM_VC``          | 1 or 2        | not modelled        |
 +-----------------------------+---------------------+---------------+---------------------+
 
@@ -1033,14 +1040,14 @@ drives the far end into the situation at the ports and checks the rule. The tabl
 |       | its old value and the transmitter took a cleared    | state                              |
 |       | credit limit                                        |                                    |
 +-------+-----------------------------------------------------+------------------------------------+
-| CE-2  | a NACK and a later ACK in one sample, with the ACK  | each ACK and NACK judged in lane   |
-|       | applied first and the older NACK then outside the   | order by the expected number, and  |
-|       | window                                              | an older NACK ignored              |
+| CE-2  | a NACK and a later ACK in one sample, with the ACK  | ACK and NACK words judged one at a |
+|       | applied first and the older NACK then outside the   | time in lane order, and a word     |
+|       | window                                              | outside the window ignored         |
 +-------+-----------------------------------------------------+------------------------------------+
 | CE-3  | an end went UP without having sent an LRST with the | an LRST with the echo must have    |
 |       | far end's echo, and the far end waited for ever     | been sent before UP                |
 +-------+-----------------------------------------------------+------------------------------------+
-| CE-4  | both halves of one end reset, their blind period    | an unknown period that the first   |
+| CE-4  | 1,853,067                                           | 69 s                               |
 |       | matched the echo of a trailing LRST of the far      | echo matches is flipped            |
 |       | end's old period, and an FCT was counted in the old |                                    |
 |       | period                                              |                                    |
@@ -1092,8 +1099,11 @@ The models leave out the following, which the bench covers:
   a frame cut inside the retry buffer by a core reset.
 - The core, the transmit FIFO, the marker word and the FCT FIFO, which the words model merges into
   the transmitter, so credit there is the limit less the frames started.
-- Real time. The time-out and the refresh fire only with both lanes empty, and the quiet time ends
-  when no word older than the reset is in flight.
+- Real time. The time-out and the refresh fire only with both lanes and both ACK queues empty, and
+  the quiet time ends when no word older than the reset is in flight. An ACK or NACK is written into
+  its queue only while the transmitter is up with the receiver's fence count and no receiver reset
+  pending, and the queue is emptied when the transmitter leaves UP, because the transmitter reads a
+  word within a few cycles and would ignore any other.
 - A loss of signal other than one lost word, the go-back at the lane's return, and clock stops.
 - Runs that combine resets with two channels, or a lost word with resets at both ends, data sent
   by the far end outside run both, and more than two lane-direction resets per run besides the reset
@@ -1101,40 +1111,44 @@ The models leave out the following, which the bench covers:
 
 ``make model`` runs the words model at the nine sizes of the table and the retry model once, and
 every run passes, liveness included. A packet of the SPB is a two-frame or a one-frame packet, and
-the times are the model checker's own, with two threads on a loaded machine.
+the figures are those of ``make model`` on commit 5ac3b73, the times the model checker's own, with two
+threads on a loaded machine.
 
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
 | Run          | Lane-direction    | Lost or   | Channels | Packets,  | Core   | States    | Time  |
 |              | resets            | corrupted |          | SPB and   | resets |           |       |
 |              |                   | words     |          | far end   |        |           |       |
 +==============+===================+===========+==========+===========+========+===========+=======+
-| reset_spb    | 2 at the SPB      | 0         | 1        | 1, 0      | 0      | 1,457,572 | 52 s  |
+| reset_spb    | 2 at the SPB      | 0         | 1        | 1, 0      | 0      | 1,653,569 | 62 s  |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
-| reset_far    | 2 at the far end  | 0         | 1        | 1, 0      | 0      | 1,620,450 | 65 s  |
+| reset_far    | 2 at the far end  | 0         | 1        | 1, 0      | 0      | 1,965,027 | 74 s  |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
-| reset_each   | 1 at each end     | 0         | 1        | 1, 0      | 0      | 3,311,321 | 120 s |
+| reset_each   | 1 at each end     | 0         | 1        | 1, 0      | 0      | 3,845,259 | 129 s |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
-| reset_all    | all four at once, | 0         | 1        | 1, 0      | 0      | 2,815,938 | 105 s |
+| reset_all    | all four at once, | 0         | 1        | 1, 0      | 0      | 3,180,781 | 107 s |
 |              | then 1 at the SPB |           |          |           |        |           |       |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
-| loss_spb     | 1 at the SPB      | 1         | 1        | 1, 0      | 0      | 1,411,279 | 47 s  |
+| loss_spb     | 1 at the SPB      | 1         | 1        | 1, 0      | 0      | 1,611,210 | 46 s  |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
-| loss_far     | 1 at the far end  | 1         | 1        | 1, 0      | 0      | 1,486,563 | 50 s  |
+| loss_far     | 1 at the far end  | 1         | 1        | 1, 0      | 0      | 1,804,947 | 57 s  |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
 | data         | 0                 | 1         | 1        | 2, 0      | 1      | 1,643,837 | 65 s  |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
-| vc, one word | 0                 | 0         | 2        | 2, 0      | 1      | 2,399,960 | 99 s  |
+| vc, one word | 0                 | 0         | 2        | 2, 0      | 1      | 4,124,930 | 207 s |
 | in flight    |                   |           |          |           |        |           |       |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
 | both         | 1 at the SPB      | 0         | 1        | 1, 1      | 0      | 2,205,386 | 73 s  |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
-| retry model  |                   |           |          | 10 frames |        | 352,074   | 61 s  |
+| retry model  |                   |           |          | 10 frames |        | 352,074   | 70 s  |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
 
 Each model was seen to fail on a bad input. Each counterexample above was a failing run of an
 earlier version. A copy of the words model without the LRST with the up bit set fails run loss_spb
-on liveness (CE-7), and the retry model fails without R1 on a read and a write of one address at one
-edge, and without R2 on the word check.
+on liveness (CE-7), and a copy whose transmitter takes a NACK without the window check and reads the
+ACK queue newest first fails runs loss_spb, loss_far and data on an ACK or NACK outside the window.
+With the queue read in lane order the same copy passes, because no word of the current fence count
+lies outside the window. The retry model fails without R1 on a read and a write of one address at
+one edge, and without R2 on the word check.
 
 
 6 Credit and flow control

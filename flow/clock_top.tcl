@@ -383,6 +383,19 @@ proc add_chain {inst cells} {
     return [llength $cells]
 }
 
+# Chain in front of a leaf. A leaf as large as a level cell takes the level chain cell next to it,
+# as level cells do, because a weak balance cell cannot drive its input within the slew limit.
+proc leaf_chain {inst gap room} {
+    if {[[$inst getMaster] getName] ne $::LEVEL_CELL} {
+        return [balance_chain $gap $room]
+    }
+    if {$gap <= $::LEVEL_CHAIN_DELAY / 2} {
+        return {}
+    }
+    concat [list $::LEVEL_CHAIN_CELL] \
+        [balance_chain [expr {$gap - $::LEVEL_CHAIN_DELAY}] [expr {$room - $::LEVEL_CHAIN_DELAY}]]
+}
+
 # Take the outermost cell off a tree cell's chain: its loads go back to the net that fed it.
 proc remove_chain_cell {inst} {
     set block [ord::get_db_block]
@@ -471,7 +484,7 @@ proc balance_tree {clock levels leaves pin_leaves gated} {
         set latest [cells_latest [concat $leaves $pin_leaves]]
         dict for {inst value} $latest {
             set goal [expr {$inst in $pin_leaves ? $target : $aim}]
-            incr added [add_chain $inst [balance_chain [expr {$goal - $value}] [expr {$target - $value}]]]
+            incr added [add_chain $inst [leaf_chain $inst [expr {$goal - $value}] [expr {$target - $value}]]]
         }
         incr total $added
         set values [dict values $latest]
@@ -485,7 +498,7 @@ proc balance_tree {clock levels leaves pin_leaves gated} {
         set added 0
         set latest [cells_latest $gated]
         dict for {inst value} $latest {
-            incr added [add_chain $inst [balance_chain [expr {$aim - $value}] [expr {$target - $value}]]]
+            incr added [add_chain $inst [leaf_chain $inst [expr {$aim - $value}] [expr {$target - $value}]]]
         }
         incr total $added
         puts [format "designed tree %s: gated round %d, %d cells added" $clock $round $added]

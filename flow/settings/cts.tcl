@@ -39,9 +39,13 @@ set LEAF_SINKS           20
 set LEAF_SPAN            320.0
 # Leaf cell by the load it drives and the cluster's half perimeter (um): the first entry whose
 # load and span are not exceeded. A macro clock pin counts as LEAF_MACRO_LOAD registers. The
-# smaller cells keep the clock pins within sign-off's 150 ps at tt only on short wires.
+# smaller cells keep the clock pins within sign-off's 150 ps at tt only on short wires. A clkinv_8
+# that drove 20 registers over 296 um gave 150.13 ps at tt, so full clusters wider than 250 um
+# take a clkinv_16, with the level chain cell next to it when it takes a chain. Loads above 20
+# come only from macro pins and keep the clkinv_8.
 set LEAF_CELLS           {2 30 sky130_fd_sc_hd__clkinv_1 4 60 sky130_fd_sc_hd__clkinv_2 10 120 sky130_fd_sc_hd__clkinv_4
-                          20 1e6 sky130_fd_sc_hd__clkinv_8}
+                          16 1e6 sky130_fd_sc_hd__clkinv_8 20 250 sky130_fd_sc_hd__clkinv_8
+                          20 1e6 sky130_fd_sc_hd__clkinv_16 1e6 1e6 sky130_fd_sc_hd__clkinv_8}
 set LEAF_MACRO_LOAD      8
 # Leaf cell of the sinks beside a root gate on the pin's net, and the buffer at the pin that
 # drives these leaves

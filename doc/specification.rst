@@ -1740,11 +1740,9 @@ core. The 20 flip-flops lengthen each scan chain by 2 or 3 flops. The run record
 ===================
 
 Each figure below is printed by one bench run or read from one flow report. The table gives the
-bound and the value of the release run of release 1.5, run 42 of the project's run records, which
-rebuilt release 1.4 and built ECO 2 on it; a bench figure comes from ECO 2's bench on the patched
-RTL, and a layout figure from the ECO 2 layout, whose cells are release 1.4's. Every bench run
-passes in the two-state build that sign-off uses and in the four-state simulator (SPB Design Review,
-section 2).
+bound and the value of the release run of release 1.6, run 47 of the project's run records. Every
+bench run passes in the two-state build that sign-off uses and in the four-state simulator (SPB
+Design Review, section 2).
 
 +-----------------------+----------------------------------------+--------------+------------------+
 | Figure                | Source                                 | Bound        | Latest value     |
@@ -1757,7 +1755,7 @@ section 2).
 +-----------------------+----------------------------------------+--------------+------------------+
 | los_detect_cycles     | bench run ``stress``                   | at most 16   | 13               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| stress_cycles         | bench run ``stress``                   | below 50,000 | 33,937           |
+| stress_cycles         | bench run ``stress``                   | below 50,000 | 33,890           |
 +-----------------------+----------------------------------------+--------------+------------------+
 | stress_stops_min      | bench run ``stress``                   | at least 20  | 21               |
 +-----------------------+----------------------------------------+--------------+------------------+
@@ -1770,40 +1768,40 @@ section 2).
 | cell area             | synthesis at RTL freeze, which set the | 0.45 mm2     | 0.286 mm2        |
 |                       | outline                                | planned      |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| synthesized cells     | synthesis of release 1.4 in the        |              | 20,539, of which |
-|                       | release run                            |              | 8,277 registers  |
+| synthesized cells     | synthesis of release 1.6 in the        |              | 21,868, of which |
+|                       | release run                            |              | 8,446 registers  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| placed standard cells | final layout of the release run, taps  | about 36,000 | 31,032, and 590  |
+| placed standard cells | final layout of the release run, taps  | about 36,000 | 32,056, and 590  |
 |                       | and fill left out                      | planned      | spare cells      |
 +-----------------------+----------------------------------------+--------------+------------------+
 | utilization           | sign-off of the release run, taps      |              | 50.9 %           |
 |                       | counted                                |              |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| static IR drop, worst | sign-off of the release run, SRAMs at  | 3 % per rail | 0.39 % (7.05     |
+| static IR drop, worst | sign-off of the release run, SRAMs at  | 3 % per rail | 0.39 % (7.07     |
 | rail                  | 5 mW, activity of the workload run     |              | mV), an estimate |
 +-----------------------+----------------------------------------+--------------+------------------+
-| clock gates           | gating measure of the synthesized      | every        | 336 gates, 5,798 |
-|                       | netlist                                | enabled      | of 5,899 enabled |
+| clock gates           | gating measure of the synthesized      | every        | 343 gates, 5,877 |
+|                       | netlist                                | enabled      | of 5,993 enabled |
 |                       |                                        | group of 4   | bits             |
 |                       |                                        | bits or more |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.931 ns, 0.446  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.915 ns, 0.501  |
 | skew, clk_core        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.621 ns, 0.274  |
+| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.616 ns, 0.353  |
 | skew, clk_sftx        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.387 ns, 0.316  |
+| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.494 ns, 0.285  |
 | skew, clk_sfrx        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.619 ns, 0.355  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.468 ns, 0.311  |
 | skew, clk_spw         | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 1.980 ns, 0.044  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.211 ns, 0.082  |
 | skew, hclk            | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| worst setup and hold  | sign-off of the release run, ss and ff | at least 0   | +2.407 ns and    |
-| slack                 |                                        | ns           | +0.102 ns        |
+| worst setup and hold  | sign-off of the release run, ss and ff | at least 0   | +3.947 ns and    |
+| slack                 |                                        | ns           | +0.070 ns        |
 +-----------------------+----------------------------------------+--------------+------------------+
 
 

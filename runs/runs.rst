@@ -53,6 +53,9 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 42   ``release_1_5.rst``              signoff  +2.41     0.00      +0.10      0               0        397,659
 43   ``review_items_1_4.rst``         finish   +3.81     0.00      +0.10      -               0        -
 44   ``eco2_signoff_dev.rst``         signoff  +2.41     0.00      +0.10      0               0        397,659
+45   ``port_lane_mends.rst``          bench    -         -         -          -               -        -
+46   ``mended_layout.rst``            finish   +3.96     0.00      +0.08      0               0        -
+47   ``release_1_6.rst``              signoff  +3.95     0.00      +0.07      0               0        402,956
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.

@@ -4,22 +4,22 @@ spb,bench_frame_cycles,66
 spb,bench_los_detect_cycles,13
 spb,bench_stress_bad_packets,0
 spb,bench_stress_core_resets,21
-spb,bench_stress_cycles,33937
+spb,bench_stress_cycles,33890
 spb,bench_stress_stops_min,21
 spb,bench_stress_uncounted_cuts,0
-spb,cell_area_um2,397659
+spb,cell_area_um2,402956
 spb,core_area_um2,5.59662e+06
 spb,die_area_um2,5.69921e+06
-spb,excepted_endpoints,1336
-spb,exceptions,43
-spb,hold_slack_ns,0.10181
+spb,excepted_endpoints,1366
+spb,exceptions,45
+spb,hold_slack_ns,0.070157
 spb,max_delays_ns,12.8
 spb,period_ns,12.8
-spb,power_mw,109.205
-spb,setup_slack_ns,3.98142
-spb,synth_cells,20539
-spb,timed_endpoints,30334
-spb,wire_length_um,1.90362e+06
+spb,power_mw,110.072
+spb,setup_slack_ns,3.94698
+spb,synth_cells,21868
+spb,timed_endpoints,30911
+spb,wire_length_um,1.95186e+06
 spb_eco2,bench_fct_grant_cycles,9
 spb_eco2,bench_frame_cycles,66
 spb_eco2,bench_los_detect_cycles,13

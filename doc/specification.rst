@@ -663,7 +663,7 @@ of each domain.
 | clk_sftx | the scheduler grants no new frame, and    | the transmit FIFO is empty, no frame is   |
 |          | the transmitter sends the frames in the   | being filled or sent, every frame is      |
 |          | transmit FIFO and waits until all frames  | acknowledged, and the plan, memory and    |
-|          | are acknowledged                           1,872,039 | 76 s                                      |
+|          | are acknowledged                          | data stages hold IDLE, so the symbol held |
 |          |                                           | on the lane during the stop is IDLE       |
 +----------+-------------------------------------------+-------------------------------------------+
 | hclk     | the AHB slave completes the transfer in   | no transfer or core access is pending     |
@@ -841,9 +841,11 @@ unacknowledged frames, and it frees the slots up to and including that number. A
 its number lies between the oldest unacknowledged frame and the next new one, and it also
 acknowledges the frames before it. Other values are ignored. The transmitter judges every ACK and
 NACK on its own and in lane order, against the window that the words before it left. They cross to
-clk_sftx in an 8-word FIFO (section 7.2), and each acts at the transmitter within 8 clk_sftx cycles
-after the clk_sfrx edge that samples it at ``sf_rx_symbol``: an ACK has then freed its slots and a
-NACK has made its go-back pending. One that follows another ACK or NACK in the next lane cycle can
+clk_sftx in an 8-word FIFO (section 7.2). A word that finds the FIFO full is lost, as a word lost on
+the lane. That takes more than eight words during a stop of clk_sftx, or an unbroken run of
+thousands of ACK and NACK words with clk_sfrx faster than clk_sftx. Each word that enters the FIFO
+acts at the transmitter within 8 clk_sftx cycles after the clk_sfrx edge that samples it at
+``sf_rx_symbol``: an ACK has then freed its slots and a NACK has made its go-back pending. One that follows another ACK or NACK in the next lane cycle can
 take one cycle more, when clk_sfrx gains a cycle on clk_sftx between the two. A frame that starts
 before then is sent as if the word had not come, so a go-back in progress goes on, and a time-out
 that expires meanwhile still goes back. On a NACK, after 256 clk_sftx cycles with frames
@@ -1047,7 +1049,7 @@ drives the far end into the situation at the ports and checks the rule. The tabl
 | CE-3  | an end went UP without having sent an LRST with the | an LRST with the echo must have    |
 |       | far end's echo, and the far end waited for ever     | been sent before UP                |
 +-------+-----------------------------------------------------+------------------------------------+
-| CE-4  | 1,853,067                                           | 69 s                               |
+| CE-4  | both halves of one end reset, their blind period    | an unknown period that the first   |
 |       | matched the echo of a trailing LRST of the far      | echo matches is flipped            |
 |       | end's old period, and an FCT was counted in the old |                                    |
 |       | period                                              |                                    |
@@ -1132,12 +1134,12 @@ threads on a loaded machine.
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
 | loss_far     | 1 at the far end  | 1         | 1        | 1, 0      | 0      | 1,804,947 | 57 s  |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
-| data         | 0                 | 1         | 1        | 2, 0      | 1      | 1,643,837 | 65 s  |
+| data         | 0                 | 1         | 1        | 2, 0      | 1      | 1,872,039 | 76 s  |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
 | vc, one word | 0                 | 0         | 2        | 2, 0      | 1      | 4,124,930 | 207 s |
 | in flight    |                   |           |          |           |        |           |       |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
-| both         | 1 at the SPB      | 0         | 1        | 1, 1      | 0      | 2,205,386 | 73 s  |
+| both         | 1 at the SPB      | 0         | 1        | 1, 1      | 0      | 1,853,067 | 69 s  |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+
 | retry model  |                   |           |          | 10 frames |        | 352,074   | 70 s  |
 +--------------+-------------------+-----------+----------+-----------+--------+-----------+-------+

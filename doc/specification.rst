@@ -409,7 +409,10 @@ second synchronizer on the free-running clk_spw. The ingress units lower ``spwN_
 edge, the third after the pin falls, and the resets assert after the fourth edge through two
 flip-flops and a reset pipeline. They release after the seventh edge that sees the pin high. Both
 need clk_spw to run at the pin, so a pulse while the clock is stopped at the pin acts when it
-returns.
+returns. The spw domain therefore misses the requirement that every reset asserts asynchronously.
+Its reset asserts after the fourth clk_spw edge, and not while clk_spw is stopped at its pin, and
+``spwN_ready`` rises after clk_spw edge 18 of the release, where an asynchronous assertion released
+the domain on the third edge and raised it after edge 14.
 
 Every reset pin reaches flip-flops only at their asynchronous clears, in the reset synchronizers of
 the table above and in the gray-count and pipeline synchronizers of the loss-of-signal monitor. A

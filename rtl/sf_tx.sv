@@ -649,6 +649,7 @@ module sf_tx #(
   logic       goback_pending;
   logic       goback_apply;
   logic       send_behind_q;
+  logic       base_fresh;
   logic       position_fresh;
   logic       send_behind;
   logic [7:0] ack_base_next;
@@ -674,11 +675,13 @@ module sf_tx #(
   // The send position can fall behind the oldest unacknowledged frame by up
   // to eight, so five bits give the sign of the distance. The comparison is
   // registered and used only when neither position moved at the last edge
-  // and no acknowledgement is being applied. No frame starts otherwise, so an
-  // acknowledged frame is never started again.
+  // and no acknowledgement is being applied. No frame is sent again
+  // otherwise, so an acknowledged frame is never started again. A new frame
+  // does not wait for the base, because no ACK reaches past new_seq.
   assign ack_base_next      = ack_move_q ? ack_target_q : ack_base;
   assign send_distance      = send_seq[4:0] - ack_base[4:0];
-  assign position_fresh     = !send_moved_q && !base_moved_q && !ack_move_q;
+  assign base_fresh         = !base_moved_q && !ack_move_q;
+  assign position_fresh     = !send_moved_q && base_fresh;
   assign send_behind        = send_behind_q && position_fresh;
   assign window_used        = new_seq[3:0] - ack_base[3:0];
 
@@ -777,7 +780,7 @@ module sf_tx #(
   assign drain_quiet      = stop_pending && !send_in_frame && !cut_due
                          && (los || (!txf_valid && !head_valid && !spare_valid && !fill_active && ack_base == fill_seq));
 
-  assign frame_ready      = link_up && (retransmit_ready || new_frame_ready) && position_fresh
+  assign frame_ready      = link_up && !send_moved_q && (new_frame_ready || (retransmit_ready && base_fresh))
                          && !goback_apply && !drained_q && !drain_quiet;
 
   // Control words for the return direction
@@ -1101,6 +1104,9 @@ module sf_tx #(
       // One ACK or NACK and one FCT between frames once a frame waits
       assert (!(frame_waiting && gap_ack_sent && (take_ack || take_nack || take_lrst_up)));
       assert (!(frame_waiting && gap_fct_sent && take_fct));
+
+      // No frame started behind the base, the move being applied included
+      assert (!take_sdf || 8'(send_seq - ack_base_next) <= 8'(new_seq - ack_base_next));
     end
   end
 

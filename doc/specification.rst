@@ -849,7 +849,11 @@ before then is sent as if the word had not come, so a go-back in progress goes o
 that expires meanwhile still goes back. On a NACK, after 256 clk_sftx cycles with frames
 unacknowledged and no progress, or when the lane returns after a loss of signal, the transmitter
 goes back and sends all frames again from the oldest unacknowledged one (go-back-N). A go-back takes
-effect at the next frame boundary, and each frame sent again is counted in RETRANSMITS.
+effect at the next frame boundary, and each frame sent again is counted in RETRANSMITS. An ACK or
+NACK holds no new frame, because none can cover a frame that has not been sent. A frame sent again
+does not start in the cycle before or after the edge at which an ACK or NACK frees slots, so no
+acknowledged frame is started again, and a go-back that the word has overtaken goes on from the
+oldest unacknowledged frame.
 
 Control words are sent between frames only, in the order NACK, ACK, FCT and then the SDF, with at
 most one ACK or NACK and one FCT between two frames while a frame waits. The one exception is a
@@ -1704,10 +1708,11 @@ worst case of one frame per packet with an ACK and an FCT beside it. A packet of
 ``n + 1`` N-Chars and ``ceil((n + 1) / 4)`` lane data words. It needs ``ceil((n + 1) / 4) + 4`` lane
 cycles while the four ports deliver ``200 / (n + 1)`` M packets per second. This fits in 78.125 M
 cycles per second for any ``n`` of 33 bytes or more. Shorter packets at that rate are throttled by
-SpaceWire flow control. Without control words between frames the transmitter still leaves at least
-one lane cycle after each frame, and more while ACKs are applied, so packets of 17 bytes pass at
-about 0.8 of the full input rate and about 31 bytes are needed for the full rate. The bound of 33
-bytes therefore holds with and without control words.
+SpaceWire flow control. Without control words a packet takes ``ceil((n + 1) / 4) + 3`` lane cycles,
+because the transmitter leaves one cycle after every frame and an ACK from the far end holds no new
+frame (section 5.4). Packets of 17 bytes then pass at about 0.88 of the full input rate, and every
+packet of 25 bytes or more passes at the full rate. The bound of 33 bytes therefore holds with and
+without control words.
 
 A 16-entry descriptor FIFO costs 160 flip-flops per channel. Descriptors for the 256 shortest
 packets that a 512-word buffer can hold would cost about 15,000 flip-flops in all, more than the

@@ -14,6 +14,7 @@ module core #(
   input  logic [3:0][39:0]          in_data,
   output logic [3:0]                in_ready,
   input  logic [3:0]                in_flush,
+  output logic [3:0]                abort_toggle,
 
   // table access
   input  logic                      tbl_req,
@@ -96,6 +97,7 @@ module core #(
     .in_data          (in_data),
     .in_ready         (in_ready),
     .in_flush         (in_flush),
+    .abort_toggle     (abort_toggle),
     .tbl_req          (tbl_req),
     .tbl_write        (tbl_write),
     .tbl_addr         (tbl_addr),

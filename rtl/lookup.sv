@@ -13,6 +13,7 @@ module lookup #(
   input  logic [3:0][39:0]    in_data,
   output logic [3:0]          in_ready,
   input  logic [3:0]          in_flush,
+  output logic [3:0]          abort_toggle,
 
   // table access
   input  logic                tbl_req,
@@ -90,16 +91,13 @@ module lookup #(
   logic [2:0]  c_match;
   logic [1:0]  c_mode;
   logic [2:0]  c_channel;
-  logic        c_expect;
-  logic        c_again;
-  logic [1:0]  c_seen;
+  logic        c_new;
+  logic        c_more;
 
   // per port
-  logic [1:0]  port_mode [4];
-  logic [2:0]  port_channel [4];
-  logic [3:0]  expect_cut;
-  logic [3:0]  flushed_again;
-  logic [1:0]  cut_seen [4];
+  logic [1:0]       port_mode [4];
+  logic [2:0]       port_channel [4];
+  logic [3:0][15:0] cut_seen;
 
   // write-back history, youngest first
   logic        history_valid [3];
@@ -248,9 +246,8 @@ module lookup #(
       c_match   <= '0;
       c_mode    <= MODE_IDLE;
       c_channel <= '0;
-      c_expect  <= 1'b0;
-      c_again   <= 1'b0;
-      c_seen    <= '0;
+      c_new     <= 1'b0;
+      c_more    <= 1'b0;
     end else begin
       if (select_valid) begin
         last_port <= select_port;
@@ -273,9 +270,8 @@ module lookup #(
       c_match   <= match_next;
       c_mode    <= port_mode[b_port];
       c_channel <= port_channel[b_port];
-      c_expect  <= expect_cut[b_port];
-      c_again   <= flushed_again[b_port];
-      c_seen    <= cut_seen[b_port];
+      c_new     <= b_word[15:0] != cut_seen[b_port];
+      c_more    <= b_word[15:0] != cut_seen[b_port] + 16'd1;
     end
   end
 
@@ -367,10 +363,7 @@ module lookup #(
   // The word's class comes from registers alone. Only the first-word case
   // waits for the entry, through entry_hit.
   logic              live;
-  logic              cut_new;
-  logic              cut_more;
   logic              cut_step;
-  logic              cut_passed;
   logic              is_cut;
   logic              is_port_off;
   logic              is_short_bad;
@@ -396,19 +389,12 @@ module lookup #(
   assign live         = c_valid & ~flush;
   assign ends_bad     = c_word[LAST] & c_word[BAD];
 
-  // A cut word carries the unit's cut number in bits 1:0 and the in-packet
-  // flag of its last reset in bit 2. Each number that the port has not
-  // reached is one reset, counted one a pass while the word is left at the
-  // head of its FIFO. After a flush that counted, the first new number is
-  // that flush's own reset and passes uncounted. If a second flush came
-  // before any word, it is so only when that earlier reset found the port
-  // inside a packet, shown by two new numbers or a clear flag.
-  assign cut_new      = c_word[1:0] != c_seen;
-  assign cut_more     = c_word[1:0] != c_seen + 2'd1;
-  assign cut_step     = live & c_word[CUT] & cut_new;
-  assign cut_passed   = c_expect & (~c_again | ~c_word[2] | cut_more);
+  // A cut word carries the unit's cut number in bits 15:0. Each number that
+  // the port has not reached is one reset, counted one a pass while the
+  // word is left at the head of its FIFO.
+  assign cut_step     = live & c_word[CUT] & c_new;
 
-  assign is_cut       = live & c_word[CUT] & ~(cut_new & cut_more);
+  assign is_cut       = live & c_word[CUT] & ~(c_new & c_more);
   assign is_port_off  = live & ~c_word[CUT] & c_word[FIRST] & ~port_enable[c_port];
   assign is_short_bad = live & ~c_word[CUT] & c_word[FIRST] & port_enable[c_port] & ends_bad;
   assign is_first     = live & ~c_word[CUT] & c_word[FIRST] & port_enable[c_port] & ~ends_bad;
@@ -450,7 +436,7 @@ module lookup #(
   end
 
   assign event_bad      = is_short_bad | (is_later & ends_bad);
-  assign event_cut      = cut_step & ~cut_passed;
+  assign event_cut      = cut_step;
   assign event_disabled = is_port_off | (is_first & first_disabled);
   assign event_gap      = admit & (packet_sequence != entry_sequence + 4'd1);
 
@@ -502,8 +488,7 @@ module lookup #(
         port_mode[p]    <= MODE_IDLE;
         port_channel[p] <= '0;
       end
-      expect_cut    <= '0;
-      flushed_again <= '0;
+      abort_toggle <= '0;
       for (int i = 0; i < 3; i++) begin
         history_valid[i] <= 1'b0;
         history_apid[i]  <= '0;
@@ -518,28 +503,19 @@ module lookup #(
 
       // stage C result
       if (accept) begin
-        port_mode[c_port]     <= mode_next;
-        expect_cut[c_port]    <= 1'b0;
-        flushed_again[c_port] <= 1'b0;
+        port_mode[c_port] <= mode_next;
         if (admit) begin
           port_channel[c_port] <= entry_channel;
         end
       end
-      if (cut_step) begin
-        expect_cut[c_port]    <= 1'b0;
-        flushed_again[c_port] <= 1'b0;
-      end
 
-      // Flushed ports. Only a flush that removes a written part counts, so
-      // only that one lets the port's next new cut number pass uncounted.
+      // Flushed ports. The ingress unit counts a removed written part
+      // through its cut number.
       for (int p = 0; p < 4; p++) begin
         if (in_flush[p]) begin
           port_mode[p] <= MODE_IDLE;
           if (port_mode[p] == MODE_WRITE) begin
-            expect_cut[p] <= 1'b1;
-          end
-          if (expect_cut[p]) begin
-            flushed_again[p] <= 1'b1;
+            abort_toggle[p] <= ~abort_toggle[p];
           end
         end
       end
@@ -561,31 +537,30 @@ module lookup #(
       ev_seq_gap  <= event_gap;
       for (int p = 0; p < 4; p++) begin
         ev_bad[p] <= event_bad & (c_port == 2'(p));
-        ev_cut[p] <= (event_cut & (c_port == 2'(p)))
-                   | (in_flush[p] & (port_mode[p] == MODE_WRITE));
+        ev_cut[p] <= event_cut & (c_port == 2'(p));
       end
     end
   end
 
   assign in_ready = pop_onehot & ~in_flush;
 
-  // cut numbers reached
-  logic clk_cut;
+  // cut numbers reached, one gate a port
+  for (genvar p = 0; p < 4; p++) begin : g_cut
+    logic clk_cut;
 
-  clock_gate u_gate_cut (
-    .clk     (clk),
-    .enable  (cut_step),
-    .scan_en (scan_en),
-    .gclk    (clk_cut)
-  );
+    clock_gate u_gate_cut (
+      .clk     (clk),
+      .enable  (cut_step & (c_port == 2'(p))),
+      .scan_en (scan_en),
+      .gclk    (clk_cut)
+    );
 
-  always_ff @(posedge clk_cut or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
+    always_ff @(posedge clk_cut or negedge rst_n) begin
+      if (!rst_n) begin
         cut_seen[p] <= '0;
+      end else begin
+        cut_seen[p] <= cut_seen[p] + 16'd1;
       end
-    end else begin
-      cut_seen[c_port] <= c_seen + 2'd1;
     end
   end
 

@@ -139,6 +139,7 @@ module spb #(
   logic [3:0][39:0]         in_data;
   logic [3:0]               in_ready;
   logic [3:0]               in_flush;
+  logic [3:0]               abort_toggle;
   logic [3:0][3:0]          unused_in_level;
 
   // transmit
@@ -480,10 +481,12 @@ module spb #(
   assign spw_drained = &ingress_drained;
 
   // On the free-running clock, so that a core reset during a clk_spw stop
-  // holds spwN_ready at 0 from the first edge after the gate opens.
+  // holds spwN_ready at 0 from the first edge after the gate opens. The spw
+  // reset does not clear it, so that the units see a core reset that comes
+  // while they are in reset.
   sync_bit u_sync_core_up_spw (
     .clk   (clk_spw),
-    .rst_n (spw_rst_n[0]),
+    .rst_n (1'b1),
     .d     (core_rst_n[1]),
     .q     (core_up_spw)
   );
@@ -505,6 +508,7 @@ module spb #(
       .stop_pending  (spw_stop_pending),
       .drained       (ingress_drained[p]),
       .core_in_reset (~core_up_spw),
+      .abort_toggle  (abort_toggle[p]),
       .scan_en       (scan_en)
     );
 
@@ -539,6 +543,7 @@ module spb #(
     .in_data        (in_data),
     .in_ready       (in_ready),
     .in_flush       (in_flush),
+    .abort_toggle   (abort_toggle),
     .tbl_req        (tbl_req),
     .tbl_write      (tbl_write),
     .tbl_addr       (tbl_addr),

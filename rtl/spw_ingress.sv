@@ -17,6 +17,7 @@ module spw_ingress (
   input  logic        stop_pending,
   output logic        drained,
   input  logic        core_in_reset,
+  input  logic        abort_toggle,
   input  logic        scan_en
 );
 
@@ -47,6 +48,7 @@ module spw_ingress (
   logic       tail_load;
   logic       clk_head;
   logic       clk_tail;
+  logic       head_new;
 
   assign push      = spw_valid & spw_ready;
   assign head_load = pop | (push & ~head_valid);
@@ -106,6 +108,15 @@ module spw_ingress (
     end
   end
 
+  // head taken at the port on the edge before
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_new <= 1'b0;
+    end else begin
+      head_new <= push & (~head_valid | (pop & ~tail_valid));
+    end
+  end
+
   always_comb begin
     entries_next = {1'b0, head_valid} + {1'b0, tail_valid} + {1'b0, push} - {1'b0, pop};
   end
@@ -124,7 +135,21 @@ module spw_ingress (
   // Drained once spw_ready is held at 0. Characters and words still inside
   // the unit are kept across the stop, so waiting for them to reach the
   // FIFO could hold a stop off for as long as the core holds the port.
-  assign drained = stop_pending & ~spw_ready;
+  // An end marker taken at the edge before keeps the clock one edge more,
+  // so that the reset flags below never wait across a stop with it.
+  logic end_now;
+  logic end_taken;
+
+  assign end_now = push & spw_data[8];
+  assign drained = stop_pending & ~spw_ready & ~end_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_taken <= 1'b0;
+    end else begin
+      end_taken <= end_now;
+    end
+  end
 
   // ==========================================================================
   // Packet state
@@ -142,9 +167,17 @@ module spw_ingress (
   logic        cut_pending_next;
   logic        reset_done;
   logic        done_late;
+  logic        core_late;
+  logic        arrival_late;
+  logic        ready_late;
   logic        core_restart;
-  logic [1:0]  cut_number;
-  logic        open_last;
+  logic        restart_wait;
+  logic [15:0] cut_number;
+  logic        end_window;
+  logic        ended_new;
+  logic        first_open;
+  logic        abort_synced;
+  logic        abort_seen;
   logic [31:0] word_data;
   logic [31:0] word_data_next;
   logic [2:0]  word_count;
@@ -276,21 +309,60 @@ module spw_ingress (
     end
   end
 
+  // ==========================================================================
+  // Resets seen by the unit
+  // ==========================================================================
+
+  logic reset_edge;
+  logic core_arrival;
+  logic restart;
+  logic spw_open;
+  logic core_open;
+  logic abort_new;
+  logic cut_word;
+
+  // A clk_spw reset reaches the unit at the first edge inside it. A core
+  // reset reaches it at the first edge that sees the core in reset, also
+  // inside a clk_spw reset, or at the flush of the FIFO when it came and
+  // went while clk_spw was stopped. The flush and the core reset level pass
+  // separate synchronizers, so a flush can come one edge first, and the
+  // level then adds nothing. The write side flushes again after a clk_spw
+  // reset during its restart, and that repeat is ignored.
+  assign reset_edge   = done_late & ~reset_done;
+  assign core_arrival = (core_in_reset & ~core_late & ~arrival_late) | (fifo_flush & ~core_restart);
+  assign restart      = fifo_ready & ~ready_late;
+
+  // Inside a packet at a clk_spw reset: open at the port, or an end marker
+  // taken at the port from the edge before the reset was seen on.
+  assign spw_open = codec_open | end_window;
+
+  // Inside a packet at a core reset: open in the parser, or the parser's
+  // last N-Char was an end marker taken at the edge before it, while the
+  // core reset was on its way.
+  assign core_open = packet_open | ended_new;
+
+  // The lookup toggles the flag at each flush that removes a written part.
+  assign abort_new = abort_synced ^ abort_seen;
+
+  // A cut word waits for the write side to restart, so that it carries the
+  // count of a written part removed by the flush.
+  assign cut_word = reset_done & cut_pending & output_free & ~restart_wait & ~core_event;
+
   // A new packet waits for the cut word of the one before it.
   assign consume = head_valid & reset_done & ~core_event
                  & ~(emit & ~output_free)
                  & ~(~packet_open & cut_pending);
   assign pop = consume;
 
-  // A cut word follows every clk_spw reset, also outside a packet, so that
-  // the lookup learns the cut number after each one.
+  // A cut word follows every clk_spw reset, also outside a packet, and
+  // every core reset that finds the port inside a packet.
   always_comb begin
     cut_pending_next = cut_pending;
     if (!reset_done) begin
       cut_pending_next = 1'b1;
-    end else if (core_event) begin
-      cut_pending_next = cut_pending | packet_open;
-    end else if (cut_pending && output_free) begin
+    end else if (core_arrival) begin
+      cut_pending_next = core_open;
+    end else if (cut_word) begin
       cut_pending_next = 1'b0;
     end
   end
@@ -337,35 +409,98 @@ module spw_ingress (
     end
   end
 
-  // Cut number and the in-packet flag of the last clk_spw reset, both in
-  // every cut word. The number counts the resets that found the port inside
-  // a packet, modulo 4, and keeps the flag reset, so the lookup still counts
-  // a reset whose cut word a later clk_spw reset cleared. It steps at the
-  // first edge inside a clk_spw reset, while codec_open is frozen, and
-  // restarts at the flush of a core reset, which clears the lookup's copy.
-  // A clk_spw reset during the FIFO restart after a core reset makes the
-  // write side flush again, and that repeat is ignored.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_late <= 1'b0;
+    end else begin
+      ready_late <= fifo_ready;
+    end
+  end
+
+  sync_bit u_sync_abort (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (abort_toggle),
+    .q     (abort_synced)
+  );
+
   always_ff @(posedge clk or negedge flag_rst_n) begin
     if (!flag_rst_n) begin
       done_late    <= 1'b0;
+      core_late    <= 1'b1;
+      arrival_late <= 1'b0;
+      end_window   <= 1'b0;
+      ended_new    <= 1'b0;
       core_restart <= 1'b0;
-      cut_number   <= '0;
-      open_last    <= 1'b0;
+      restart_wait <= 1'b1;
+      first_open   <= 1'b0;
+      abort_seen   <= 1'b0;
     end else begin
-      done_late <= reset_done;
+      done_late    <= reset_done;
+      core_late    <= core_in_reset;
+      arrival_late <= core_arrival;
 
-      if (fifo_flush) begin
+      // window flags
+      if (reset_pending) begin
+        end_window <= end_window | end_now;
+      end else begin
+        end_window <= end_now | end_taken;
+      end
+      ended_new <= consume & is_control & head_new;
+
+      if (core_arrival) begin
         core_restart <= 1'b1;
-      end else if (fifo_ready) begin
+      end else if (restart) begin
         core_restart <= 1'b0;
       end
 
-      if (done_late && !reset_done) begin
-        cut_number <= cut_number + {1'b0, codec_open};
-        open_last  <= codec_open;
-      end else if (fifo_flush && !core_restart) begin
-        cut_number <= {1'b0, packet_open};
+      if (reset_edge || core_arrival) begin
+        restart_wait <= 1'b1;
+      end else if (restart) begin
+        restart_wait <= 1'b0;
       end
+
+      if (reset_edge && !restart_wait) begin
+        first_open <= spw_open;
+      end
+      if (core_arrival) begin
+        abort_seen <= 1'b0;
+      end else if (restart && restart_wait) begin
+        abort_seen <= abort_synced;
+      end
+    end
+  end
+
+  // The cut number counts the resets that found the port inside a packet,
+  // modulo 2^16 as CUT_PKT does, and is carried in every cut word. The
+  // lookup counts each number that it has not reached, so a reset is
+  // counted once even when a later clk_spw reset clears its cut word. The
+  // number survives a clk_spw reset and restarts at a core reset, which
+  // clears the lookup's copy. A written part that the flush of a clk_spw
+  // reset removes is counted when the FIFO restarts, unless the first reset
+  // since the last restart found the port inside a packet itself. Only
+  // that reset can find the lookup writing, because the FIFO has been empty
+  // since.
+  logic cut_load;
+  logic clk_cut;
+
+  assign cut_load = core_arrival | (reset_edge & spw_open)
+                  | (restart & restart_wait & abort_new & ~first_open);
+
+  clock_gate u_gate_cut (
+    .clk     (clk),
+    .enable  (cut_load),
+    .scan_en (scan_en),
+    .gclk    (clk_cut)
+  );
+
+  always_ff @(posedge clk_cut or negedge flag_rst_n) begin
+    if (!flag_rst_n) begin
+      cut_number <= '0;
+    end else if (core_arrival) begin
+      cut_number <= 16'(core_open) + 16'(reset_edge & spw_open);
+    end else begin
+      cut_number <= cut_number + 16'd1;
     end
   end
 
@@ -420,12 +555,10 @@ module spw_ingress (
   // Output register
   // ==========================================================================
 
-  logic cut_word;
   logic fifo_load;
   logic clk_fifo;
 
-  assign cut_word  = reset_done & cut_pending & output_free;
-  assign fifo_load = ~core_event & (cut_word | (consume & emit));
+  assign fifo_load = cut_word | (consume & emit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -450,7 +583,7 @@ module spw_ingress (
     if (!rst_n) begin
       fifo_data <= '0;
     end else if (cut_word) begin
-      fifo_data <= {1'b1, 1'b1, 1'b1, 1'b1, 2'd0, 2'd0, 29'h0, open_last, cut_number};
+      fifo_data <= {1'b1, 1'b1, 1'b1, 1'b1, 2'd0, 2'd0, 16'h0, cut_number};
     end else begin
       fifo_data <= emit_word;
     end

@@ -40,7 +40,10 @@ set_max_delay 12.800 -ignore_clock_latency -from [get_clocks {clk_core clk_sftx 
 # Into clk_sfrx, hold: sampled at any phase
 set_false_path -hold -from [get_clocks {clk_core clk_sftx clk_spw hclk}] -to [synchronizer_inputs clk_sfrx]
 
-# Into clk_spw: Gray pointers, side-up flags and the core reset level
+# Into clk_spw: Gray pointers, side-up flags, the core reset level and the lookup's written-part
+# flags. An ingress unit reads its flag only as its FIFO restarts. The flag last toggled at the
+# flush before that restart and toggles again only at the flush of a later reset, so it is stable
+# for many cycles on either side of the read.
 set_max_delay 12.800 -ignore_clock_latency -from [get_clocks {clk_core clk_sftx clk_sfrx hclk}] \
     -to [synchronizer_inputs clk_spw]
 # Into clk_spw, hold: sampled at any phase

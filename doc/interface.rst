@@ -146,10 +146,11 @@ transferred in the cycle after the unit decides to stall, and the input queue ta
 An N-Char transferred after a reset pin falls, up to and including the edge at which ``spwN_ready``
 falls, is taken by the port as any other, and its packet counts as interrupted by the reset. After
 ``rst_spw_n`` falls, the ingress unit enters reset one clk_spw cycle after that edge and loses these
-N-Chars with its input queue. Its in-packet flag has counted them, so their packet is dropped up to
-its EOP or EEP and counted once in CUT_PKT[p]. After ``rst_core_n`` falls alone, the unit stays out
-of reset and keeps them, and their packet is either delivered whole or dropped and counted once in
-CUT_PKT[p] (SPB Specification, section 3.4).
+N-Chars with its input queue, so their packet is dropped, up to its EOP or EEP when that is still to
+come, and counted once in CUT_PKT[p]. After ``rst_core_n`` falls alone, the unit stays out of reset
+and keeps them. Their packet is taken as any other when its first N-Char is still in the unit's
+input queue as the reset reaches the unit, and is otherwise dropped and counted once in CUT_PKT[p]
+(SPB Specification, section 3.4).
 
 
 3 Lane ports
@@ -450,9 +451,8 @@ Each ingress unit writes 40-bit words into its FIFO. The table gives the fields.
 +---------+--------+-------------------------------------------------------------------------------+
 | [33:32] | nbytes | valid bytes less one, the valid bytes being the upper ones                    |
 +---------+--------+-------------------------------------------------------------------------------+
-| [31:0]  | data   | packet bytes in arrival order, first byte in [31:24]; in a cut word, [2] the  |
-|         |        | in-packet flag at the last reset of clk_spw and [1:0] the cut number          |
-|         |        | (SPB Specification, section 3.4), the rest 0                                  |
+| [31:0]  | data   | packet bytes in arrival order, first byte in [31:24]; in a cut word, [15:0]   |
+|         |        | the cut number (SPB Specification, section 3.4), the rest 0                   |
 +---------+--------+-------------------------------------------------------------------------------+
 
 8.2 Transmit word

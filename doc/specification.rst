@@ -320,8 +320,9 @@ flattened design, and a cell belongs to the first row that names it. clk_core ha
 +--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
 | Ingress parsers    | ``g_port*u_gate_parse*``     | open   | enable | enable   | closed  | enable  | open   |
 +--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
-| Ingress groups,    | ``g_port*.u_ingress.*``,     | closed | enable | enable   | closed  | enable  | open   |
-| ingress FIFO rows  | ``g_port*.u_fifo_ingress.*`` |        |        |          |         |         |        |
+| Ingress groups and | ``g_port*.u_ingress.*``,     | closed | enable | enable   | closed  | enable  | open   |
+| cut numbers,       | ``g_port*.u_fifo_ingress.*`` |        |        |          |         |         |        |
+| ingress FIFO rows  |                              |        |        |          |         |         |        |
 +--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
 | hclk root gate     | ``u_gate_hclk.*``            | open   | open   | open     | closed  | open    | open   |
 +--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
@@ -544,37 +545,44 @@ packet with a fill byte and an EEP.
 On the ingress side the SPB differs from spp_core: Architecture, section 6, where the receiving end
 takes the remainder of an interrupted packet as a new packet. Each ingress unit keeps an in-packet
 flag, set by the first byte of a packet and cleared by its EOP or EEP, as the characters are taken
-at the port, so a character still in the input queue at a reset counts. N-Chars transferred up to
-the edge at which ``spwN_ready`` falls (section 6.3) count as taken at the port. After a reset of
-clk_spw alone their packet is always dropped and counted. After a core reset it is dropped and
-counted, unless its first N-Char was still in the input queue when the core reset reached the unit,
-and it then passes whole. After a core reset, or after a reset of clk_spw alone, an ingress unit
-whose flag is set drops all N-Chars up to and including the next EOP or EEP. The unit writes one
-cut word after each reset of clk_spw, also when its flag is clear, and after a core reset that finds
-its flag set. CUT_PKT[p] counts once for each reset that finds port p inside a packet, whether the lookup
-removes a written part, the ingress unit drops a remainder, or both. The flag survives a reset of
-clk_spw alone, because the codec is outside the block and still offers the rest of the packet (SPB
-Design Review, R2-4). It is cleared only when ``rst_spw_n`` and ``rst_core_n`` are asserted
-together, and the codecs must then hold no open packet.
+at the port. After a core reset, or after a reset of clk_spw alone, an ingress unit whose flag is
+set drops all N-Chars up to and including the next EOP or EEP. The flag survives a reset of clk_spw
+alone, because the codec is outside the block and still offers the rest of the packet (SPB Design
+Review, R2-4). It is cleared only when ``rst_spw_n`` and ``rst_core_n`` are asserted together, and
+the codecs must then hold no open packet.
 
-A reset finds port p inside a packet when the unit's in-packet flag is set as the reset reaches the
-unit, or when the lookup is writing a packet of port p as the flush reaches it. Each ingress unit
-counts the resets of clk_spw that find its flag set, modulo 4, in a cut number that only the reset
-of the in-packet flags clears. The flush of a core reset sets the number to 1 if the flag is set and
-to 0 otherwise. Every cut word carries the number and the value of the flag at the last reset of
-clk_spw. The lookup keeps the number that each port has reached and counts each newer number once,
-so a reset is counted once even when a later reset of clk_spw clears its cut word from the unit or
-the FIFO. A flush that removes a written part is counted at once, and the number of the same reset
-is then not counted. The count is exact except in these cases:
+CUT_PKT[p] counts once each reset that finds port p inside a packet. The window of a reset is the
+clk_spw edge at which ``spwN_ready`` falls for it (section 6.3) and the two edges before it. A reset
+of clk_spw finds the port inside a packet when a packet of port p is open at the port as
+``spwN_ready`` falls, when an EOP or EEP is taken in the window, or when the lookup is writing a
+packet of port p as the flush reaches it. The unit loses its input queue in the reset, so every
+packet with an N-Char taken in the window is dropped. A core reset finds the port inside a packet
+when, as it reaches the ingress unit, the unit has taken the first N-Char of a packet from its input
+queue and not yet its end, or the last N-Char that the unit took from the queue was an EOP or EEP
+taken at the first edge of the window. A packet whose first N-Char is still in the queue then passes
+whole. During a reset of clk_spw the queue is empty and the unit follows the port. The core reset
+reaches the unit at the edge at which ``spwN_ready`` falls. One that begins while clk_spw is stopped
+reaches it at the first edge after the stop, or at the third when it has ended by then.
 
-- Two pulses of ``rst_spw_n`` are counted as one reset unless the second falls after the fifth
-  rising edge of clk_spw that follows the end of the first.
-- When four or more resets in a row find port p inside a packet, each before the lookup has taken
-  the cut word of the one before (about 450 ns after its pin falls), CUT_PKT[p] can count as few as
-  their number modulo 4.
-- When the lookup is writing a packet of port p while the unit's flag is clear at a reset, and two
-  more resets of clk_spw follow before the lookup takes a cut word of port p, CUT_PKT[p] can count
-  one fewer.
+A core reset clears CUT_PKT[p], and a reset of clk_spw is counted after it when ``rst_core_n`` falls
+before ``spwN_ready`` falls for the reset of clk_spw. Two pulses of ``rst_spw_n`` are one reset
+unless the second falls after the fifth rising edge of clk_spw that follows the end of the first.
+Two pulses of ``rst_core_n`` are one reset unless clk_spw sees the core out of reset between them,
+and a core reset that begins and ends while clk_spw is stopped is one with an earlier core reset
+after which ``spwN_ready`` has not yet risen.
+
+Each ingress unit counts the resets that find its port inside a packet in a 16-bit cut number, which
+only the reset of the in-packet flags clears, and every cut word carries the number. The lookup
+keeps the number that each port has reached and counts each newer number once, one a pass while the
+word waits at the head of the FIFO, so a reset is counted once even when a later reset of clk_spw
+clears its cut word. A core reset sets the number to 1 or 0 and clears the lookup's copy. When a
+flush removes a written part, the lookup toggles a flag of the port, which the unit samples through
+a synchronizer as its FIFO restarts. The unit then adds one, unless the first reset since the last
+restart found the port inside a packet itself. Only that reset can find the lookup writing, because
+the FIFO stays empty from its flush to the restart. The unit writes a cut word after the restart
+that follows each reset of clk_spw, and after each core reset that finds the port inside a packet.
+While clk_spw and clk_core run, CUT_PKT[p] shows a reset within 1 us of the rise of its pin, and
+each further count of one cut word four clk_core cycles after the one before.
 
 A reset of either lane direction ends the lane's packets differently. Both ends run the link-reset
 handshake, and the far end ends its partial packet of each channel with an EEP. The scheduler drops
@@ -657,19 +665,24 @@ of each domain.
 +----------+-------------------------------------------+-------------------------------------------+
 | Domain   | During the drain                          | Drained when                              |
 +==========+===========================================+===========================================+
-| clk_spw  | each ingress unit holds ``spwN_ready`` at | the input queues are empty and no FIFO    |
-|          | 0 and packs the N-Chars already received  | write is pending                          |
+| clk_spw  | each ingress unit holds ``spwN_ready`` at | ``spwN_ready`` is 0, and no EOP or EEP    |
+|          | 0, and the N-Chars and words inside it    | was taken at the edge before              |
+|          | wait across the stop                      |                                           |
 +----------+-------------------------------------------+-------------------------------------------+
 | clk_sftx | the scheduler grants no new frame, and    | the transmit FIFO is empty, no frame is   |
 |          | the transmitter sends the frames in the   | being filled or sent, every frame is      |
 |          | transmit FIFO and waits until all frames  | acknowledged, and the plan, memory and    |
-|          | are acknowledged                           1,872,039 | 76 s                                      |
+|          | are acknowledged                          | data stages hold IDLE, so the symbol held |
 |          |                                           | on the lane during the stop is IDLE       |
 +----------+-------------------------------------------+-------------------------------------------+
 | hclk     | the AHB slave completes the transfer in   | no transfer or core access is pending     |
 |          | progress and any core access, and later   |                                           |
 |          | transfers get ERROR from the responder    |                                           |
 +----------+-------------------------------------------+-------------------------------------------+
+
+An ingress unit that took an EOP or EEP at the edge at which ``spwN_ready`` fell keeps the clock for
+one more edge, so that a core reset during the stop never finds the end marker of a packet from
+before the stop at the first edge of its window (section 3.4).
 
 The drain of clk_sftx does not wait for clk_core. A frame that the scheduler granted before the
 request reached clk_core can therefore enter the transmit FIFO after the acknowledge has risen. It
@@ -693,8 +706,9 @@ condition holds, and they resume after the restart. No frame is therefore open o
 An event that reaches a stopped domain from another domain waits on the other side until the gate
 opens. A core reset while clk_sftx is stopped flushes the core side of the transmit FIFO at once.
 The transmitter ends the cut frame, and the scheduler sends the closing frames, after the restart. A
-core reset while clk_spw is stopped reaches the ingress units through the flush of their FIFOs after
-the restart, even when clk_spw was also stopped at the pin. Each unit that was inside a packet then
+core reset while clk_spw is stopped reaches the ingress units after the restart, at the first
+clk_spw edge while the core is still in reset and otherwise through the flush of their FIFOs, even
+when clk_spw was also stopped at the pin. Each unit that was inside a packet then
 drops the remainder and counts it in CUT_PKT[p], and each packet that the reset cut on the lane is
 closed by a counted EEP, as section 3.4 gives. ACK values and return credit limits that change while
 clk_sftx is stopped are state, and the newest values are sent after the restart. ACK and NACK words
@@ -1356,6 +1370,11 @@ flow-control budget and the time in which an ACK or NACK acts.
 | core access | request and        | hclk, clk_core     |                   | AHB accesses to core |
 |             | response handshake |                    |                   | registers and the    |
 |             |                    |                    |                   | table                |
++-------------+--------------------+--------------------+-------------------+----------------------+
+| written     | synchronizer       | clk_core, clk_spw  | 1 bit             | lookup flag of the   |
+| part flag   |                    |                    |                   | port, toggled by a   |
+| (4)         |                    |                    |                   | flush that removes a |
+|             |                    |                    |                   | written part         |
 +-------------+--------------------+--------------------+-------------------+----------------------+
 | stop        | synchronizer       | pins, root clock   | 1 bit             |                      |
 | requests    |                    | of the domain and  |                   |                      |

@@ -15,7 +15,8 @@ module los_monitor #(
   input  logic link_pins_n,
   input  logic test_mode,
   output logic sfrx_enable,
-  output logic pipe_rst_n
+  output logic pipe_rst_n,
+  output logic pipe_restart
 );
 
   localparam int QUIET_BITS = $clog2(QUIET_LIMIT + 1);
@@ -109,6 +110,7 @@ module los_monitor #(
       clean_count  <= '0;
       clean        <= 1'b0;
       pipe_release <= 1'b0;
+      pipe_restart <= 1'b0;
     end else begin
       if (!clean) begin
         clean_count <= clean_count + 1'b1;
@@ -117,6 +119,9 @@ module los_monitor #(
         clean <= 1'b1;
       end
       pipe_release <= clean;
+
+      // first cycle out of the pipeline reset
+      pipe_restart <= clean && !pipe_release;
     end
   end
 

@@ -6,8 +6,10 @@ module sf_rx #(
   parameter int NUM_VC = 6
 ) (
   input  logic                    clk,
+  input  logic                    clk_port,
   input  logic                    rst_n,
   input  logic                    pipe_rst_n,
+  input  logic                    pipe_restart,
   input  logic                    open_rst_n,
   input  logic                    scan_en,
 
@@ -440,7 +442,6 @@ module sf_rx #(
   logic        in_order;
   logic        duplicate;
   logic        accept;
-  logic        rx_running;
 
   // expected_seq is kept equal to ret_ack_seq + 1
   assign seq_offset   = byte1 - expected_seq;
@@ -454,8 +455,10 @@ module sf_rx #(
   logic                resend_request;
 
   // A frame is taken only once its last beat has been on rp_* for a whole
-  // cycle. A loss of signal that clears the beat before that leaves the
-  // frame unacknowledged, so the far end sends it again.
+  // cycle, at the edge that transfers it. The root gate passes that edge
+  // while the beat waits, also after a loss of signal, so every frame that
+  // the return-path block takes is counted here unless an sfrx reset clears
+  // accept_q first.
   logic                accept_q;
   logic [7:0]          accept_seq;
   logic [2:0]          accept_vc;
@@ -476,15 +479,12 @@ module sf_rx #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_running <= 1'b0;
       nack_armed <= 1'b1;
       accept_q   <= 1'b0;
     end else if (fence) begin
       accept_q   <= 1'b0;
-      rx_running <= 1'b1;
       nack_armed <= 1'b1;
     end else begin
-      rx_running <= 1'b1;
       accept_q   <= accept;
       if (commit) begin
         nack_armed <= 1'b1;
@@ -688,81 +688,63 @@ module sf_rx #(
   end
 
   // ==========================================================================
-  // Return frame output
+  // Return frame output (free-running clock, no asynchronous reset)
   // ==========================================================================
 
+  // The port registers run on clk_port, the free-running clk_sfrx, and have
+  // no asynchronous reset, so they change only at its rising edges even when
+  // a reset or a loss of signal asserts between two edges. The beat on the
+  // port stays until the next edge transfers it, which after a stop of
+  // clk_sfrx is the first edge after the clock returns.
   logic out_valid;
   logic out_eof;
   logic out_error;
+  logic open_seen_n;
+  logic open_clear;
   logic rp_open;
-
-  // The outputs but rp_vc are on the pipeline reset, so that they read 0 as
-  // soon as a loss of signal closes the gate. A frame left open at the port
-  // by either reset is closed with an error beat in the first cycle after it.
-  // The open flag counts only beats that were on the port for a whole cycle,
-  // and it has its own reset, so it survives both resets.
   logic cut_by_reset;
-
-  assign cut_by_reset = rp_open && !(rp_valid && rp_eof) && (!pipe_live || !rx_running);
 
   assign out_valid = held_valid && (frame_data || frame_end || frame_cut);
   assign out_eof   = frame_end || frame_cut;
   assign out_error = frame_cut || (frame_end && !accept);
 
-  logic clk_beat;
-
-  always_ff @(posedge clk or negedge pipe_rst_n) begin
-    if (!pipe_rst_n) begin
-      rp_valid <= 1'b0;
-      rp_sof   <= 1'b0;
-      rp_eof   <= 1'b0;
-      rp_error <= 1'b0;
-    end else if (cut_by_reset) begin
-      rp_valid <= 1'b1;
-      rp_sof   <= 1'b0;
-      rp_eof   <= 1'b1;
-      rp_error <= 1'b1;
-    end else begin
-      rp_valid <= out_valid;
-      rp_sof   <= out_valid && frame_first;
-      rp_eof   <= out_valid && out_eof;
-      rp_error <= out_valid && out_eof && out_error;
-    end
-  end
-
-  // beat data, also cleared by the closing beat
-  clock_gate u_gate_beat (
-    .clk     (clk),
-    .enable  (cut_by_reset || out_valid),
-    .scan_en (scan_en),
-    .gclk    (clk_beat)
+  // The open flag and rp_vc clear at an edge too, through a second
+  // synchronizer behind their own reset.
+  sync_bit u_sync_open (
+    .clk   (clk_port),
+    .rst_n (1'b1),
+    .d     (open_rst_n),
+    .q     (open_seen_n)
   );
 
-  always_ff @(posedge clk_beat or negedge pipe_rst_n) begin
-    if (!pipe_rst_n) begin
-      rp_data <= 32'd0;
-      rp_k    <= 4'd0;
-    end else if (cut_by_reset) begin
-      rp_data <= 32'd0;
-      rp_k    <= 4'd0;
-    end else begin
-      rp_data <= held_data;
-      rp_k    <= held_k;
-    end
+  assign open_clear = !open_seen_n;
+
+  // A frame left open at the port by a reset or a loss of signal is closed
+  // with an error beat in the first cycle after the pipeline reset. The open
+  // flag counts only beats that were on the port for a whole cycle, and only
+  // the reset of the open flag clears it.
+  assign cut_by_reset = pipe_restart && rp_open && !(rp_valid && rp_eof);
+
+  always_ff @(posedge clk_port) begin
+    rp_valid <= out_valid || cut_by_reset;
+    rp_sof   <= out_valid && frame_first;
+    rp_eof   <= (out_valid && out_eof) || cut_by_reset;
+    rp_error <= (out_valid && out_eof && out_error) || cut_by_reset;
+    rp_data  <= out_valid ? held_data : 32'd0;
+    rp_k     <= out_valid ? held_k : 4'd0;
   end
 
-  // The channel is on the reset of the open flag and holds through the
-  // closing beat, so that beat names the channel of the frame it closes.
-  always_ff @(posedge clk_beat or negedge open_rst_n) begin
-    if (!open_rst_n) begin
+  // channel of the frame, held through its closing beat
+  always_ff @(posedge clk_port) begin
+    if (open_clear) begin
       rp_vc <= 3'd0;
-    end else if (!cut_by_reset) begin
+    end else if (out_valid) begin
       rp_vc <= frame_vc;
     end
   end
 
-  always_ff @(posedge clk or negedge open_rst_n) begin
-    if (!open_rst_n) begin
+  always_ff @(posedge clk_port) begin
+    if (open_clear) begin
       rp_open <= 1'b0;
     end else if (rp_valid) begin
       rp_open <= !rp_eof;

@@ -124,6 +124,7 @@ module spb #(
   logic                     los;
   logic                     signal_sftx;
   logic                     pipe_rst_n;
+  logic                     pipe_restart;
 
   // ingress
   logic [3:0][8:0]          spw_data;
@@ -417,8 +418,10 @@ module spb #(
   );
 
   // Open while the sfrx reset is asserted, so that the domain's flops see
-  // edges during reset even though loss holds the gate closed then.
-  assign sfrx_gate_enable = sfrx_enable | ~sfrx_sync_n;
+  // edges during reset even though loss holds the gate closed then. Also
+  // open while a beat waits at the rp_* ports, so that the edge which
+  // transfers it after a loss of signal also counts it in the receiver.
+  assign sfrx_gate_enable = sfrx_enable | ~sfrx_sync_n | rp_valid;
 
   clock_gate u_gate_sfrx (
     .clk     (clk_sfrx),
@@ -447,15 +450,16 @@ module spb #(
   // ==========================================================================
 
   los_monitor u_los_monitor (
-    .clk_core    (clk_core),
-    .link_rst_n  (link_rst_n[0]),
-    .los         (los),
-    .clk_sfrx    (clk_sfrx),
-    .sfrx_pin_n  (rst_sfrx_n),
-    .link_pins_n (rst_sftx_n & rst_sfrx_n),
-    .test_mode   (test_mode),
-    .sfrx_enable (sfrx_enable),
-    .pipe_rst_n  (pipe_rst_n)
+    .clk_core     (clk_core),
+    .link_rst_n   (link_rst_n[0]),
+    .los          (los),
+    .clk_sfrx     (clk_sfrx),
+    .sfrx_pin_n   (rst_sfrx_n),
+    .link_pins_n  (rst_sftx_n & rst_sfrx_n),
+    .test_mode    (test_mode),
+    .sfrx_enable  (sfrx_enable),
+    .pipe_rst_n   (pipe_rst_n),
+    .pipe_restart (pipe_restart)
   );
 
   // Crosses as "signal present", so a transmitter reset reads as loss until
@@ -716,8 +720,10 @@ module spb #(
 
   sf_rx #(.NUM_VC(NUM_VC)) u_sf_rx (
     .clk           (clk_sfrx_gated),
+    .clk_port      (clk_sfrx),
     .rst_n         (sfrx_rst_n[0]),
     .pipe_rst_n    (pipe_rst_n),
+    .pipe_restart  (pipe_restart),
     .open_rst_n    (open_rst_n),
     .scan_en       (scan_en),
     .sf_rx_symbol  (sf_rx_symbol),

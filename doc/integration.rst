@@ -81,8 +81,10 @@ cycle in which ``rp_valid`` is 1, and it must discard each frame that ends with 
 
 clk_sfrx needs no request. The SerDes may stop the recovered clock at any time. The block declares
 loss within 16 clk_core cycles, closes the clk_sfrx root gate, and resumes after 256 clean clk_sfrx
-edges, about 263 edges after the clock returns. A reset of either lane direction closes the receive
-side in the same way, for about 267 clk_sfrx edges after the pin rises.
+edges, about 263 edges after the clock returns. The ``rp_*`` ports hold their last beat while the
+clock is stopped, and the return-path block takes it at the first edge after the clock returns, as
+at any other edge. A reset of either lane direction closes the receive side in the same way, for
+about 267 clk_sfrx edges after the pin rises.
 
 1.6 Test mode
 -------------

@@ -202,14 +202,19 @@ at the ports when the sfrx reset or the loss-of-signal pipeline reset asserts is
 beat with ``rp_valid``, ``rp_eof`` and ``rp_error`` at 1, ``rp_sof`` at 0, ``rp_data`` at 0 and
 ``rp_vc`` at the channel of the frame that it closes. The beat comes in the first clk_sfrx cycle
 after the reset in which the receiver's clock runs. When ``rst_sfrx_n`` and ``rst_core_n`` are
-asserted together, no closing beat comes. The ``rp_*`` registers other than ``rp_vc`` are cleared by
-the loss-of-signal pipeline reset, so ``rp_valid`` is 0 from the moment a loss closes the clk_sfrx
-root gate until the pipeline restarts. ``rp_vc`` keeps the channel of the last beat and is cleared
-only while ``rst_sfrx_n`` and ``rst_core_n`` are low together. A beat presented in the last cycle
-before the recovered clock stopped is not transferred. Its frame then counts as open, is closed by
-the error beat after the restart and is not acknowledged. A return frame is taken, acknowledged and
-counted only at the rising edge after its ``rp_eof`` beat. The return-path block discards every
-frame that ends with ``rp_error``, and the far end sends it again.
+asserted together, no closing beat comes.
+
+The ``rp_*`` registers have no asynchronous reset and change only at rising edges of clk_sfrx. A
+beat on the ports when the sfrx reset or the loss-of-signal pipeline reset asserts stays there until
+the next rising edge, which transfers it, and ``rp_valid`` is 0 from that edge until the pipeline
+restarts. While clk_sfrx is stopped the ports hold their last beat, and the first edge after the
+clock returns transfers it. ``rp_vc`` keeps the channel of the last beat and is cleared at the third
+clk_sfrx edge after ``rst_sfrx_n`` and ``rst_core_n`` are both low. A return frame is taken,
+acknowledged and counted at the rising edge that transfers its ``rp_eof`` beat, also when a loss of
+signal or a link reset has asserted since the beat was presented. An sfrx reset in that cycle clears
+the receiver's acknowledge state and counters, and the frame is then neither acknowledged nor
+counted. The return-path block discards every frame that ends with ``rp_error``, and the far end
+sends it again.
 
 
 5 AHB-Lite slave

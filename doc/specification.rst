@@ -165,10 +165,11 @@ pulse. A few flip-flops must see the clock while the domain is stopped. They run
 root ahead of the gate and are placed beside the clock pin. They are the reset synchronizer and
 reset pipeline of the domain, the clock-stop controller, for clk_spw the synchronizers and
 flip-flops that assert the spw and in-packet flag resets and the synchronizer of the core's reset
-state, for clk_sfrx the loss-of-signal Gray count and recovery counter, and for hclk the AHB error
-responder. The clk_sfrx root gate is also
-held open while the sfrx reset is asserted, so the receiver sees clock edges during its reset as the
-other domains do.
+state, for clk_sfrx the loss-of-signal Gray count and recovery counter, the ``rp_*`` output
+registers and the return-frame flag, and for hclk the AHB error responder. The clk_sfrx root gate is
+also held open while the sfrx reset is asserted, so the receiver sees clock edges during its reset
+as the other domains do, and while ``rp_valid`` is 1, so that the edge which transfers a beat after
+a loss of signal also counts it in the receiver.
 
 Below the root gates, synthesis adds clock gates of the same kind to registers that load on an
 enable, and their test enable is ``scan_en`` as well. Synthesis reads its own constraints for this,
@@ -342,12 +343,13 @@ flattened design, and a cell belongs to the first row that names it. clk_core ha
 +--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
 
 The clk_sfrx root gate is open during the sfrx reset although the monitor then shows loss, because
-its enable is the recovery counter's output or the inverted sfrx reset (section 2.2). A link reset
-without the sfrx reset closes it, and it stays closed until the 256th clean edge. While clk_sfrx is
-absent the loss clears the recovery counter asynchronously, so the first edge after the clock
-returns is not passed. The quiet count of the transmitter, the parsers of the ingress units and the
-receiver's accept record load during their reset, because their enables are true in the reset
-state (link in QUIET, a core event, no fence).
+its enable is the recovery counter's output, the inverted sfrx reset or ``rp_valid`` (section 2.2).
+A link reset without the sfrx reset closes it, and it stays closed until the 256th clean edge. While
+clk_sfrx is absent the loss clears the recovery counter asynchronously, so the first edge after the
+clock returns is not passed. The one exception in both cases is the edge that transfers a beat
+waiting at the ``rp_*`` ports, which the gate passes. The quiet count of the transmitter, the
+parsers of the ingress units and the receiver's accept record load during their reset, because their
+enables are true in the reset state (link in QUIET, a core event, no fence).
 
 ``checks/gate_table.py`` takes the RTL or the placed netlist through these states in the simulator
 and compares the edges at the clock pins of every cell with this table (``make gate-table``).
@@ -377,7 +379,8 @@ period of the domain's clock on each reset net. The table lists the resets.
 +---------------+-------------------------+-----------------------+--------------------------------+
 | sftx          | ``rst_sftx_n``          | clk_sftx              | transmitter                    |
 +---------------+-------------------------+-----------------------+--------------------------------+
-| sfrx          | ``rst_sfrx_n``          | clk_sfrx              | receiver                       |
+| sfrx          | ``rst_sfrx_n``          | clk_sfrx              | receiver, except the ``rp_*``  |
+|               |                         |                       | registers                      |
 +---------------+-------------------------+-----------------------+--------------------------------+
 | spw           | ``rst_spw_n``           | clk_spw, on assertion | ingress units, except their    |
 |               |                         | and release           | in-packet flags                |
@@ -393,8 +396,8 @@ period of the domain's clock on each reset net. The table lists the resets.
 | port enables  | ``hresetn`` and         | clk_core              | clk_core copy of the port      |
 |               | ``rst_core_n`` together |                       | enables of CTRL                |
 +---------------+-------------------------+-----------------------+--------------------------------+
-| return-frame  | ``rst_sfrx_n`` and      | clk_sfrx              | flag of a return frame open at |
-| flag          | ``rst_core_n`` together |                       | the ``rp_*`` ports, and        |
+| return-frame  | ``rst_sfrx_n`` and      | clk_sfrx, on          | flag of a return frame open at |
+| flag          | ``rst_core_n`` together | assertion and release | the ``rp_*`` ports, and        |
 |               |                         |                       | ``rp_vc``                      |
 +---------------+-------------------------+-----------------------+--------------------------------+
 
@@ -410,6 +413,13 @@ edge, the third after the pin falls, and the resets assert after the fourth edge
 flip-flops and a reset pipeline. They release after the seventh edge that sees the pin high. Both
 need clk_spw to run at the pin, so a pulse while the clock is stopped at the pin acts when it
 returns.
+
+The ``rp_*`` registers have no asynchronous reset and run on the free-running clk_sfrx, because the
+ports must change only at a rising edge of clk_sfrx. The sfrx and loss-of-signal pipeline resets
+reach them only through the receiver's logic. The return-frame reset is caught by a reset
+synchronizer and passes a second synchronizer on the free-running clk_sfrx. It clears the flag and ``rp_vc`` at the third edge after
+both pins are low and releases them after the fourth edge that sees either pin high, so it needs
+clk_sfrx to run.
 
 Every reset pin reaches flip-flops only at their asynchronous clears, in the reset synchronizers of
 the table above and in the gray-count and pipeline synchronizers of the loss-of-signal monitor. A
@@ -496,11 +506,13 @@ applied alone in mid-traffic.
 |       |                               | reset handshake runs (section  |                         |
 |       |                               | 5.5)                           |                         |
 +-------+-------------------------------+--------------------------------+-------------------------+
-| sfrx  | decode pipeline, expected     | the FCT and ACK FIFOs and the  | ``rp_valid`` is 0, and  |
-|       | sequence number, ACK and      | receive-state crossings are    | a return frame that was |
-|       | credit state and the sfrx     | flushed, the link reset acts   | open is closed by an    |
-|       | counters are cleared          | as for sftx, and the link-     | error beat after the    |
-|       |                               | reset handshake runs           | reset                   |
+| sfrx  | decode pipeline, expected     | the FCT and ACK FIFOs and the  | ``rp_valid`` is 0 from  |
+|       | sequence number, ACK and      | receive-state crossings are    | the first clk_sfrx edge |
+|       | credit state and the sfrx     | flushed, the link reset acts   | after the pin falls,    |
+|       | counters are cleared          | as for sftx, and the link-     | and a return frame that |
+|       |                               | reset handshake runs           | was open is closed by   |
+|       |                               |                                | an error beat after the |
+|       |                               |                                | reset                   |
 +-------+-------------------------------+--------------------------------+-------------------------+
 | spw   | the ingress units are         | the lookup removes the part of | ``spwN_ready`` falls at |
 |       | cleared, their in-packet      | each port's packet that it has | the third clk_spw edge, |

@@ -126,6 +126,11 @@ reason = "request and acknowledge toggles of the held-data handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_core.u_lookup.abort_toggle"]
+reason = "one toggle a port for each flush that removes a written part, read by the ingress unit through a sync_bit when its FIFO restarts"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["*.near_request", "*.near_answer", "*.near_block"]
 reason = "side-up handshake of every crossing, by which each side sees the other's reset and blocks before cleared pointers arrive"
 

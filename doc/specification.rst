@@ -485,9 +485,10 @@ running domain inside their setup window (SPB Design Review, R2-2).
 -----------------------------
 
 No port accepts a transfer while the logic behind it is in reset. ``spwN_ready`` changes only at a
-clk_spw edge, so it falls at the third edge after ``rst_spw_n`` or ``rst_core_n`` falls, and the
-ingress units enter reset one cycle later (section 6.3). The table gives the effect of each reset
-applied alone in mid-traffic.
+clk_spw edge, so it falls at the third edge after ``rst_spw_n`` or ``rst_core_n`` falls. The
+ingress units enter reset one cycle later after ``rst_spw_n``, and after ``rst_core_n`` alone they
+take no N-Char from their input queues from that edge on and stay out of reset (section 6.3). The
+table gives the effect of each reset applied alone in mid-traffic.
 
 +-------+-------------------------------+--------------------------------+-------------------------+
 | Reset | Own domain                    | Other domains                  | Ports                   |

@@ -1782,7 +1782,7 @@ core. The 20 flip-flops lengthen each scan chain by 2 or 3 flops. The run record
 ===================
 
 Each figure below is printed by one bench run or read from one flow report. The table gives the
-bound and the value of the release run of release 1.6, run 47 of the project's run records. Every
+bound and the value of the release run of release 1.7, run 49 of the project's run records. Every
 bench run passes in the two-state build that sign-off uses and in the four-state simulator (SPB
 Design Review, section 2).
 
@@ -1797,7 +1797,7 @@ Design Review, section 2).
 +-----------------------+----------------------------------------+--------------+------------------+
 | los_detect_cycles     | bench run ``stress``                   | at most 16   | 13               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| stress_cycles         | bench run ``stress``                   | below 50,000 | 33,890           |
+| stress_cycles         | bench run ``stress``                   | below 50,000 | 34,187           |
 +-----------------------+----------------------------------------+--------------+------------------+
 | stress_stops_min      | bench run ``stress``                   | at least 20  | 21               |
 +-----------------------+----------------------------------------+--------------+------------------+
@@ -1810,40 +1810,40 @@ Design Review, section 2).
 | cell area             | synthesis at RTL freeze, which set the | 0.45 mm2     | 0.286 mm2        |
 |                       | outline                                | planned      |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| synthesized cells     | synthesis of release 1.6 in the        |              | 21,868, of which |
-|                       | release run                            |              | 8,446 registers  |
+| synthesized cells     | synthesis of release 1.7 in the        |              | 21,549, of which |
+|                       | release run                            |              | 8,598 registers  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| placed standard cells | final layout of the release run, taps  | about 36,000 | 32,056, and 590  |
+| placed standard cells | final layout of the release run, taps  | about 36,000 | not read, 590    |
 |                       | and fill left out                      | planned      | spare cells      |
 +-----------------------+----------------------------------------+--------------+------------------+
-| utilization           | sign-off of the release run, taps      |              | 50.9 %           |
+| utilization           | sign-off of the release run, taps      |              | 51.1 %           |
 |                       | counted                                |              |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| static IR drop, worst | sign-off of the release run, SRAMs at  | 3 % per rail | 0.39 % (7.07     |
+| static IR drop, worst | sign-off of the release run, SRAMs at  | 3 % per rail | 0.39 % (7.03     |
 | rail                  | 5 mW, activity of the workload run     |              | mV), an estimate |
 +-----------------------+----------------------------------------+--------------+------------------+
-| clock gates           | gating measure of the synthesized      | every        | 343 gates, 5,877 |
-|                       | netlist                                | enabled      | of 5,993 enabled |
+| clock gates           | gating measure of the synthesized      | every        | 349 gates, 5,958 |
+|                       | netlist                                | enabled      | of 6,070 enabled |
 |                       |                                        | group of 4   | bits             |
 |                       |                                        | bits or more |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.915 ns, 0.501  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.972 ns, 0.402  |
 | skew, clk_core        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.616 ns, 0.353  |
+| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.614 ns, 0.400  |
 | skew, clk_sftx        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.494 ns, 0.285  |
+| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.347 ns, 0.335  |
 | skew, clk_sfrx        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.468 ns, 0.311  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.418 ns, 0.327  |
 | skew, clk_spw         | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.211 ns, 0.082  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.330 ns, 0.067  |
 | skew, hclk            | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| worst setup and hold  | sign-off of the release run, ss and ff | at least 0   | +3.947 ns and    |
-| slack                 |                                        | ns           | +0.070 ns        |
+| worst setup and hold  | sign-off of the release run, ss and ff | at least 0   | +3.662 ns and    |
+| slack                 |                                        | ns           | +0.079 ns        |
 +-----------------------+----------------------------------------+--------------+------------------+
 
 

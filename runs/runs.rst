@@ -56,6 +56,8 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 45   ``port_lane_mends.rst``          bench    -         -         -          -               -        -
 46   ``mended_layout.rst``            finish   +3.96     0.00      +0.08      0               0        -
 47   ``release_1_6.rst``              signoff  +3.95     0.00      +0.07      0               0        402,956
+48   ``port_cut_lane_mends.rst``      finish   +3.66     0.00      +0.08      0               -        -
+49   ``release_1_7.rst``              signoff  +3.66     0.00      +0.08      0               0        412,388
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -97,4 +99,6 @@ run 39's figures. Run 43 reads release 1.4's
 finished layout with the flow's own reports only, the ECO finish script among them, and no layout
 stage ran. Its slacks are the finish stage's, and its area was not read. Run 44 is a whole
 sign-off run of ECO 2's layout before the release run, read like run 34; it failed on one
-gate-level run and on the record.
+gate-level run and on the record. Run 48 is read by a partial
+sign-off run on its layout (timing group, crossings and structure), and its DRC and area were not
+read. Run 49 is the whole sign-off run of release 1.7, read like run 34.

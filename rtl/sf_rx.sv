@@ -443,7 +443,10 @@ module sf_rx #(
   logic        duplicate;
   logic        accept;
 
-  // expected_seq is kept equal to ret_ack_seq + 1
+  // expected_seq counts every accepted frame at once, so that the next EDF is
+  // judged against it, and ret_ack_seq follows as each frame leaves the
+  // ports. A frame that a reset keeps from the ports is taken back at the
+  // pipeline restart, and the far end sends it again.
   assign seq_offset   = byte1 - expected_seq;
   assign in_order     = (byte1 == expected_seq);
   assign duplicate    = (seq_offset > 8'd127);
@@ -457,20 +460,19 @@ module sf_rx #(
   // A frame is taken only once its last beat has been on rp_* for a whole
   // cycle, at the edge that transfers it. The root gate passes that edge
   // while the beat waits, also after a loss of signal, so every frame that
-  // the return-path block takes is counted here unless an sfrx reset clears
-  // accept_q first.
-  logic                accept_q;
-  logic [7:0]          accept_seq;
-  logic [2:0]          accept_vc;
+  // the return-path block takes is counted here unless an sfrx reset has
+  // cleared the state first. A frame that ended before a fence is not
+  // acknowledged in the new period.
+  logic [3:0]          rp_fence;
   logic                commit;
 
-  assign commit = accept_q && rp_valid && rp_eof && !rp_error;
+  assign commit = rp_valid && rp_eof && !rp_error && (rp_fence == fence_count);
 
   assign nack_request   = frame_end && rx_valid && nack_armed && !(frame_sound && (in_order || duplicate));
   assign resend_request = frame_end && rx_valid && frame_sound && duplicate;
 
   logic crc_error;
-  logic clk_accept;
+  logic clk_expected;
   logic clk_ack;
   logic clk_frames;
   logic clk_errors;
@@ -480,35 +482,30 @@ module sf_rx #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nack_armed <= 1'b1;
-      accept_q   <= 1'b0;
-    end else if (fence) begin
-      accept_q   <= 1'b0;
+    end else if (fence || accept) begin
       nack_armed <= 1'b1;
-    end else begin
-      accept_q   <= accept;
-      if (commit) begin
-        nack_armed <= 1'b1;
-      end else if (nack_request) begin
-        nack_armed <= 1'b0;
-      end
+    end else if (nack_request) begin
+      nack_armed <= 1'b0;
     end
   end
 
-  // last frame's sequence and channel, held through a fence
-  clock_gate u_gate_accept (
+  // expected sequence
+  clock_gate u_gate_expected (
     .clk     (clk),
-    .enable  (!fence),
+    .enable  (fence || accept || pipe_restart),
     .scan_en (scan_en),
-    .gclk    (clk_accept)
+    .gclk    (clk_expected)
   );
 
-  always_ff @(posedge clk_accept or negedge rst_n) begin
+  always_ff @(posedge clk_expected or negedge rst_n) begin
     if (!rst_n) begin
-      accept_seq <= 8'd0;
-      accept_vc  <= 3'd0;
+      expected_seq <= 8'h00;
+    end else if (fence) begin
+      expected_seq <= 8'h00;
+    end else if (pipe_restart) begin
+      expected_seq <= ret_ack_seq + 8'd1;
     end else begin
-      accept_seq <= byte1;
-      accept_vc  <= frame_vc;
+      expected_seq <= expected_seq + 8'd1;
     end
   end
 
@@ -522,14 +519,11 @@ module sf_rx #(
 
   always_ff @(posedge clk_ack or negedge rst_n) begin
     if (!rst_n) begin
-      ret_ack_seq  <= 8'hFF;
-      expected_seq <= 8'h00;
+      ret_ack_seq <= 8'hFF;
     end else if (fence) begin
-      ret_ack_seq  <= 8'hFF;
-      expected_seq <= 8'h00;
+      ret_ack_seq <= 8'hFF;
     end else begin
-      ret_ack_seq  <= accept_seq;
-      expected_seq <= accept_seq + 8'd1;
+      ret_ack_seq <= ret_ack_seq + 8'd1;
     end
   end
 
@@ -539,7 +533,7 @@ module sf_rx #(
 
     clock_gate u_gate_limit (
       .clk     (clk),
-      .enable  (fence || (commit && accept_vc == 3'(vc))),
+      .enable  (fence || (commit && rp_vc == 3'(vc))),
       .scan_en (scan_en),
       .gclk    (clk_limit)
     );
@@ -688,25 +682,82 @@ module sf_rx #(
   end
 
   // ==========================================================================
-  // Return frame output (free-running clock, no asynchronous reset)
+  // Return frame output (free-running clock, no reset)
   // ==========================================================================
 
-  // The port registers run on clk_port, the free-running clk_sfrx, and have
-  // no asynchronous reset, so they change only at its rising edges even when
-  // a reset or a loss of signal asserts between two edges. The beat on the
-  // port stays until the next edge transfers it, which after a stop of
-  // clk_sfrx is the first edge after the clock returns.
-  logic out_valid;
-  logic out_eof;
-  logic out_error;
-  logic open_seen_n;
-  logic open_clear;
-  logic rp_open;
-  logic cut_by_reset;
+  // The output stages and the port registers run on clk_port, the
+  // free-running clk_sfrx, and have no reset, so the ports change only at
+  // its rising edges, also when a reset or a loss of signal asserts between
+  // two edges, and a beat on the ports stays until the next edge transfers
+  // it. A reset that asserts just before an edge can leave a mix of old and
+  // new values in the first stage, so a beat reaches the ports only through
+  // three stages, and the synchronized copy of the resets (live) stops it
+  // at the last one: live is certain to be 0 two edges after the capture of
+  // any value that the reset may have touched.
+  localparam int STAGES = 3;
+
+  logic             out_valid;
+  logic             out_eof;
+  logic             out_error;
+  logic             live;
+  logic             live_last;
+  logic             restart;
+  logic             pass;
+  logic             open_seen_n;
+  logic             open_clear;
+  logic             rp_open;
+  logic             cut_by_reset;
+
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_sof;
+  logic [STAGES-1:0] stage_eof;
+  logic [STAGES-1:0] stage_error;
+  logic [2:0]        stage_vc    [STAGES];
+  logic [3:0]        stage_fence [STAGES];
+  logic [31:0]       stage_data  [STAGES];
+  logic [3:0]        stage_k     [STAGES];
 
   assign out_valid = held_valid && (frame_data || frame_end || frame_cut);
   assign out_eof   = frame_end || frame_cut;
   assign out_error = frame_cut || (frame_end && !accept);
+
+  // resets seen at an edge
+  sync_bit u_sync_live (
+    .clk   (clk_port),
+    .rst_n (1'b1),
+    .d     (pipe_rst_n & rst_n),
+    .q     (live)
+  );
+
+  always_ff @(posedge clk_port) begin
+    live_last <= live;
+  end
+
+  assign restart = live && !live_last;
+  assign pass    = live && stage_valid[STAGES-1];
+
+  // output stages
+  always_ff @(posedge clk_port) begin
+    stage_valid[0] <= out_valid;
+    stage_sof[0]   <= out_valid && frame_first;
+    stage_eof[0]   <= out_valid && out_eof;
+    stage_error[0] <= out_valid && out_eof && out_error;
+    stage_vc[0]    <= out_valid ? frame_vc : 3'd0;
+    stage_fence[0] <= out_valid ? fence_count : 4'd0;
+    stage_data[0]  <= out_valid ? held_data : 32'd0;
+    stage_k[0]     <= out_valid ? held_k : 4'd0;
+
+    for (int index = 1; index < STAGES; index++) begin
+      stage_valid[index] <= stage_valid[index-1];
+      stage_sof[index]   <= stage_sof[index-1];
+      stage_eof[index]   <= stage_eof[index-1];
+      stage_error[index] <= stage_error[index-1];
+      stage_vc[index]    <= stage_vc[index-1];
+      stage_fence[index] <= stage_fence[index-1];
+      stage_data[index]  <= stage_data[index-1];
+      stage_k[index]     <= stage_k[index-1];
+    end
+  end
 
   // The open flag and rp_vc clear at an edge too, through a second
   // synchronizer behind their own reset.
@@ -719,27 +770,28 @@ module sf_rx #(
 
   assign open_clear = !open_seen_n;
 
-  // A frame left open at the port by a reset or a loss of signal is closed
-  // with an error beat in the first cycle after the pipeline reset. The open
-  // flag counts only beats that were on the port for a whole cycle, and only
-  // the reset of the open flag clears it.
-  assign cut_by_reset = pipe_restart && rp_open && !(rp_valid && rp_eof);
+  // A frame left open at the ports by a reset or a loss of signal is closed
+  // with an error beat as live returns. The open flag counts only beats that
+  // were on the ports for a whole cycle, and only the reset of the open flag
+  // clears it.
+  assign cut_by_reset = restart && rp_open && !(rp_valid && rp_eof);
 
   always_ff @(posedge clk_port) begin
-    rp_valid <= out_valid || cut_by_reset;
-    rp_sof   <= out_valid && frame_first;
-    rp_eof   <= (out_valid && out_eof) || cut_by_reset;
-    rp_error <= (out_valid && out_eof && out_error) || cut_by_reset;
-    rp_data  <= out_valid ? held_data : 32'd0;
-    rp_k     <= out_valid ? held_k : 4'd0;
+    rp_valid <= pass || cut_by_reset;
+    rp_sof   <= pass && stage_sof[STAGES-1];
+    rp_eof   <= (pass && stage_eof[STAGES-1]) || cut_by_reset;
+    rp_error <= (pass && stage_error[STAGES-1]) || cut_by_reset;
+    rp_data  <= pass ? stage_data[STAGES-1] : 32'd0;
+    rp_k     <= pass ? stage_k[STAGES-1] : 4'd0;
+    rp_fence <= pass ? stage_fence[STAGES-1] : 4'd0;
   end
 
   // channel of the frame, held through its closing beat
   always_ff @(posedge clk_port) begin
     if (open_clear) begin
       rp_vc <= 3'd0;
-    end else if (out_valid) begin
-      rp_vc <= frame_vc;
+    end else if (pass) begin
+      rp_vc <= stage_vc[STAGES-1];
     end
   end
 

@@ -788,10 +788,10 @@ module sf_rx #(
 
   // channel of the frame, held through its closing beat
   always_ff @(posedge clk_port) begin
-    if (open_clear) begin
-      rp_vc <= 3'd0;
-    end else if (pass) begin
+    if (pass) begin
       rp_vc <= stage_vc[STAGES-1];
+    end else if (open_clear) begin
+      rp_vc <= 3'd0;
     end
   end
 

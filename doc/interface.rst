@@ -194,28 +194,31 @@ signals.
 
 A beat is transferred at the rising edge of clk_sfrx that follows the edge that presented it. A
 frame is forwarded as it arrives, and its CRC and sequence number are known only at its EDF. A data
-word leaves the ``rp_*`` ports two edges after the next data word or the EDF is sampled, so the last
-word can carry ``rp_eof``. ``rp_error`` is 1 with ``rp_eof`` when the frame was not sound, had an
-unexpected sequence number or was cut by a new SDF or a 65th data word. A frame that a fence, a
+word leaves the ``rp_*`` ports five edges after the next data word or the EDF is sampled, so the
+last word can carry ``rp_eof``. ``rp_error`` is 1 with ``rp_eof`` when the frame was not sound, had
+an unexpected sequence number or was cut by a new SDF or a 65th data word. A frame that a fence, a
 reset or a loss of signal cuts before its first beat has left the ports is not forwarded. One that a
 new SDF cuts always ends with a beat that carries ``rp_eof`` and ``rp_error``. A frame that is open
 at the ports when the sfrx reset or the loss-of-signal pipeline reset asserts is closed by one extra
 beat with ``rp_valid``, ``rp_eof`` and ``rp_error`` at 1, ``rp_sof`` at 0, ``rp_data`` at 0 and
-``rp_vc`` at the channel of the frame that it closes. The beat comes in the first clk_sfrx cycle
-after the reset in which the receiver's clock runs. When ``rst_sfrx_n`` and ``rst_core_n`` are
-asserted together, no closing beat comes.
+``rp_vc`` at the channel of the frame that it closes. The beat is presented at the third clk_sfrx
+edge after the pipeline reset is released. When ``rst_sfrx_n`` and ``rst_core_n`` are asserted
+together, no closing beat comes.
 
-The ``rp_*`` registers have no asynchronous reset and change only at rising edges of clk_sfrx. A
-beat on the ports when the sfrx reset or the loss-of-signal pipeline reset asserts stays there until
-the next rising edge, which transfers it, and ``rp_valid`` is 0 from that edge until the pipeline
-restarts. While clk_sfrx is stopped the ports hold their last beat, and the first edge after the
-clock returns transfers it. ``rp_vc`` keeps the channel of the last beat and is cleared at the third
-clk_sfrx edge after ``rst_sfrx_n`` and ``rst_core_n`` are both low. A return frame is taken,
-acknowledged and counted at the rising edge that transfers its ``rp_eof`` beat, also when a loss of
-signal or a link reset has asserted since the beat was presented. An sfrx reset in that cycle clears
-the receiver's acknowledge state and counters, and the frame is then neither acknowledged nor
-counted. The return-path block discards every frame that ends with ``rp_error``, and the far end
-sends it again.
+The ``rp_*`` registers have no reset and change only at rising edges of clk_sfrx. A beat on the
+ports when the sfrx reset or the loss-of-signal pipeline reset asserts stays there until the next
+rising edge, which transfers it. Beats that the receiver took before the reset can still be
+presented at the next three edges, and ``rp_valid`` is 0 from the fourth rising edge after the reset
+asserts at the latest until the pipeline restarts. Every beat on the ports is a word that the far
+end sent or a closing beat. While clk_sfrx is stopped the ports hold their last beat, and the first
+edge after the clock returns transfers it. ``rp_vc`` keeps the channel of the last beat and is
+cleared at the third clk_sfrx edge after ``rst_sfrx_n`` and ``rst_core_n`` are both low. A return
+frame is taken, acknowledged and counted at the rising edge that transfers its ``rp_eof`` beat, also
+when a loss of signal or a link reset has asserted since the far end sent it. An sfrx reset that
+asserts before that edge clears the receiver's acknowledge state and counters first, and a fence of
+the far end's new period cancels the acknowledge of every frame that ended before it, so such a
+frame is taken but neither acknowledged nor counted. The return-path block discards every frame that
+ends with ``rp_error``, and the far end sends it again.
 
 
 5 AHB-Lite slave

@@ -166,7 +166,8 @@ root ahead of the gate and are placed beside the clock pin. They are the reset s
 reset pipeline of the domain, the clock-stop controller, for clk_spw the synchronizers and
 flip-flops that assert the spw and in-packet flag resets and the synchronizer of the core's reset
 state, for clk_sfrx the loss-of-signal Gray count and recovery counter, the ``rp_*`` output
-registers and the return-frame flag, and for hclk the AHB error responder. The clk_sfrx root gate is
+registers with the receiver's output stages and the synchronizers that stop them, and the
+return-frame flag, and for hclk the AHB error responder. The clk_sfrx root gate is
 also held open while the sfrx reset is asserted, so the receiver sees clock edges during its reset
 as the other domains do, and while ``rp_valid`` is 1, so that the edge which transfers a beat after
 a loss of signal also counts it in the receiver.
@@ -306,9 +307,6 @@ flattened design, and a cell belongs to the first row that names it. clk_core ha
 +--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
 | clk_sfrx root gate | ``u_gate_sfrx.*``            | open   | closed | closed   | open    | open    | open   |
 +--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
-| Receiver accept    | ``u_sf_rx.u_gate_accept.*``  | open   | closed | closed   | enable  | enable  | open   |
-| record             |                              |        |        |          |         |         |        |
-+--------------------+------------------------------+--------+--------+----------+---------+---------+--------+
 | Receiver groups    | ``u_sf_rx.*``,               | closed | closed | closed   | enable  | enable  | open   |
 | and decode         | ``u_fifo_fct.*``,            |        |        |          |         |         |        |
 | pipeline, FCT and  | ``u_fifo_ack.*``,            |        |        |          |         |         |        |
@@ -348,9 +346,9 @@ its enable is the recovery counter's output, the inverted sfrx reset or ``rp_val
 A link reset without the sfrx reset closes it, and it stays closed until the 256th clean edge. While
 clk_sfrx is absent the loss clears the recovery counter asynchronously, so the first edge after the
 clock returns is not passed. The one exception in both cases is the edge that transfers a beat
-waiting at the ``rp_*`` ports, which the gate passes. The quiet count of the transmitter, the
-parsers of the ingress units and the receiver's accept record load during their reset, because their
-enables are true in the reset state (link in QUIET, a core event, no fence).
+waiting at the ``rp_*`` ports, which the gate passes. The quiet count of the transmitter and the
+parsers of the ingress units load during their reset, because their enables are true in the reset
+state (link in QUIET, a core event).
 
 ``checks/gate_table.py`` takes the RTL or the placed netlist through these states in the simulator
 and compares the edges at the clock pins of every cell with this table (``make gate-table``).
@@ -381,7 +379,7 @@ period of the domain's clock on each reset net. The table lists the resets.
 | sftx          | ``rst_sftx_n``          | clk_sftx              | transmitter                    |
 +---------------+-------------------------+-----------------------+--------------------------------+
 | sfrx          | ``rst_sfrx_n``          | clk_sfrx              | receiver, except the ``rp_*``  |
-|               |                         |                       | registers                      |
+|               |                         |                       | registers and output stages    |
 +---------------+-------------------------+-----------------------+--------------------------------+
 | spw           | ``rst_spw_n``           | clk_spw, on assertion | ingress units, except their    |
 |               |                         | and release           | in-packet flags                |
@@ -418,12 +416,16 @@ Its reset asserts after the fourth clk_spw edge, and not while clk_spw is stoppe
 ``spwN_ready`` rises after clk_spw edge 18 of the release, where an asynchronous assertion released
 the domain on the third edge and raised it after edge 14.
 
-The ``rp_*`` registers have no asynchronous reset and run on the free-running clk_sfrx, because the
-ports must change only at a rising edge of clk_sfrx. The sfrx and loss-of-signal pipeline resets
-reach them only through the receiver's logic. The return-frame reset is caught by a reset
-synchronizer and passes a second synchronizer on the free-running clk_sfrx. It clears the flag and ``rp_vc`` at the third edge after
-both pins are low and releases them after the fourth edge that sees either pin high, so it needs
-clk_sfrx to run.
+The ``rp_*`` registers and the receiver's three output stages ahead of them have no reset and run on
+the free-running clk_sfrx, because the ports must change only at a rising edge of clk_sfrx. A reset
+that asserts just before an edge can leave the first stage with a mix of old and new values, each
+bit on its own path. The sfrx and loss-of-signal pipeline resets therefore also pass a two-flip-flop
+synchronizer on the free-running clk_sfrx, which stops the last stage. It is certain to be 0 two
+edges after the capture of any value that a reset may have touched, so only beats taken before the
+reset reach the ports, and ``rp_valid`` is 0 from the fourth edge after the reset asserts at the
+latest. The return-frame reset is caught by a reset synchronizer and passes a second synchronizer on
+the free-running clk_sfrx. It clears the flag and ``rp_vc`` at the third edge after both pins are
+low and releases them after the fourth edge that sees either pin high, so it needs clk_sfrx to run.
 
 Every reset pin reaches flip-flops only at their asynchronous clears, in the reset synchronizers of
 the table above and in the gray-count and pipeline synchronizers of the loss-of-signal monitor. A
@@ -512,10 +514,11 @@ table gives the effect of each reset applied alone in mid-traffic.
 |       |                               | 5.5)                           |                         |
 +-------+-------------------------------+--------------------------------+-------------------------+
 | sfrx  | decode pipeline, expected     | the FCT and ACK FIFOs and the  | ``rp_valid`` is 0 from  |
-|       | sequence number, ACK and      | receive-state crossings are    | the first clk_sfrx edge |
-|       | credit state and the sfrx     | flushed, the link reset acts   | after the pin falls,    |
-|       | counters are cleared          | as for sftx, and the link-     | and a return frame that |
-|       |                               | reset handshake runs           | was open is closed by   |
+|       | sequence number, ACK and      | receive-state crossings are    | the fourth clk_sfrx     |
+|       | credit state and the sfrx     | flushed, the link reset acts   | edge after the pin      |
+|       | counters are cleared          | as for sftx, and the link-     | falls at the latest,    |
+|       |                               | reset handshake runs           | and a return frame that |
+|       |                               |                                | was open is closed by   |
 |       |                               |                                | an error beat after the |
 |       |                               |                                | reset                   |
 +-------+-------------------------------+--------------------------------+-------------------------+
@@ -754,16 +757,18 @@ link reset only and starts in the loss state, so a gap in clk_sfrx during a core
 in time.
 
 Loss closes the clk_sfrx root gate and resets the decode pipeline. A return frame open at the
-``rp_*`` ports is closed by an error beat. The expected sequence number and the ACK and credit state
-of the receiver are kept. The first change of the count clears the loss. A counter on the
-free-running clk_sfrx, released by a synchronizer two edges later, then counts 256 edges, and any
-new loss clears it. After the 256th edge the gate opens, about 263 clk_sfrx edges after the clock
-returns, and one edge later the pipeline reset is released. The receiver then tells the transmitter
-of the lane's return, and the transmitter goes back to its oldest unacknowledged frame at once,
-without waiting for the time-out. The far end answers the frames that it already has as duplicates,
-with its ACK and every FCT, so the words lost during the gap are repaired within about 100 cycles of
-the lane's return. When no frame is unacknowledged, a lost FCT is repaired by the far end's next FCT
-of that channel or by its refresh.
+``rp_*`` ports is closed by an error beat. The ACK and credit state of the receiver are kept, and as
+the pipeline restarts the expected sequence number returns to the one after the last frame
+acknowledged, so that a frame which the reset kept from the ports is taken when it is sent again.
+The first change of the count clears the loss. A counter on the free-running clk_sfrx, released by a
+synchronizer two edges later, then counts 256 edges, and any new loss clears it. After the 256th
+edge the gate opens, about 263 clk_sfrx edges after the clock returns, and one edge later the
+pipeline reset is released. The receiver then tells the transmitter of the lane's return, and the
+transmitter goes back to its oldest unacknowledged frame at once, without waiting for the time-out.
+The far end answers the frames that it already has as duplicates, with its ACK and every FCT, so the
+words lost during the gap are repaired within about 100 cycles of the lane's return. When no frame
+is unacknowledged, a lost FCT is repaired by the far end's next FCT of that channel or by its
+refresh.
 
 
 5 Link protocol
@@ -853,8 +858,8 @@ shows, with ``d`` the difference modulo 256.
 +------------------------------+-------+-----------------------------------------------------------+
 | Frame                        | Taken | Effect                                                    |
 +==============================+=======+===========================================================+
-| sound, ``d`` = 0             | yes   | expected number + 1, ACK value and credit limit of the    |
-|                              |       | channel + 1                                               |
+| sound, ``d`` = 0             | yes   | expected number + 1, and ACK value and credit limit of    |
+|                              |       | the channel + 1 as its last beat leaves the ports         |
 +------------------------------+-------+-----------------------------------------------------------+
 | sound, ``d`` from 1 to 127   | no    | a frame is missing, NACK                                  |
 +------------------------------+-------+-----------------------------------------------------------+
@@ -864,7 +869,9 @@ shows, with ``d`` the difference modulo 256.
 +------------------------------+-------+-----------------------------------------------------------+
 
 From a conforming far end ``d`` is 1 to 6 for a missing frame and 249 to 255 for a duplicate, and
-the other values cannot occur. A NACK is sent once until the next frame is taken in order. The
+the other values cannot occur. The expected number counts a frame at its EDF, so that the next EDF
+is judged against it, and the ACK value and credit limit count it at the edge that transfers its
+``rp_eof`` beat, four edges later. A NACK is sent once until the next frame is taken in order. The
 transmitter keeps up to seven unacknowledged frames in eight slots of the retry buffer, and the
 eighth slot can hold a complete frame that waits. An ACK is taken when its number lies within the
 unacknowledged frames, and it frees the slots up to and including that number. A NACK is taken when
@@ -875,17 +882,17 @@ clk_sftx in an 8-word FIFO (section 7.2). A word that finds the FIFO full is los
 the lane. That takes more than eight words during a stop of clk_sftx, or an unbroken run of
 thousands of ACK and NACK words with clk_sfrx faster than clk_sftx. Each word that enters the FIFO
 acts at the transmitter within 8 clk_sftx cycles after the clk_sfrx edge that samples it at
-``sf_rx_symbol``: an ACK has then freed its slots and a NACK has made its go-back pending. One that follows another ACK or NACK in the next lane cycle can
-take one cycle more, when clk_sfrx gains a cycle on clk_sftx between the two. A frame that starts
-before then is sent as if the word had not come, so a go-back in progress goes on, and a time-out
-that expires meanwhile still goes back. On a NACK, after 256 clk_sftx cycles with frames
-unacknowledged and no progress, or when the lane returns after a loss of signal, the transmitter
-goes back and sends all frames again from the oldest unacknowledged one (go-back-N). A go-back takes
-effect at the next frame boundary, and each frame sent again is counted in RETRANSMITS. An ACK or
-NACK holds no new frame, because none can cover a frame that has not been sent. A frame sent again
-does not start in the cycle before or after the edge at which an ACK or NACK frees slots, so no
-acknowledged frame is started again, and a go-back that the word has overtaken goes on from the
-oldest unacknowledged frame.
+``sf_rx_symbol``: an ACK has then freed its slots and a NACK has made its go-back pending. One that
+follows another ACK or NACK in the next lane cycle can take one cycle more, when clk_sfrx gains a
+cycle on clk_sftx between the two. A frame that starts before then is sent as if the word had not
+come, so a go-back in progress goes on, and a time-out that expires meanwhile still goes back. On a
+NACK, after 256 clk_sftx cycles with frames unacknowledged and no progress, or when the lane returns
+after a loss of signal, the transmitter goes back and sends all frames again from the oldest
+unacknowledged one (go-back-N). A go-back takes effect at the next frame boundary, and each frame
+sent again is counted in RETRANSMITS. An ACK or NACK holds no new frame, because none can cover a
+frame that has not been sent. A frame sent again does not start in the cycle before or after the
+edge at which an ACK or NACK frees slots, so no acknowledged frame is started again, and a go-back
+that the word has overtaken goes on from the oldest unacknowledged frame.
 
 Control words are sent between frames only, in the order NACK, ACK, FCT and then the SDF, with at
 most one ACK or NACK and one FCT between two frames while a frame waits. The one exception is a
@@ -924,12 +931,13 @@ belong to the new period and words before it to the old, because the lane keeps 
 fence clears the expected sequence number, the outstanding NACK, the frames forwarded per channel
 (so the return window is 4 again), the credit limits received, and the FCTs that wait for room in
 the FCT FIFO. ACK and NACK words carry the fence count to the transmitter, so those received before
-the fence are not taken in the new period. It also ends the return
-frame in progress with ``rp_error``. Each fence increments a 4-bit fence count. An LRST with the up
-bit clear fences when the receiver waits for its first LRST, when its period differs from the stored
-one, or when its echo is none while the stored echo is not (both halves of the far end were reset).
-An LRST with the up bit set only carries the echo and never fences. The receiver has three states,
-and the table gives how each handles the words.
+the fence are not taken in the new period, and a frame whose EDF came before the fence is not
+acknowledged in it. It also ends the return frame in progress with ``rp_error``. Each fence
+increments a 4-bit fence count. An LRST with the up bit clear fences when the receiver waits for its
+first LRST, when its period differs from the stored one, or when its echo is none while the stored
+echo is not (both halves of the far end were reset). An LRST with the up bit set only carries the
+echo and never fences. The receiver has three states, and the table gives how each handles the
+words.
 
 +---------------------------------+-------------------------------+--------------------------------+
 | Word received                   | WAIT, entered by the sfrx     | FENCED, after a fence, or UP,  |

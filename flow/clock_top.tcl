@@ -251,17 +251,20 @@ proc root_gate {clock} {
     set net [[[ord::get_db_block] findBTerm $clock] getNet]
     set gate ""
     set most 0
+    set total 0
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [sink_kind $iterm] ne "gate"} continue
-        set count [llength [[[$inst findITerm GCLK] getNet] getITerms]]
-        if {$count > $most} {
+        if {[$iterm isOutputSignal]} continue
+        set count [llength [end_sinks $iterm]]
+        incr total $count
+        if {[sink_kind $iterm] eq "gate" && $count > $most} {
             set most $count
-            set gate $inst
+            set gate [$iterm getInst]
         }
     }
-    # A gate is the root only if it feeds most of what the pin's net does not.
-    if {$gate ne "" && $most > [llength [$net getITerms]]} {
+    # A gate is the root only if more registers lie behind it than beside it on the pin's net,
+    # counted through the gates below it, since the free-running registers at the pin can
+    # outnumber the root gate's own loads.
+    if {$gate ne "" && $most > $total - $most} {
         return $gate
     }
     return ""

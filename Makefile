@@ -34,7 +34,7 @@ export SYNTH_NETLIST   := $(BUILD)/synth/spb.v
 export DESIGN_HOME     := $(CURDIR)
 
 .PHONY: signoff all synth floorplan scan place spares stitch dplace early floorcheck equivalence model cases bench stop-sweep ci rtl-files power-sources gating-check \
-        signoff-design picture versions clean FORCE
+        signoff-design picture versions rp-timing clean FORCE
 all: dplace
 
 # ----------------------------------------------------------------------------
@@ -168,6 +168,22 @@ stop-sweep:
 	$(BENCH_RUN) --run test=clock_stops --plusarg +stop_sweep --log $(STOP_SWEEP_LOG)
 	@grep "stop sweep" $(STOP_SWEEP_LOG)
 
+# sf_rx alone at gate level, every cell with a delay drawn from its seed, under resets swept over
+# the last words of a return frame. A run of the simulator keeps about 1.3 CPUs busy, so three run
+# at once to stay within four.
+RP_DIR       := $(BUILD)/rp_timing
+RP_SEEDS     := 1 2 3 4
+RP_PERIOD_NS := 12.8
+RP_BENCH     := tb/spb_tb_pkg.sv tb/rp_timing_tb.sv
+
+rp-timing:
+	@mkdir -p $(RP_DIR)
+	@rm -f $(RP_DIR)/*.log $(RP_DIR)/*.v
+	$(call RP_SYNTH_RUN,$(RP_DIR)/sf_rx.v,$(RP_DIR)/synth.log,$(RP_PERIOD_NS),$(RTL_FILES))
+	python3 checks/rp_timing.py --netlist $(RP_DIR)/sf_rx.v --lib $(SLOW_LIB) \
+	    --rtl $(filter %/sf_rx.sv,$(RTL_FILES)) --bench $(RP_BENCH) --simulator "$(RP_SIM)" \
+	    --seeds $(RP_SEEDS) --jobs 3 --out $(RP_DIR)
+
 # design.json must list every RTL file.
 rtl-files:
 	@python3 -c 'import glob, json, sys; listed = set(json.load(open("design.json"))["files"]); \
@@ -178,7 +194,7 @@ rtl-files:
 # The flow stops at detailed placement, and the scan and reset checks read its netlist. The
 # stages after it and their checks run in make signoff.
 CI_STEPS := rtl-files cases signoff-design gating-check dplace equivalence early floorcheck scan-check reset-check \
-            gate-table
+            gate-table rp-timing
 CI_VARS  := SCAN_NETLIST=$(BUILD)/dplace/spb.v RESET_NETLIST=$(BUILD)/dplace/spb.v GATE_NETLIST=$(BUILD)/dplace/spb.v
 
 ci:

@@ -232,7 +232,7 @@ reset-check: $(RESET_NETLIST)
 # Every check runs, whatever failed before it, and the last line counts them.
 backend-checks:
 	@passed=0; failed=0; \
-	for check in gating-check clock-check sram-slew gating-slack scan-check reset-check gate-table proofs survivor-traces; do \
+	for check in gating-check clock-check sram-slew gating-slack scan-check reset-check gate-table proofs survivor-traces rp-timing; do \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else echo "CHECK FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; \

@@ -83,8 +83,10 @@ clk_sfrx needs no request. The SerDes may stop the recovered clock at any time. 
 loss within 16 clk_core cycles, closes the clk_sfrx root gate, and resumes after 256 clean clk_sfrx
 edges, about 263 edges after the clock returns. The ``rp_*`` ports hold their last beat while the
 clock is stopped, and the return-path block takes it at the first edge after the clock returns, as
-at any other edge. A reset of either lane direction closes the receive side in the same way, for
-about 267 clk_sfrx edges after the pin rises.
+at any other edge. Beats that the block took before a loss or a reset of either lane direction can
+still come at the next three clk_sfrx edges, and the return-path block takes them as any other beat
+(SPB Interface, section 4). A reset of either lane direction closes the receive side in the same
+way, for about 267 clk_sfrx edges after the pin rises.
 
 1.6 Test mode
 -------------
@@ -229,7 +231,7 @@ holds 3.45 and 2.95 ns as its own margins.
 
 The table gives the measured insertion delay from the clock pin to the earliest and latest
 register of each domain, root gate included, from the project's clock tree check in the release
-run of the README (release 1.4, commit 145fb5c), with wires extracted at each corner. clk_core,
+run of release 1.8 (commit 4aedb00), with wires extracted at each corner. clk_core,
 clk_sftx, clk_sfrx and clk_spw have designed trees (SPB Specification, section 2.3), in which a
 gated register passes its gate and two inverters behind it. The hclk figures include a clock delay
 cell at the pin, which keeps hclk near the other domains while one test clock drives them all.
@@ -237,16 +239,14 @@ cell at the pin, which keeps hclk near the other domains while one test clock dr
 ==========  ====================  ====================  ====================
 Domain      ss_100C_1v60 (ns)     tt_025C_1v80 (ns)     ff_n40C_1v95 (ns)
 ==========  ====================  ====================  ====================
-clk_core    2.485 to 2.932        1.390 to 1.620        0.943 to 1.091
-clk_sftx    2.347 to 2.621        1.278 to 1.407        0.845 to 0.927
-clk_sfrx    2.070 to 2.387        1.112 to 1.260        0.731 to 0.829
-clk_spw     2.264 to 2.619        1.214 to 1.395        0.809 to 0.922
-hclk        1.936 to 1.980        1.018 to 1.083        0.668 to 0.721
+clk_core    2.609 to 3.062        1.463 to 1.668        0.988 to 1.124
+clk_sftx    2.244 to 2.624        1.230 to 1.433        0.816 to 0.934
+clk_sfrx    2.066 to 2.417        1.115 to 1.269        0.735 to 0.833
+clk_spw     2.104 to 2.441        1.134 to 1.310        0.756 to 0.869
+hclk        3.078 to 3.200        1.637 to 1.714        1.068 to 1.130
 ==========  ====================  ====================  ====================
 
-clk_sftx and clk_sfrx keep 0.38 and 0.61 ns of the PHY budget's 3.0 ns at ss. Against release
-1.3 (2.419 and 2.277 ns) they come 0.20 and 0.11 ns later, because their gated registers now pass
-two inverters behind the gate.
+clk_sftx and clk_sfrx keep 0.38 and 0.58 ns of the PHY budget's 3.0 ns at ss.
 
 3.4 Reference registers of the SDC
 ----------------------------------

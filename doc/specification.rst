@@ -1790,7 +1790,7 @@ core. The 20 flip-flops lengthen each scan chain by 2 or 3 flops. The run record
 ===================
 
 Each figure below is printed by one bench run or read from one flow report. The table gives the
-bound and the value of the release run of release 1.7, run 49 of the project's run records. Every
+bound and the value of the release run of release 1.8, run 51 of the project's run records. Every
 bench run passes in the two-state build that sign-off uses and in the four-state simulator (SPB
 Design Review, section 2).
 
@@ -1805,7 +1805,7 @@ Design Review, section 2).
 +-----------------------+----------------------------------------+--------------+------------------+
 | los_detect_cycles     | bench run ``stress``                   | at most 16   | 13               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| stress_cycles         | bench run ``stress``                   | below 50,000 | 34,187           |
+| stress_cycles         | bench run ``stress``                   | below 50,000 | 34,027           |
 +-----------------------+----------------------------------------+--------------+------------------+
 | stress_stops_min      | bench run ``stress``                   | at least 20  | 21               |
 +-----------------------+----------------------------------------+--------------+------------------+
@@ -1818,40 +1818,40 @@ Design Review, section 2).
 | cell area             | synthesis at RTL freeze, which set the | 0.45 mm2     | 0.286 mm2        |
 |                       | outline                                | planned      |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| synthesized cells     | synthesis of release 1.7 in the        |              | 21,549, of which |
-|                       | release run                            |              | 8,598 registers  |
+| synthesized cells     | synthesis of release 1.8 in the        |              | 21,889, of which |
+|                       | release run                            |              | 8,734 registers  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| placed standard cells | final layout of the release run, taps  | about 36,000 | not read, 590    |
-|                       | and fill left out                      | planned      | spare cells      |
+| placed standard cells | sign-off of the release run            | about 36,000 | 33,981, of which |
+|                       |                                        | planned      | 600 spare cells  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| utilization           | sign-off of the release run, taps      |              | 51.1 %           |
+| utilization           | sign-off of the release run, taps      |              | 51.4 %           |
 |                       | counted                                |              |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| static IR drop, worst | sign-off of the release run, SRAMs at  | 3 % per rail | 0.39 % (7.03     |
+| static IR drop, worst | sign-off of the release run, SRAMs at  | 3 % per rail | 0.39 % (7.07     |
 | rail                  | 5 mW, activity of the workload run     |              | mV), an estimate |
 +-----------------------+----------------------------------------+--------------+------------------+
-| clock gates           | gating measure of the synthesized      | every        | 349 gates, 5,958 |
-|                       | netlist                                | enabled      | of 6,070 enabled |
+| clock gates           | gating measure of the synthesized      | every        | 349 gates, 5,947 |
+|                       | netlist                                | enabled      | of 6,063 enabled |
 |                       |                                        | group of 4   | bits             |
 |                       |                                        | bits or more |                  |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.972 ns, 0.402  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 3.062 ns, 0.453  |
 | skew, clk_core        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.614 ns, 0.400  |
+| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.624 ns, 0.380  |
 | skew, clk_sftx        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.347 ns, 0.335  |
+| insertion delay and   | clock check of the release run, ss,    | 3.0 ns, 0.6  | 2.417 ns, 0.351  |
 | skew, clk_sfrx        | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.418 ns, 0.327  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.441 ns, 0.338  |
 | skew, clk_spw         | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 2.330 ns, 0.067  |
+| insertion delay and   | clock check of the release run, ss,    | 3.5 ns, 0.6  | 3.200 ns, 0.123  |
 | skew, hclk            | root gate included                     | ns           | ns               |
 +-----------------------+----------------------------------------+--------------+------------------+
-| worst setup and hold  | sign-off of the release run, ss and ff | at least 0   | +3.662 ns and    |
-| slack                 |                                        | ns           | +0.079 ns        |
+| worst setup and hold  | sign-off of the release run, ss and ff | at least 0   | +3.840 ns and    |
+| slack                 |                                        | ns           | +0.073 ns        |
 +-----------------------+----------------------------------------+--------------+------------------+
 
 

@@ -91,3 +91,10 @@ and their figures and the placed cell count were not read for this record.
 Sign-off noted "the runs took 62 s in all; over 40 s makes gatesim and mutants slow", with its
 bench beside its other checks and another build compiling on the machine. The binaries were not run
 again on an idle machine for this record.
+
+4. Records
+==========
+
+The records commit of this release (00f99d5) updated the README's table, status and open items but
+left its list of releases at release 1.6, so a clone of main did not find this release's commit
+there. Commit 60db5f2 added the entry.

@@ -58,6 +58,8 @@ Run  Record                           Stage    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 47   ``release_1_6.rst``              signoff  +3.95     0.00      +0.07      0               0        402,956
 48   ``port_cut_lane_mends.rst``      finish   +3.66     0.00      +0.08      0               -        -
 49   ``release_1_7.rst``              signoff  +3.66     0.00      +0.08      0               0        412,388
+50   ``rp_output_stages.rst``         finish   +3.81     0.00      +0.08      0               0        -
+51   ``release_1_8.rst``              signoff  +3.84     0.00      +0.07      0               0        428,554
 ===  ===============================  =======  ========  ========  =========  ==============  =======  ==========
 
 WNS is the worst setup slack over all clocks, and hold the worst hold slack, both at ss only.
@@ -101,4 +103,7 @@ stage ran. Its slacks are the finish stage's, and its area was not read. Run 44 
 sign-off run of ECO 2's layout before the release run, read like run 34; it failed on one
 gate-level run and on the record. Run 48 is read by a partial
 sign-off run on its layout (timing group, crossings and structure), and its DRC and area were not
-read. Run 49 is the whole sign-off run of release 1.7, read like run 34.
+read. Run 49 is the whole sign-off run of release 1.7, read like run 34. Run 50 is read by the
+flow's own reports of its second layout (the finish stage's setup, the hold runs at ff, the router's
+markers and the clock check); its area was not read. Run 51 is the whole sign-off run of release
+1.8, read like run 34.
